@@ -227,3 +227,159 @@ registered into the aclk domain).
 Because the clocks are synchronous, each copy into the other domain is a
 single register, and its path is timed as an ordinary path between the
 clocks.
+
+3 Floorplan
+===========
+
+3.1 Partition
+-------------
+
+The partition is sized from its cells and macros at 52% utilization,
+counting standard cells with taps and clock and repair buffers plus the
+macros, over the core. The figures below are the first estimates, to be
+replaced by the placed figures of the first layout run.
+
+==========================================  ============  ==============
+Item                                        Value         Basis
+==========================================  ============  ==============
+two fakeram7_64x256, 33.25 x 46.8 um        3,112 um2     LEF
+one fakeram7_64x21, 5.51 x 11.2 um          62 um2        LEF
+standard cells at WQ_DEPTH 2                2,900 um2     19,000 cells
+core area at 52%                            11,680 um2    (3,174 + 2,900) / 0.52
+core at 2:1                                 153 x 76.5 um
+==========================================  ============  ==============
+
+The two data SRAMs stand face to face in the part of the core away from the
+spine edge, with their pin edges towards each other and an ECC column of
+about 40 um between them for the encoder and syndrome trees (the design
+review, finding R6). The pair and the column take 33.25 + 40 + 33.25 =
+106.5 um of the 153 um width. The check SRAM stands at the far end of the
+column. The remaining 46 um next to the spine edge holds the input
+register, the write-holding queue and the output register.
+
+Every signal pin lies on the spine edge. The partition has 1,124 signal
+ports: 563 request inputs, 542 read outputs and 19 for clock, reset and
+scan. The 76.5 um edge has 1,593 M4 tracks (0.048 um pitch) and 1,195 M6
+tracks (0.064 um pitch). With a pin on every second M4 track and every
+third M6 track the edge holds 796 + 398 = 1,194 pins, which leaves 6% spare.
+
+The nets from the spine-edge registers to the ECC column cross the nearer
+SRAM. The write side carries 533 data and check bits to both SRAMs and the
+read side 533 bits back, about 1,070 nets. Over the SRAM's 46.8 um height
+M5 (vertical) has no use for them, so they run on M6 over the macro (731
+tracks in 46.8 um) and on M4 and M6 in the 29.7 um above and below it.
+
+3.2 Top level
+-------------
+
+The top is about 1.4:1 with the partitions in two columns of four around a
+vertical spine. Each partition's pin edge faces the spine, so the east
+column is mirrored about the vertical axis.
+
+==========================================  ============  ==============
+Item                                        Value         Basis
+==========================================  ============  ==============
+column height                               342 um        4 x 76.5 + 3 x 12
+die height with north and south margins     350 um
+spine width                                 165 um        section 3.3
+die width                                   490 um        2 x 153 + 165 + 2 x 10
+aspect ratio                                1.40
+==========================================  ============  ==============
+
+The spine holds, from north to south, the tile-op input, tile table and
+register block, then the generators and arbiter at its centre with the
+read steering, and the clock root and scan ports at its south end. Load and
+store pins are spread along the west edge, operand and result pins along
+the east edge, and reach the spine through the channels and the north and
+south margins, with a 10 um margin on each side for the vertical jogs.
+
+3.3 Spine wiring
+----------------
+
+The top routes on M1 to M7, and every third M7 track is kept free for the
+core's own buses as a routing blockage. Every top-level M7 wire, supply and
+clock included, is of minimum width (0.032 um) on a free track, since a
+wider wire blocks its neighbours (the design review, finding R10).
+
+Eight 512-bit read buses and two 512-bit write buses meet in the spine. The
+write buses run its length on M5 and M7, 1,026 wires including poison,
+entry and bytes. At 0.048 um on M5 and two thirds of 0.064 um tracks on M7,
+a spine of 165 um offers 3,437 M5 and 1,718 M7 tracks, so the lengthwise
+buses use about 20% of them. The read buses enter from the sides on M4 and
+M6 over the partitions' pin edges and end at the two 8:1 selects. The store
+and load rows (1,030 wires) leave westwards through the three channels and
+two margins on M2, M4 and M6, since the partitions block every layer up to
+M6 and M7 runs north and south. A 12 um channel has 250 M4 and 187 M6
+tracks, so five passages give 2,185 tracks on those layers for 1,030 nets.
+The same holds on the east side for operand and result.
+
+4 Clocking
+==========
+
+``clk`` enters at the south edge in the spine. A trunk runs north up the
+spine and feeds each partition's clock pin and the spine's own clusters.
+The top's tree is balanced against the partitions' clock insertion, taken
+from their timing views. Registers on port paths are held within 50 ps of
+their clock's mean arrival, and clock slew at register pins within 60 ps at
+TT. The SDC also
+limits clock-path slew, the tree is built to meet that limit at SS, and a
+project script measures it at every clock-tree pin at each corner and mode
+(the design review, finding R5).
+
+``aclk`` has its own tree to the register block at the spine's north end.
+Paths between ``clk`` and ``aclk`` are timed as ordinary paths between
+related clocks, since ``aclk`` is ``clk`` divided by two with rising edges
+aligned. Each such path has one full ``clk`` period.
+
+Clock gates are ICG cells behind ``trf_clock_gate``, used on queue entries,
+FIFO and skid entries, the write bus registers, valid-qualified wide
+pipeline stages and the partition's output register. Their test enable is
+``scan_en``.
+
+Scan is full, with SDFH flops (QN only, so chains invert) and no
+asynchronous reset anywhere. Chains hold at most 1,000 flops and never mix
+clocks. Each partition has eight chains ending at its own scan ports, the
+top has sixteen ``clk`` chains and one ``aclk`` chain. In the ``shift``
+mode both clocks run at 100 MHz with ``scan_en`` high.
+
+5 Resets
+========
+
+Both resets are synchronous and registered at the boundary, then
+distributed through registered stages (section 2.5). A reset reaches every
+register of its domain within three edges, and the pipelines are cleared by
+their valid bits, so one edge of reset at each register suffices. The
+minimum lengths of the interface definition therefore come from the other
+domain. ``rst_n`` must be low for four ``clk`` cycles so that the aclk side
+samples it at two ``aclk`` edges, and ``aresetn`` must be low for two
+``aclk`` cycles, which the clk side samples at four ``clk`` edges.
+
+After ``rst_n`` each partition writes its 64 entries in cycles R+2 to R+65.
+The ports open in cycle R+72, which leaves six cycles of margin before the
+first request can reach a partition (cycle R+75 at the earliest).
+
+6 Power
+=======
+
+The static IR-drop limit of 2% per rail is shared as 1.0% in the partition,
+fed at its M6 supply pins, and 1.0% in the top, fed at its M7 supply wires.
+Drop is counted at SS with 4 mW for each 64x256 SRAM and 0.6 mW for each
+64x21. Power enters the top on minimum-width M7 supply wires on free
+tracks, which also join the partitions' M6 straps.
+
+7 Budgets
+=========
+
+The sizes below are the first estimates, checked at the first synthesis.
+
+==============================  ================  ======================
+Item                            Planned           Limit or target
+==============================  ================  ======================
+partition cells                 19,000 (depth 2)  38,000 in the limits
+top cells                       25,000            34,000 in the limits
+placed cells, all levels        177,000           reported
+SLVT share                      under 32%         each level and in all
+throughput                      3.4 rows a cycle  3.4 (3.2 at depth 1)
+operand latency                 8 cycles          at most 9
+IR drop                         1.0% + 1.0%       each level's limit
+==============================  ================  ======================
