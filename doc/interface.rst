@@ -337,6 +337,13 @@ when a LOAD op completes in cycle t. The other three streams behave alike.
 accepted in cycles before t than done pulses were given in cycles up to
 and including t.
 
+``sts_error`` follows ERR_STATUS two cycles behind its events. For an op
+dropped after a handshake in cycle h it is high from cycle h+3. For a bank
+row issued in cycle g and returned poisoned it is high from cycle g+7, one
+cycle after the row first waits at its port. A clear by a register write
+lowers it two cycles after the clk side performs the write, which is not
+at a fixed cycle of the register port.
+
 5 Data
 ======
 
@@ -507,8 +514,12 @@ Offset    Name                  Type  Content
 0x0DC     PERF_CLEAR            WO    a write clears 0x0C0 to 0x0D4
 ========  ====================  ====  ===================================
 
-Every other address in 0x000 to 0xFFC is unmapped. Counters are 32 bits
-and wrap. An event in the cycle of a clear is counted after it.
+Every other address in 0x000 to 0xFFC is unmapped. A read of PERF_CLEAR
+returns zero. Counters are 32 bits and wrap. An event in the cycle of a
+clear is counted after it. CYCLES is zero in cycle R+1 and counts every
+cycle from there. Events reach the counters, ERR_STATUS and ERR_LOG two
+cycles after they occur, so a read performed in the next cycle does not
+yet show them.
 
 7.3 Error log
 -------------
@@ -521,4 +532,9 @@ banks return such rows in one cycle, the lowest bank is logged and the rest
 count as further rows. Writing one to a bit of ERR_STATUS clears it.
 
 INJECT.ARM is set by a write with bit 31 set and cleared when its flips are
-used. A write with bit 31 clear disarms it.
+used. A write with bit 31 clear disarms it. A write in the cycle in which
+the flips are used takes effect over the clear.
+
+A write of which only the address or only the data had been taken when the
+slave sees the clk reset is never performed, and is answered with SLVERR
+once its other half arrives.
