@@ -506,10 +506,12 @@ Offset    Name                  Type  Content
                                       occupancy, two bits a stream in the
                                       same order, [12] op register full
 0x0C0     CYCLES                RO    clk cycles since rst_n
-0x0C4     LD_ROWS               RO    load beats taken
-0x0C8     ST_ROWS               RO    store beats taken
-0x0CC     OPND_ROWS             RO    operand beats taken
-0x0D0     RES_ROWS              RO    result beats taken
+0x0C4     LD_ROWS               RO    load rows issued, zero rows
+                                      included
+0x0C8     ST_ROWS               RO    store beats taken at the port
+0x0CC     OPND_ROWS             RO    operand beats taken at the port
+0x0D0     RES_ROWS              RO    result rows issued, zero rows
+                                      included
 0x0D4     BANK_WAITS            RO    bank rows requested and not granted
 0x0DC     PERF_CLEAR            WO    a write clears 0x0C0 to 0x0D4
 ========  ====================  ====  ===================================
