@@ -197,8 +197,9 @@ Two reading ops on one tile are not ordered.
 
 One pair is excepted, so that a matrix engine can accumulate in place
 (C += A x B) while it streams. A RESULT op R may start while an earlier
-OPERAND op P on the same tile is still running if both copied the same
-base, stride and rows, and the tile's own rows do not repeat (no two of
+OPERAND op P on the same tile is still running if no CONFIG accepted
+between them changed the tile's base, stride or rows, and the tile's own
+rows do not repeat (no two of
 its rows 0 to rows-1 map to one pool row). R's row r is then issued only
 after P has issued its row r, or once P has issued all its rows. Rows of
 a tile repeat exactly when stride is 0 and rows is 2 or more, stride is a
