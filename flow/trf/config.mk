@@ -1,0 +1,107 @@
+# ============================================================================
+# config.mk                layout settings of the top level trf
+# ============================================================================
+
+TRF_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TRF_ROOT     := $(patsubst %/,%,$(dir $(patsubst %/,%,$(dir $(TRF_FLOW_DIR)))))
+
+export DESIGN_NAME     = trf
+export DESIGN_NICKNAME = trf
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+# RVT is named first, so taps, ties, fill and hold buffers are RVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+# The partition's abstract and timing views, from its own run
+TRF_BANK_VIEWS ?= $(TRF_ROOT)/build/trf_bank/views
+TRF_BANK_LEF   ?= $(TRF_BANK_VIEWS)/trf_bank.lef
+TRF_BANK_SLOW  ?= $(wildcard $(TRF_BANK_VIEWS)/trf_bank_SS.lib)
+TRF_BANK_FAST  ?= $(wildcard $(TRF_BANK_VIEWS)/trf_bank_FF.lib)
+
+export ADDITIONAL_LEFS += $(TRF_BANK_LEF)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(TRF_BANK_SLOW)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(TRF_BANK_FAST)
+
+export SDC_FILE = $(TRF_ROOT)/constraints/trf.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Two columns of four partitions around the spine (top-level flow, section 2).
+# The die follows the partition's size in its LEF. Partitions stand a whole
+# number of rows apart, so each channel is at most TRF_CHANNEL_MAX.
+export TRF_SPINE_WIDTH = 165.0
+export TRF_SIDE_MARGIN = 10.0
+export TRF_END_MARGIN  = 4.0
+export TRF_CHANNEL_MAX = 12.0
+export TRF_CORE_MARGIN = 1.08
+
+TRF_BANK_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TRF_BANK_LEF) 2>/dev/null)
+ifneq ($(words $(TRF_BANK_SIZE)),2)
+$(error config.mk: no SIZE in the partition LEF $(TRF_BANK_LEF))
+endif
+
+TRF_DIE := $(shell awk -v w=$(word 1,$(TRF_BANK_SIZE)) -v h=$(word 2,$(TRF_BANK_SIZE)) \
+    -v spine=$(TRF_SPINE_WIDTH) -v side=$(TRF_SIDE_MARGIN) -v ends=$(TRF_END_MARGIN) \
+    -v channel=$(TRF_CHANNEL_MAX) -v margin=$(TRF_CORE_MARGIN) 'BEGIN { \
+        pitch = int((h + channel) / 0.27) * 0.27; \
+        sites = int((2 * w + spine + 2 * side - 2 * margin) / 0.054 + 0.999); \
+        rows  = int((3 * pitch + h + 2 * ends - 2 * margin) / 0.27 + 0.999); \
+        printf "%.3f %.3f", sites * 0.054 + 2 * margin, rows * 0.27 + 2 * margin }')
+
+export DIE_AREA  = 0 0 $(TRF_DIE)
+export CORE_AREA = $(TRF_CORE_MARGIN) $(TRF_CORE_MARGIN) \
+    $(shell echo "$(word 1,$(TRF_DIE)) - $(TRF_CORE_MARGIN)" | bc) \
+    $(shell echo "$(word 2,$(TRF_DIE)) - $(TRF_CORE_MARGIN)" | bc)
+
+export MACRO_PLACEMENT_TCL = $(TRF_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export TAPCELL_TCL         = $(TRF_ROOT)/flow/tapcell.tcl
+export PDN_TCL             = $(TRF_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TRF_FLOW_DIR)/m7_reservation.tcl
+
+export POST_FLOORPLAN_TCL = $(TRF_ROOT)/flow/scan_swap.tcl
+
+# West ld_ st_, east opnd_ res_, north tile_ sts_ s_axi_, south clocks,
+# resets and scan. The sides are set once the partitions are placed, since
+# the west and east slices follow the channels. Vertical pins stay off M7,
+# which holds the reservation.
+export POST_MACRO_PLACE_TCL = $(TRF_FLOW_DIR)/io_constraints.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Every third M7 track from the first is kept for the core's buses.
+export TRF_M7_RESERVED_PHASE = 0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL = $(TRF_FLOW_DIR)/scan_stitch.tcl
+export TRF_SCAN_CLK_CHAINS   = 16
+export TRF_SCAN_CLK_FIRST    = 64
+export TRF_SCAN_ACLK_PORT    = 80
+export SCAN_CHAIN_MAX        = 1000
+
+export POST_RESIZE_TCL       = $(TRF_FLOW_DIR)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
