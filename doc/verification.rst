@@ -1,0 +1,431 @@
+.. ==========================================================================
+.. verification.rst     testbench, test plan and workload of trf
+.. ==========================================================================
+
+=============================
+Majorca-TRF verification
+=============================
+
+1 Testbench
+===========
+
+The top-level testbench ``trf_tb`` places the design as ``dut`` and the
+cycle-exact reference model ``trf_model`` as ``model``, and drives both with
+the same stimulus. Every clk-domain output of the design is compared with
+the model in every cycle from the first edge that samples ``rst_n`` low.
+Data and poison are compared only while their valid is high. The AXI4-Lite
+port is checked at transaction level, and the bench keeps its own
+scoreboard of ops, rows and pool contents that does not rely on the model.
+The bench reaches no signal inside the design, overrides no parameter,
+uses no DPI and writes no file.
+
+A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). Each run
+ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the
+cycle, port and both values of the first difference. ``+trace_from=C`` and
+``+trace_to=C`` print the handshake signals of the design and the model
+for each cycle in that range.
+
+1.1 Clocks and timing of the stimulus
+-------------------------------------
+
+``clk`` has the period given by ``+period_ns`` (default 1.0 ns). ``aclk``
+toggles on every rising edge of ``clk``, so its rising edges line up with
+every second rising edge of ``clk``. Inputs change at the falling edge of
+``clk`` and are sampled by the design and the model at the next rising
+edge. Outputs are read at the falling edge, and the handshakes of a cycle
+are counted a quarter period later. Both resets are applied from time 0
+at their minimum length, so every run starts from whatever state the
+simulator gives and judges nothing before that reset.
+
+Random stimulus comes from the bench's own xorshift generators, seeded
+from ``+seed``, and each draw is a statement of its own. A run therefore
+repeats exactly, and Verilator and the event-driven simulator of
+``tools/README.rst`` give the same cycle for every event.
+
+1.2 Files
+---------
+
+The bench is one module whose tasks are static methods of one class, so
+that each task is compiled once. The files are listed below.
+
+============================  ==============================================
+File                          Content
+============================  ==============================================
+tb/trf_tb.sv                  top, clocks, design and model, port update
+tb/trf_tb_state.svh           constants, records and shared state
+tb/trf_tb_util.svh            failure, random numbers, SEC-DED positions
+tb/trf_tb_score.svh           own scoreboard of ops, rows and pool
+tb/trf_tb_drive.svh           tile-op driver, row sources, sinks, engine
+tb/trf_tb_axi.svh             AXI4-Lite master and register checks
+tb/trf_tb_cycle.svh           per-cycle loop and model comparison
+tb/trf_tb_steps.svh           steps shared by the runs
+tb/trf_tb_tests.svh           directed and random runs
+tb/trf_tb_reset_tests.svh     reset runs and register transfer sweep
+tb/trf_tb_workload.svh        dot-product workload and its figure
+tb/pending                    runs that fail, with their cause
+============================  ==============================================
+
+The design's file list is ``rtl/*.v`` with include directory ``rtl/``, the
+SRAM models in ``sim/`` and a model of the kit's clock gate cell. The bench
+adds ``model/trf_model.sv`` and ``tb/trf_tb.sv`` with include directory
+``tb/``.
+
+2 Checks
+========
+
+Each check below fails the run at its first miss. The checks of the
+bench's own scoreboard do not use the model.
+
+=======================  ===================================================
+Check                    Rule
+=======================  ===================================================
+model comparison         every clk-domain output equals the model's in
+                         every cycle after the first reset
+read rows                zero rows and bytes at or past the op's copied
+                         bytes are zero, and a bank row equals one of the
+                         writes that the order rules allow (section 2.1)
+completions              done pulses come per stream in acceptance order
+                         with the op's tag, one cycle after the last row
+                         of a STORE or OPERAND op, and tags are zero
+                         without a pulse
+busy                     ``sts_busy`` follows the bench's own count of
+                         accepted and completed ops
+op input                 ``tile_ready`` is low in the cycle after an op
+                         handshake
+operand latency          an OPERAND op accepted with no OPERAND op and no
+                         writing op on its tile outstanding offers its
+                         first row within nine cycles of its handshake
+rst_n                    ready, valid and status outputs are low in every
+                         cycle after an edge that samples ``rst_n`` low,
+                         and the readies stay low until cycle R+72 of
+                         the interface definition, section 6.1
+aresetn                  AWREADY, WREADY, ARREADY, BVALID and RVALID are
+                         low while ``aresetn`` is sampled low and for one
+                         aclk cycle after
+register access          each access is answered once, after all its
+                         handshakes, within 12 aclk cycles outside
+                         resets, OKAY or SLVERR as the map says, with
+                         zero data on SLVERR and a response held until
+                         it is taken
+clk reset at the slave   AWREADY, WREADY and ARREADY are low from the
+                         first aclk edge that samples ``rst_n`` low, and
+                         an access accepted and unanswered at that edge
+                         is answered SLVERR
+register values          each answered access is applied to the model's
+                         register port and its response compared, see
+                         section 2.2
+watchdog                 no op, beat, row or completion for 3000 cycles
+                         while an op is outstanding, or a run past
+                         400,000 cycles, fails
+=======================  ===================================================
+
+2.1 Rows whose order is free
+----------------------------
+
+The bench records every write of a pool row as a version, with the op that
+wrote it. A row read for op R may return a version W unless W's op was
+accepted after R on R's tile, or another version of that pool row is known
+to be issued after W and before R. A version is known to be issued before
+R when its op completed before R was accepted, or when its op is on R's
+tile and was accepted before R. A version is known to follow W when it
+comes from a later row of the same op, from a later op on the same tile,
+or from an op accepted after W's op completed. Where the rules leave one
+version the check is exact, and where ops on different tiles overlap in
+time the row must match one of the versions left.
+
+A version written with injected flips is accepted as written while it may
+still be queued. Once the streams have been idle long enough for every
+queue to drain, it must read as corrected data, or with poison set when a
+half holds two flips.
+
+2.2 Register values
+-------------------
+
+The design performs an access when its handshakes are done, and the bench
+applies it to the model's register port in the clk cycle after the
+response first appears. The two therefore see a dynamic register at
+different cycles. The read data is compared exactly when no op, beat, row
+or completion occurred from the access's first handshake to its
+application, and always for ID, CONFIG, PERF_CLEAR, unmapped addresses
+and a TILE entry that no CONFIG changed meanwhile. CYCLES is checked by
+range. LD_ROWS to RES_ROWS are checked by range against the rows that
+moved meanwhile, with a margin of the two beats of a skid, because a load
+beat can be counted at the port or when its row takes it. The comparison
+of ``sts_error`` is held off while a write to ERR_STATUS is between its
+first handshake and its application to the model. Tests write INJECT,
+ERR_STATUS and the counters only while the streams are idle.
+
+An access cut by ``aresetn`` is not answered and may or may not have been
+performed. The register transfer sweep reads the register back and applies
+the write to the model only where the design performed it.
+
+3 Test plan
+===========
+
+The bench has eleven runs, listed below with what each covers and the
+section of the interface definition or the finding of the design review
+that asks for it.
+
+======================  ============================================  ==================
+Run                     Covers                                        Reference
+======================  ============================================  ==================
+test=workload           dot-product workload of section 4, the        3.3, 4
+                        throughput figure and the activity for power
+test=streams            each stream alone with random valid and       2.2, 4.3 to 4.5,
+                        ready, then all four together with random     7.2
+                        backpressure and register reads, row
+                        counters
+test=tiles              rows never written read zero without error,   3.1, 3.2, 5.1,
+                        tiles of 0 and 16 rows and 0 to 64 bytes,     6.1
+                        clamped entries, strides 0, 1, 8, 256 and
+                        511, pool wrap, op row counts against tile
+                        rows, dropped ops and OP_ERROR, overlapping
+                        tiles ordered and unordered
+test=order              interlock of a write after a read and a read  3.2, 3.3,
+                        after a write, unordered readers, RESULT      finding R8
+                        behind OPERAND with another copy of the
+                        entry, CONFIG behind a queued op, pool rows
+                        handed to another tile after the
+                        completions, an uncompleted op on its old
+                        copy, overlapping tiles at random
+test=ecc                single and double flips in data, Hamming,     5.2 to 5.4, 7.3,
+                        parity and poison bits, indices past the      finding R4
+                        word, disarm, poison in on load and result,
+                        poison out on store and operand, poison
+                        through operand, result and store, the
+                        result row taking the flips in a shared
+                        cycle, a queued row read unflipped, a stale
+                        word behind a forwarded row, error log,
+                        lowest bank and OVERFLOW
+test=resets             each reset alone in traffic, an op, a beat    6.1 to 6.3,
+                        and a register access in the first cycle      finding R2
+                        after each reset, both resets at minimum
+                        length alone, together and one aclk cycle
+                        apart
+test=registers          every word address, aliases of address bits   7.1, 7.2
+                        1:0, writes to read-only and unmapped
+                        addresses, INJECT fields, address and data
+                        skew, a write and a read held together, slow
+                        response takers, counters, PERF_CLEAR,
+                        BANK_WAITS, STREAM_STATE with a stalled sink
+test=review             findings R1, R3 and R7, in-place accumulate   3.3, 4.6,
+                        through an engine holding two rows, on a      findings R1, R3,
+                        tile shorter than the op, and no exception    R7
+                        on a tile whose rows repeat
+test=handshake          each reset alone in each of 32 clk cycles of  6.3, finding R2
+                        a write of INJECT and a read of ID, with an
+                        odd and an even number of accesses before
+test=random +seed=1     random ops on all tiles with random entries,  3, 4, 5
+                        invalid ops, poisoned beats, backpressure
+                        and register reads
+test=random +seed=7     the same with another seed                    3, 4, 5
+======================  ============================================  ==================
+
+Each finding of the design review is covered as its cover line asks,
+where the bench can cover it. The mapping is given below.
+
+=======  =================================================================
+Finding  Cover in the bench
+=======  =================================================================
+R1       test=review reads rows 3, 11 and 19 of bank 3 at twelve offsets
+         against a stride-8 load of the same rows, so that reads meet
+         drains and refills of the queue, and checks each row against its
+         versions and the model
+R2       test=handshake and test=resets, with the check that INJECT is
+         never armed without a write and that no access is invented,
+         repeated or lost
+R3       test=review runs an OPERAND tile and back-to-back RESULT tiles,
+         all of stride 8 in bank 3, and asserts that operand rows come at
+         most two cycles apart and the first within nine cycles
+R4       test=ecc flips the poison bit alone and with a data bit, and
+         carries a poisoned row through operand, result and store
+R5, R6   layout items, covered by the runs recorded in runs/
+R7       test=review drives the failing traffic (store losing bank 3 to
+         operand reads with a queue-full cycle inside the run) and
+         compares with the model of this revision, in which the store
+         keeps losing. The B0 priority rule is not in the interface
+         definition, so its check comes with the B0 model.
+R8       test=order queues STORE ops behind a stalled sink, sends a CONFIG
+         of their tile, and checks that the queued ops read the old rows
+R9, R10  layout items, covered by the runs recorded in runs/
+=======  =================================================================
+
+4 Dot-product workload
+======================
+
+4.1 Kernel
+----------
+
+The workload is a weight-stationary blocked product Y = X W in each of the
+two threads. The matrix engine holds one 16 x 16 weight block W, loaded
+through the operand stream, and turns every operand row of an X block into
+one result row of the matching Y block. X blocks are loaded from memory,
+streamed through the engine, and the finished Y blocks are stored, so the
+four streams run together on both threads. Each thread runs 48 steps in
+six block columns of eight steps, and the weight block changes with each
+block column.
+
+4.2 Tiles and placement
+-----------------------
+
+Every tile has 16 rows of 64 bytes. Thread 0 places its tiles one after
+another with stride 1, and thread 1 interleaves its double buffers with
+stride 4, so both threads share all eight banks. The tile numbers are
+``{thread, index}``.
+
+=====  ======  =========================  =========================
+Index  Tile    Thread 0 base, stride      Thread 1 base, stride
+=====  ======  =========================  =========================
+0      X0      0, 1                       256, 4
+1      X1      16, 1                      257, 4
+2      Y0      32, 1                      258, 4
+3      Y1      48, 1                      259, 4
+4      W0      64, 1                      320, 4
+5      W1      80, 1                      321, 4
+=====  ======  =========================  =========================
+
+4.3 Op program
+--------------
+
+Every stream op moves 16 rows. The twelve CONFIG ops come first, then
+LOAD W0 and LOAD X0 of each thread. Step s of a thread, with c = s mod 2,
+n = 1 - c and w = (s / 8) mod 2, then sends the ops below in this order.
+
+1. OPERAND W\ :sub:`w` into the engine, when s mod 8 is 0.
+2. LOAD W\ :sub:`1-w`, the next block column's weights, when s mod 8 is 4
+   and a next block column exists.
+3. LOAD X\ :sub:`n`, the next input block, unless s is the last step.
+4. OPERAND X\ :sub:`c`, whose rows feed the engine.
+5. RESULT Y\ :sub:`c`, whose beats come from the engine.
+6. STORE Y\ :sub:`n`, the previous step's output, unless s is 0.
+
+Step s of thread 0 is followed by step s of thread 1. A final STORE of
+each thread writes out its last Y block. The tag of an op of step s is
+(2s + thread) mod 16. The program moves 6,528 rows, 3,264 for each thread.
+
+4.4 Sources and sinks
+---------------------
+
+The tile-op source offers its next op in every cycle. The load source
+offers the next beat of its queue, but before each new beat it waits one
+cycle with a probability of 1/16, drawn from the run's seed. The store
+sink is ready in each cycle with a probability of 15/16. The engine takes
+an operand row while it holds fewer than eight rows, turns row r into a
+result row (each 32-bit word plus 0x01010101, poison kept) and offers it on
+the result stream four cycles after the operand row was taken, in order.
+Weight rows are taken without a result. Beat data is random, and inputs
+hold their values while not valid, so the run gives the activity of a
+real kernel for power.
+
+4.5 Window and figure
+---------------------
+
+The first 1,024 and the last 1,024 row moves are warm-up and drain. The
+window opens in the cycle in which the 1,024th row move is counted and
+closes in the cycle in which the 5,504th is counted. A row move is a
+handshake on any of the four stream ports. The figure is the number of
+row moves in the window divided by the cycles of the window, printed as
+``FIGURE row_moves_per_cycle X.XXX``. The run also prints the window as
+``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` for the power
+analysis, and the rows of each stream in the window.
+
+The requirement is 3.4 row moves per cycle at WQ_DEPTH 2 and 3.2 at
+WQ_DEPTH 1. A build of the same bench with ``+define+TRF_WQ_DEPTH=1``
+prints the figure at depth 1. It is run outside the sign-off bench.
+
+5 Results
+=========
+
+The runs below were made with the RTL and the model in the checkout, at
+the WQ_DEPTH that ``rtl/trf_defines.vh`` set (3), with the design's file
+list of section 1.2. Verilator and the event-driven simulator gave the same
+result and the same failing cycle for every run, and the bench check of the
+sign-off command gave the same results. Each run took under 0.4 s in
+Verilator.
+
+==================  ======================================================
+Run                 Result
+==================  ======================================================
+test=workload       pass, 2,179 cycles
+test=streams        fail in cycle 2026, ``sts_error`` design 0, model 1
+test=tiles          fail in cycle 2610, ``sts_error`` design 0, model 1
+test=order          fail in cycle 1999, ``sts_error`` design 0, model 1
+test=ecc            fail in cycle 1184, ``sts_error`` design 0, model 1
+test=resets         fail in cycle 149, AXI ready high while the clk domain
+                    is in reset
+test=registers      pass, 12,089 cycles
+test=review         pass, 1,602 cycles
+test=handshake      fail in cycle 123, AXI ready high while the clk domain
+                    is in reset
+test=random seed 1  fail in cycle 379, ``sts_error`` design 0, model 1
+test=random seed 7  fail in cycle 135, ``sts_error`` design 0, model 1
+==================  ======================================================
+
+Two differences cause every failure. The failing runs stay in and are
+listed in ``tb/pending``.
+
+``sts_error`` rises one cycle later in the design than in the model, both
+after a dropped op sets OP_ERROR and after a poisoned row sets
+UNCORRECTABLE. In the trace of test=tiles below, a LOAD op with a row count
+of 0 is accepted in cycle 2608. The model raises ``sts_error`` in cycle 2610
+and the design in cycle 2611 (fields cut, D is the design and M the model).
+The interface definition does not give the cycle in which ERR_STATUS
+changes, so that cycle must be fixed there before either side is changed.
+
+::
+
+   trace 2608 rst 1 tile v1 op1 t9 r0 D1 M1 | ... err D0 M0
+   trace 2609 rst 1 tile v1 op2 t9 r17 D0 M0 | ... err D0 M0
+   trace 2610 rst 1 tile v1 op2 t9 r17 D1 M1 | ... err D0 M1
+   trace 2611 rst 1 tile v1 op3 t9 r31 D0 M0 | ... err D1 M1
+
+The AXI4-Lite slave takes ``rst_n`` one aclk edge later than section 6.3
+states. In test=resets, ``rst_n`` is first sampled low by the aclk edge of
+cycle 149 and AWREADY is still high in that aclk cycle. In test=handshake
+a read of ID is accepted in the aclk cycle of cycle 617, the aclk edge of
+cycle 621 samples ``rst_n`` low with no response given, and the design
+answers OKAY with the ID in cycle 623 where SLVERR is due.
+
+::
+
+   trace 617 aclk aresetn 1 aw 01 w 01 b 01 0 ar 11 r 01 0 00000000
+   trace 621 aclk aresetn 1 aw 01 w 01 b 01 0 ar 00 r 01 0 00000000
+   trace 623 aclk aresetn 1 aw 00 w 00 b 01 0 ar 00 r 11 0 54524601
+
+A scratch copy of the bench, not part of the project, took the slave's
+view of ``rst_n`` from the clk edge before each aclk edge and left
+``sts_error`` uncompared. With it every run passed in Verilator, from
+time-0 states of zeros, all ones and three random draws.
+
+The workload figure is given below for each write-queue depth. The design
+and the model gave the same figure at each depth.
+
+=========  ======  ===========  ================================
+WQ_DEPTH   Figure  Requirement  Rows in window (ld, st, opnd, res)
+=========  ======  ===========  ================================
+1          2.989   3.2          1183, 1057, 1189, 1049
+2          3.366   3.4          1186, 1057, 1187, 1050
+3          3.306   none         1185, 1057, 1188, 1050
+=========  ======  ===========  ================================
+
+The figure misses the requirement at depths 1 and 2. At depth 2 the
+operand stream moves a row in 89% of the window's cycles, and the store
+and result streams in 79%.
+
+Each check of section 2 was seen to fail once on a bad input. A scratch
+stand-in design, the model behind a small AXI4-Lite slave, was given
+planted faults (a flipped store and operand data bit, a lost and a wrong
+done tag, ``tile_ready`` high after a handshake, a wrong ``sts_busy``,
+``ld_ready`` high in reset, AWREADY high in the aclk cycle after
+``aresetn``, SLVERR with data and a repeated write response). The bench's
+own checks caught each of them with the model comparison off, and the
+model comparison caught each fault at a clk-domain port with it on. The
+latency, response-time and row-gap checks failed when their limits were
+cut to 7, 2 and 1 cycles, and the watchdog failed on a stand-in whose
+readies stayed low. The comparison of register values failed on counter
+reads while the bench was brought up, and the check of the clk reset at
+the slave fails on the design as described above.
+
+Gate-level runs, coverage and mutants are left to the sign-off command and
+were not run here. The wrap of the 32-bit counters is not reached by any
+run.
