@@ -11,7 +11,8 @@ Majorca-TRF design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it, by working concrete cases through it. A
-second reading of the plan and the requirements added cases C1 to C4. Every
+second reading of the plan and the requirements added cases C1 to C4, and
+the first measurement of the workload added C5. Every
 finding below was accepted and the plan or the interface definition was
 changed. The table gives the failing case, its severity, the fix and the
 test or run that covers it.
@@ -135,3 +136,15 @@ test or run that covers it.
        check bits to all 64 entries, and the tile and write ports stay
        closed until cycle R+72.
      - bench run ``test=ordering`` (read of unwritten rows)
+   * - C5
+     - The dot-product workload (verification document, section 4) moved
+       3.306 rows a cycle against 3.4. Its store and operand generators
+       stood idle in about 200 of 1,355 measured cycles, each waiting for
+       the whole LOAD or RESULT op that filled its tile to complete.
+     - major
+     - Every ordered pair of ops on one tile, not only RESULT behind
+       OPERAND, follows row by row when no CONFIG between them changed the
+       tile's base, stride or rows and the tile's rows do not repeat. The
+       workload then moves 3.403 rows a cycle at a queue depth of two.
+     - bench runs ``test=workload`` and ``test=order``; Murphi interlock
+       model (open: it still checks the RESULT-behind-OPERAND case alone)

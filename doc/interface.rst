@@ -192,19 +192,19 @@ were accepted.
 ---------------------
 
 Ops on one tile are ordered by acceptance when either of them writes (LOAD
-or RESULT): the later op starts only once the earlier one has completed.
-Two reading ops on one tile are not ordered.
+or RESULT). Two reading ops on one tile are not ordered.
 
-One pair is excepted, so that a matrix engine can accumulate in place
-(C += A x B) while it streams. A RESULT op R may start while an earlier
-OPERAND op P on the same tile is still running if no CONFIG accepted
-between them changed the tile's base, stride or rows, and the tile's own
-rows do not repeat (no two of
-its rows 0 to rows-1 map to one pool row). R's row r is then issued only
-after P has issued its row r, or once P has issued all its rows. Rows of
-a tile repeat exactly when stride is 0 and rows is 2 or more, stride is a
-multiple of 256 and rows is 3 or more, a multiple of 128 and rows 5 or
-more, or a multiple of 64 and rows 9 or more.
+A later op X follows an earlier op Y that it must be ordered after row by
+row, if no CONFIG accepted between them changed the tile's base, stride or
+rows, and the tile's own rows do not repeat (no two of its rows 0 to
+rows-1 map to one pool row). X may then start while Y is still running,
+and X's row r is issued only after Y has issued its row r, or once Y has
+issued all its rows. Otherwise X starts only once Y has completed. Row by
+row order lets a matrix engine accumulate in place (C += A x B) while it
+streams, and lets a tile be read while it is still being loaded or written
+back. Rows of a tile repeat exactly when stride is 0 and rows is 2 or
+more, stride is a multiple of 256 and rows is 3 or more, a multiple of 128
+and rows 5 or more, or a multiple of 64 and rows 9 or more.
 
 Ops on different tiles are never ordered, even where their pool rows
 overlap. Overlap includes the rows that an accepted, uncompleted op copied
@@ -252,11 +252,12 @@ The candidate starts in cycle t, and is in the generator from edge t+1, if
 both of these hold in cycle t:
 
 * the generator is idle, or issues the last row of its op in cycle t;
-* for every op accepted before the candidate that it must follow
-  (section 3.3), that op has completed before cycle t.
+* for every op accepted before the candidate that it must follow, and does
+  not follow row by row (section 3.3), that op has completed before cycle
+  t.
 
-A candidate excepted by section 3.3 starts without waiting for its OPERAND
-op, and its rows then wait as section 4.3 says.
+A candidate that follows earlier ops row by row starts without waiting for
+them, and its rows then wait as section 4.3 says.
 
 4.3 Row issue
 -------------
@@ -272,8 +273,9 @@ has the resource for it in cycle t:
 * LOAD and RESULT need a beat waiting in the stream's input skid
   (section 4.4);
 * STORE and OPERAND need a credit (section 4.5);
-* a RESULT row that waits on an OPERAND op (section 3.3) needs that op to
-  have issued row r in a cycle before t, or all of its rows.
+* a row of an op that follows an earlier op row by row (section 3.3) needs
+  that op to have issued its row r in a cycle before t, or all of its
+  rows.
 
 A zero row that is requested is issued in the same cycle, without a bank. A
 bank row that is requested is issued when its bank grants it in that cycle
@@ -453,13 +455,15 @@ Each reset is registered into the other domain, and either clears the
 state of the register handshake on both sides, so that no access is
 invented or repeated.
 
-While the clk domain is in reset (from the first ``aclk`` edge that sees
-``rst_n`` low until the first ``aclk`` edge that sees it high again), the
-slave holds AWREADY, WREADY and ARREADY low. An access accepted and not yet
-answered when the slave sees the clk reset is answered once, with SLVERR
-and read data zero, and its write may or may not have taken effect before
-the reset cleared it. A response already valid is held until it is taken.
-Only ``aresetn`` clears an accepted access or a response.
+The slave sees the clk reset from the first ``aclk`` edge after a ``clk``
+edge that samples ``rst_n`` low, until the first ``aclk`` edge after a
+``clk`` edge that samples it high again. In that time it holds AWREADY,
+WREADY and ARREADY low. An accepted access whose result has not come back
+from the clk side before the first ``aclk`` edge at which the slave sees
+the clk reset is answered once, with SLVERR and read data zero, and its
+write may or may not have taken effect before the reset cleared it. A
+response already valid is held until it is taken. Only ``aresetn`` clears
+an accepted access or a response.
 
 While only ``aresetn`` is low, the streams go on unchanged.
 

@@ -181,10 +181,11 @@ test=tiles              rows never written read zero without error,   3.1, 3.2, 
                         511, pool wrap, op row counts against tile
                         rows, dropped ops and OP_ERROR, overlapping
                         tiles ordered and unordered
-test=order              interlock of a write after a read and a read  3.2, 3.3,
-                        after a write, unordered readers, RESULT      finding R8
-                        behind OPERAND with another copy of the
-                        entry, CONFIG behind a queued op, pool rows
+test=order              row by row order of a read after a write and  3.2, 3.3,
+                        a write after a read, whole-op order on a     finding R8
+                        tile whose rows repeat, unordered readers,
+                        RESULT behind OPERAND with another copy of
+                        the entry, CONFIG behind a queued op, pool rows
                         handed to another tile after the
                         completions, an uncompleted op on its old
                         copy, overlapping tiles at random

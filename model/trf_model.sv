@@ -268,11 +268,11 @@ module trf_model #(
            (copy.stride[5:0] == 6'd0  && copy.rows >= 5'd9);
   endfunction
 
-  // A RESULT op that may run behind this OPERAND op on its tile: no CONFIG
+  // A later op follows an earlier one on its tile row by row when no CONFIG
   // between them changed the tile's base, stride or rows
-  function automatic logic in_place(input logic [31:0] operand_changes, input entry_t result_copy,
-                                    input logic [31:0] result_changes);
-    return operand_changes == result_changes && !rows_repeat(result_copy);
+  function automatic logic follows_row_by_row(input logic [31:0] earlier_changes, input entry_t later_copy,
+                                              input logic [31:0] later_changes);
+    return earlier_changes == later_changes && !rows_repeat(later_copy);
   endfunction
 
   // ==========================================================================
@@ -411,20 +411,20 @@ module trf_model #(
     for (int x = 0; x < OP_SLOTS; x++) begin
       if (op_live[x] && op_table[x].number < number && op_table[x].tile == tile &&
           (is_write(int'(op_table[x].stream)) || is_write(stream)) &&
-          !(int'(op_table[x].stream) == OPERAND && stream == RESULT &&
-            in_place(op_table[x].changes, copy, changes)))
+          !follows_row_by_row(op_table[x].changes, copy, changes))
         return 1'b1;
     end
     return 1'b0;
   endfunction
 
-  // Row r of an in-place RESULT op waits for every OPERAND op ahead of it
-  function automatic logic operands_ahead(input int slot, input logic [4:0] row);
+  // Row r of an op waits for every earlier op on its tile that it follows
+  // row by row
+  function automatic logic rows_ahead_issued(input int slot, input logic [4:0] row);
     for (int x = 0; x < OP_SLOTS; x++) begin
-      if (op_live[x] && int'(op_table[x].stream) == OPERAND &&
-          op_table[x].number < op_table[slot].number &&
+      if (op_live[x] && op_table[x].number < op_table[slot].number &&
           op_table[x].tile == op_table[slot].tile &&
-          in_place(op_table[x].changes, op_table[slot].copy, op_table[slot].changes) &&
+          (is_write(int'(op_table[x].stream)) || is_write(int'(op_table[slot].stream))) &&
+          follows_row_by_row(op_table[x].changes, op_table[slot].copy, op_table[slot].changes) &&
           !(op_table[x].issued > row || op_table[x].issued == op_table[x].count))
         return 1'b0;
     end
@@ -711,8 +711,7 @@ module trf_model #(
             has_resource = skid_count[s] != 0;
           else
             has_resource = ret_count[s] < CREDITS;
-          if (s == RESULT)
-            has_resource = has_resource && operands_ahead(slot, row);
+          has_resource = has_resource && rows_ahead_issued(slot, row);
           if (has_resource) begin
             pool         = pool_row(op_table[slot].copy, row);
             request[s]   = 1'b1;

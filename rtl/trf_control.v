@@ -157,19 +157,19 @@ module trf_control (
     wire [3:0]  generator_last;
     wire [3:0]  complete;
     wire [19:0] done_seq;
-    wire [4:0]  opnd_issue_seq;
+    wire [19:0] issue_seq;
     wire [3:0]  order_valid;
     wire [19:0] order_seq;
-    wire        chase_valid;
-    wire [4:0]  chase_seq;
-    wire        chase_done;
+    wire [3:0]  chase_valid;
+    wire [19:0] chase_seq;
+    wire [3:0]  chase_done;
 
-    wire opnd_finish = issue[OPND] & generator_last[OPND];
+    wire [3:0] finish = issue & generator_last;
 
-    assign complete[LD]   = issue[LD] & generator_last[LD];
+    assign complete[LD]   = finish[LD];
     assign complete[ST]   = st_take_last;
     assign complete[OPND] = opnd_take_last;
-    assign complete[RES]  = issue[RES] & generator_last[RES];
+    assign complete[RES]  = finish[RES];
 
     trf_interlock u_interlock (
         .clk            (clk),
@@ -185,9 +185,9 @@ module trf_control (
         .entry_stride   (entry_stride),
         .number         (leave),
         .complete       (complete),
-        .opnd_finish    (opnd_finish),
+        .finish         (finish),
         .done_seq       (done_seq),
-        .opnd_issue_seq (opnd_issue_seq),
+        .issue_seq      (issue_seq),
         .order_valid    (order_valid),
         .order_seq      (order_seq),
         .chase_valid    (chase_valid),
@@ -200,7 +200,7 @@ module trf_control (
     // ------------------------------------------------------------------------
 
     wire [3:0]  start;
-    wire [3:0]  generator_free = ~generator_active | (issue & generator_last);
+    wire [3:0]  generator_free = ~generator_active | finish;
     wire [7:0]  queue_count;
     wire [3:0]  generator_bank_row;
     wire [11:0] generator_bank;
@@ -209,31 +209,32 @@ module trf_control (
     wire [27:0] generator_bytes;
     wire [15:0] generator_tag;
     wire [15:0] generator_row;
-    wire        res_chase_ok;
+    wire [3:0]  chase_ok;
 
     wire [3:0] op_last_row = op_rows[3:0] - 4'd1;
 
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_stream
-            wire [3:0] candidate_tag;
-            wire [6:0] candidate_bytes;
-            wire [4:0] candidate_rows;
-            wire [3:0] candidate_last_row;
-            wire [8:0] candidate_base;
-            wire [8:0] candidate_stride;
-            wire       candidate_chase_valid;
-            wire [4:0] candidate_chase_seq;
-            wire       candidate_chase_done;
-            wire       chase_ok;
+            wire [3:0]  candidate_tag;
+            wire [6:0]  candidate_bytes;
+            wire [4:0]  candidate_rows;
+            wire [3:0]  candidate_last_row;
+            wire [8:0]  candidate_base;
+            wire [8:0]  candidate_stride;
+            wire [3:0]  candidate_chase_valid;
+            wire [19:0] candidate_chase_seq;
+            wire [3:0]  candidate_chase_done;
 
-            // STORE and OPERAND ops follow only the writers of their tile
+            // STORE and OPERAND ops follow only the writers of their tile.
+            // An op of the same stream is followed row by row in the
+            // generator itself, which starts the next op without a gap.
             localparam [3:0] ORDER_MASK = ((s == ST) || (s == OPND)) ? 4'b1001 : 4'b1111;
-            localparam       CHASE      = (s == RES) ? 1 : 0;
+            localparam [3:0] ROW_MASK   = ORDER_MASK & ~(4'b0001 << s);
 
             trf_op_queue #(
                 .ORDER_MASK (ORDER_MASK),
-                .CHASE      (CHASE)
+                .ROW_MASK   (ROW_MASK)
             ) u_queue (
                 .clk                   (clk),
                 .rst_n                 (rst_n),
@@ -251,8 +252,8 @@ module trf_control (
                 .in_chase_done         (chase_done),
                 .complete              (complete),
                 .done_seq              (done_seq),
-                .opnd_finish           (opnd_finish),
-                .opnd_issue_seq        (opnd_issue_seq),
+                .finish                (finish),
+                .issue_seq             (issue_seq),
                 .generator_free        (generator_free[s]),
                 .leave                 (leave[s]),
                 .start                 (start[s]),
@@ -269,7 +270,7 @@ module trf_control (
             );
 
             trf_row_gen #(
-                .CHASE (CHASE)
+                .ROW_MASK (ROW_MASK)
             ) u_generator (
                 .clk               (clk),
                 .rst_n             (rst_n),
@@ -284,11 +285,12 @@ module trf_control (
                 .start_chase_seq   (candidate_chase_seq),
                 .start_chase_done  (candidate_chase_done),
                 .issue             (issue[s]),
-                .opnd_active       (generator_active[OPND]),
-                .opnd_issue_seq    (opnd_issue_seq),
-                .opnd_row          (generator_row[OPND*4 +: 4]),
-                .opnd_finish       (opnd_finish),
-                .opnd_start        (start[OPND]),
+                .other_active      (generator_active),
+                .other_issue_seq   (issue_seq),
+                .other_row         (generator_row),
+                .other_issue       (issue),
+                .other_finish      (finish),
+                .other_start       (start),
                 .active            (generator_active[s]),
                 .bank_row          (generator_bank_row[s]),
                 .last              (generator_last[s]),
@@ -298,12 +300,8 @@ module trf_control (
                 .bytes             (generator_bytes[s*7 +: 7]),
                 .tag               (generator_tag[s*4 +: 4]),
                 .row               (generator_row[s*4 +: 4]),
-                .chase_ok          (chase_ok)
+                .chase_ok          (chase_ok[s])
             );
-
-            if (s == RES) begin : g_res_chase
-                assign res_chase_ok = chase_ok;
-            end
         end
     endgenerate
 
@@ -313,10 +311,10 @@ module trf_control (
 
     wire [3:0] ready;
 
-    assign ready[LD]   = ld_beat_avail;
-    assign ready[ST]   = st_credit_avail;
-    assign ready[OPND] = opnd_credit_avail;
-    assign ready[RES]  = res_beat_avail & res_chase_ok;
+    assign ready[LD]   = ld_beat_avail & chase_ok[LD];
+    assign ready[ST]   = st_credit_avail & chase_ok[ST];
+    assign ready[OPND] = opnd_credit_avail & chase_ok[OPND];
+    assign ready[RES]  = res_beat_avail & chase_ok[RES];
 
     trf_arbiter u_arbiter (
         .clk            (clk),

@@ -3,5 +3,5 @@
 // ============================================================================
 
 `ifndef TRF_WQ_DEPTH
-`define TRF_WQ_DEPTH 3
+`define TRF_WQ_DEPTH 2
 `endif

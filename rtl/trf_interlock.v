@@ -18,16 +18,16 @@ module trf_interlock (
 
     input  wire [3:0]  number,
     input  wire [3:0]  complete,
-    input  wire        opnd_finish,
+    input  wire [3:0]  finish,
 
     output wire [19:0] done_seq,
-    output wire [4:0]  opnd_issue_seq,
+    output wire [19:0] issue_seq,
 
     output wire [3:0]  order_valid,
     output wire [19:0] order_seq,
-    output wire        chase_valid,
-    output wire [4:0]  chase_seq,
-    output wire        chase_done
+    output wire [3:0]  chase_valid,
+    output wire [19:0] chase_seq,
+    output wire [3:0]  chase_done
 );
 
     localparam LD   = 0;
@@ -41,9 +41,11 @@ module trf_interlock (
 
     // Ops of one stream are numbered, complete and finish issuing in order,
     // so a counter of each event gives the number of the op it concerns.
+    // LOAD and RESULT ops complete as they finish issuing, so their
+    // completion counter is also their issue counter.
     wire [19:0] next_seq;
     wire [19:0] done_count;
-    reg  [4:0]  opnd_issued;
+    wire [19:0] issued_count;
 
     genvar stream;
     generate
@@ -67,19 +69,27 @@ module trf_interlock (
 
             assign next_seq[stream*5 +: 5]   = numbered;
             assign done_count[stream*5 +: 5] = completed;
+
+            if ((stream == ST) || (stream == OPND)) begin : g_reader
+                reg [4:0] issued;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        issued <= 5'd0;
+                    end else if (finish[stream]) begin
+                        issued <= issued + 5'd1;
+                    end
+                end
+
+                assign issued_count[stream*5 +: 5] = issued;
+            end else begin : g_writer
+                assign issued_count[stream*5 +: 5] = completed;
+            end
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            opnd_issued <= 5'd0;
-        end else if (opnd_finish) begin
-            opnd_issued <= opnd_issued + 5'd1;
-        end
-    end
-
-    assign done_seq       = done_count;
-    assign opnd_issue_seq = opnd_issued;
+    assign done_seq  = done_count;
+    assign issue_seq = issued_count;
 
     wire [4:0] number_seq = op_stream[LD]   ? next_seq[LD*5 +: 5]
                           : op_stream[ST]   ? next_seq[ST*5 +: 5]
@@ -90,8 +100,8 @@ module trf_interlock (
     // Entry change by CONFIG
     // ------------------------------------------------------------------------
 
-    // Only base, stride and rows decide whether an OPERAND op and a later
-    // RESULT op copied the same entry, so a change of bytes alone is ignored.
+    // Only base, stride and rows decide whether two ops copied the same
+    // entry, so a change of bytes alone is ignored.
     wire config_change = op_config
                        & ((op_rows != entry_rows) | (op_base != entry_base) | (op_stride != entry_stride));
 
@@ -99,8 +109,8 @@ module trf_interlock (
     // Repeating tile rows
     // ------------------------------------------------------------------------
 
-    // Kept beside the table and written with it, so the RESULT exception
-    // needs no arithmetic on the entry read in the same cycle.
+    // Kept beside the table and written with it, so row by row order needs
+    // no arithmetic on the entry read in the same cycle.
     wire config_repeats = ((op_stride == 9'd0) & (op_rows >= 5'd2))
                         | ((op_stride[7:0] == 8'd0) & (op_rows >= 5'd3))
                         | ((op_stride[6:0] == 7'd0) & (op_rows >= 5'd5))
@@ -120,90 +130,59 @@ module trf_interlock (
     // Per-tile youngest uncompleted op of each stream
     // ------------------------------------------------------------------------
 
-    // OPERAND ops are split into those that copied the entry as it stands
-    // (current) and those accepted before its last change (stale). A CONFIG
-    // that restores an earlier entry leaves the older ops stale, which is
-    // the cheap side of the rule: the RESULT op then waits for completion.
-    wire [15:0]     has_ld;
-    wire [15:0]     has_st;
-    wire [15:0]     has_current;
-    wire [15:0]     has_stale;
-    wire [15:0]     has_res;
-    wire [16*5-1:0] seq_ld;
-    wire [16*5-1:0] seq_st;
-    wire [16*5-1:0] seq_current;
-    wire [16*5-1:0] seq_stale;
-    wire [16*5-1:0] seq_res;
+    // Ops are split into those that copied the entry as it stands (current)
+    // and those accepted before its last change (stale). A CONFIG that
+    // restores an earlier entry still leaves the older ops stale, because
+    // a change came between. Stale ops complete before the current ones of
+    // their stream, so the youngest of each kind is enough.
+    wire [4*16-1:0]   has_current;
+    wire [4*16-1:0]   has_stale;
+    wire [4*16*5-1:0] seq_current;
+    wire [4*16*5-1:0] seq_stale;
 
     genvar tile;
     generate
-        for (tile = 0; tile < 16; tile = tile + 1) begin : g_tile
-            reg       ld_valid;
-            reg       st_valid;
-            reg       current_valid;
-            reg       stale_valid;
-            reg       res_valid;
-            reg [4:0] ld_seq;
-            reg [4:0] st_seq;
-            reg [4:0] current_seq;
-            reg [4:0] stale_seq;
-            reg [4:0] res_seq;
+        for (stream = 0; stream < 4; stream = stream + 1) begin : g_stream
+            wire [4:0] done_now = done_count[stream*5 +: 5];
 
-            wire here = op_tile_select[tile];
+            for (tile = 0; tile < 16; tile = tile + 1) begin : g_tile
+                reg       current_valid;
+                reg       stale_valid;
+                reg [4:0] current_seq;
+                reg [4:0] stale_seq;
 
-            // completions clear
-            wire ld_left      = ld_valid      & ~(complete[LD]   & (ld_seq      == done_count[LD*5 +: 5]));
-            wire st_left      = st_valid      & ~(complete[ST]   & (st_seq      == done_count[ST*5 +: 5]));
-            wire current_left = current_valid & ~(complete[OPND] & (current_seq == done_count[OPND*5 +: 5]));
-            wire stale_left   = stale_valid   & ~(complete[OPND] & (stale_seq   == done_count[OPND*5 +: 5]));
-            wire res_left     = res_valid     & ~(complete[RES]  & (res_seq     == done_count[RES*5 +: 5]));
+                wire here   = op_tile_select[tile];
+                wire enter  = here & number[stream];
+                wire change = here & config_change;
 
-            wire change = here & config_change;
+                // completions clear
+                wire current_left = current_valid & ~(complete[stream] & (current_seq == done_now));
+                wire stale_left   = stale_valid   & ~(complete[stream] & (stale_seq   == done_now));
 
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    ld_valid      <= 1'b0;
-                    st_valid      <= 1'b0;
-                    current_valid <= 1'b0;
-                    stale_valid   <= 1'b0;
-                    res_valid     <= 1'b0;
-                end else begin
-                    ld_valid      <= ld_left | (here & number[LD]);
-                    st_valid      <= st_left | (here & number[ST]);
-                    current_valid <= (current_left & ~change) | (here & number[OPND]);
-                    stale_valid   <= stale_left | (current_left & change);
-                    res_valid     <= res_left | (here & number[RES]);
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        current_valid <= 1'b0;
+                        stale_valid   <= 1'b0;
+                    end else begin
+                        current_valid <= (current_left & ~change) | enter;
+                        stale_valid   <= stale_left | (current_left & change);
+                    end
                 end
+
+                always @(posedge clk) begin
+                    if (enter) begin
+                        current_seq <= number_seq;
+                    end
+                    if (current_left & change) begin
+                        stale_seq <= current_seq;
+                    end
+                end
+
+                assign has_current[stream*16 + tile]           = current_valid;
+                assign has_stale[stream*16 + tile]             = stale_valid;
+                assign seq_current[(stream*16 + tile)*5 +: 5] = current_seq;
+                assign seq_stale[(stream*16 + tile)*5 +: 5]   = stale_seq;
             end
-
-            always @(posedge clk) begin
-                if (here & number[LD]) begin
-                    ld_seq <= number_seq;
-                end
-                if (here & number[ST]) begin
-                    st_seq <= number_seq;
-                end
-                if (here & number[OPND]) begin
-                    current_seq <= number_seq;
-                end
-                if (current_left & change) begin
-                    stale_seq <= current_seq;
-                end
-                if (here & number[RES]) begin
-                    res_seq <= number_seq;
-                end
-            end
-
-            assign has_ld[tile]              = ld_valid;
-            assign has_st[tile]              = st_valid;
-            assign has_current[tile]         = current_valid;
-            assign has_stale[tile]           = stale_valid;
-            assign has_res[tile]             = res_valid;
-            assign seq_ld[tile*5 +: 5]       = ld_seq;
-            assign seq_st[tile*5 +: 5]       = st_seq;
-            assign seq_current[tile*5 +: 5]  = current_seq;
-            assign seq_stale[tile*5 +: 5]    = stale_seq;
-            assign seq_res[tile*5 +: 5]      = res_seq;
         end
     endgenerate
 
@@ -223,42 +202,35 @@ module trf_interlock (
         end
     endfunction
 
-    wire       tile_has_ld      = |(has_ld & op_tile_select);
-    wire       tile_has_st      = |(has_st & op_tile_select);
-    wire       tile_has_current = |(has_current & op_tile_select);
-    wire       tile_has_stale   = |(has_stale & op_tile_select);
-    wire       tile_has_res     = |(has_res & op_tile_select);
-    wire [4:0] tile_seq_ld      = pick_seq(seq_ld, op_tile_select);
-    wire [4:0] tile_seq_st      = pick_seq(seq_st, op_tile_select);
-    wire [4:0] tile_seq_current = pick_seq(seq_current, op_tile_select);
-    wire [4:0] tile_seq_stale   = pick_seq(seq_stale, op_tile_select);
-    wire [4:0] tile_seq_res     = pick_seq(seq_res, op_tile_select);
-
     wire repeat_rows = |(repeats & op_tile_select);
+    wire writer      = op_stream[LD] | op_stream[RES];
 
-    // RESULT behind an OPERAND op of the same copy
-    wire excepted = op_stream[RES] & ~repeat_rows & tile_has_current;
+    generate
+        for (stream = 0; stream < 4; stream = stream + 1) begin : g_order
+            wire       tile_has_current = |(has_current[stream*16 +: 16] & op_tile_select);
+            wire       tile_has_stale   = |(has_stale[stream*16 +: 16] & op_tile_select);
+            wire [4:0] tile_seq_current = pick_seq(seq_current[stream*80 +: 80], op_tile_select);
+            wire [4:0] tile_seq_stale   = pick_seq(seq_stale[stream*80 +: 80], op_tile_select);
 
-    wire writer          = op_stream[LD] | op_stream[RES];
-    wire follows_current = tile_has_current & ~excepted;
+            // readers follow readers in no order
+            wire ordered   = ((stream == LD) || (stream == RES)) ? 1'b1 : writer;
+            wire row_order = tile_has_current & ~repeat_rows;
+            wire whole_op  = tile_has_current & repeat_rows;
 
-    assign order_valid[LD]   = tile_has_ld;
-    assign order_valid[ST]   = writer & tile_has_st;
-    assign order_valid[OPND] = writer & (follows_current | tile_has_stale);
-    assign order_valid[RES]  = tile_has_res;
+            // The generator of a stream runs its ops in order, so a row by
+            // row dependence on the same stream needs no tracking.
+            assign order_valid[stream]       = ordered & (whole_op | tile_has_stale);
+            assign order_seq[stream*5 +: 5]  = whole_op ? tile_seq_current : tile_seq_stale;
+            assign chase_valid[stream]       = ordered & row_order & ~op_stream[stream];
+            assign chase_seq[stream*5 +: 5]  = tile_seq_current;
 
-    assign order_seq[LD*5 +: 5]   = tile_seq_ld;
-    assign order_seq[ST*5 +: 5]   = tile_seq_st;
-    assign order_seq[OPND*5 +: 5] = follows_current ? tile_seq_current : tile_seq_stale;
-    assign order_seq[RES*5 +: 5]  = tile_seq_res;
+            // The op has issued all its rows when the issue counter is past
+            // it. At most eleven ops of a stream are uncompleted, so the
+            // distance never wraps into the upper half.
+            wire [4:0] issued_distance = issued_count[stream*5 +: 5] - tile_seq_current;
 
-    // The OPERAND op has issued all its rows when the issue counter is past
-    // it. At most eleven OPERAND ops are uncompleted, so the distance never
-    // wraps into the upper half.
-    wire [4:0] issued_distance = opnd_issued - tile_seq_current;
-
-    assign chase_valid = excepted;
-    assign chase_seq   = tile_seq_current;
-    assign chase_done  = (issued_distance != 5'd0) & ~issued_distance[4];
+            assign chase_done[stream] = (issued_distance != 5'd0) & ~issued_distance[4];
+        end
+    endgenerate
 
 endmodule

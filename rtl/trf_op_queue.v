@@ -4,7 +4,7 @@
 
 module trf_op_queue #(
     parameter ORDER_MASK = 4'b1111,
-    parameter CHASE      = 0
+    parameter ROW_MASK   = 4'b0000
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -18,14 +18,14 @@ module trf_op_queue #(
     input  wire [8:0]  in_stride,
     input  wire [3:0]  in_order_valid,
     input  wire [19:0] in_order_seq,
-    input  wire        in_chase_valid,
-    input  wire [4:0]  in_chase_seq,
-    input  wire        in_chase_done,
+    input  wire [3:0]  in_chase_valid,
+    input  wire [19:0] in_chase_seq,
+    input  wire [3:0]  in_chase_done,
 
     input  wire [3:0]  complete,
     input  wire [19:0] done_seq,
-    input  wire        opnd_finish,
-    input  wire [4:0]  opnd_issue_seq,
+    input  wire [3:0]  finish,
+    input  wire [19:0] issue_seq,
 
     input  wire        generator_free,
     output wire        leave,
@@ -38,9 +38,9 @@ module trf_op_queue #(
     output wire [3:0]  candidate_last_row,
     output wire [8:0]  candidate_base,
     output wire [8:0]  candidate_stride,
-    output wire        candidate_chase_valid,
-    output wire [4:0]  candidate_chase_seq,
-    output wire        candidate_chase_done
+    output wire [3:0]  candidate_chase_valid,
+    output wire [19:0] candidate_chase_seq,
+    output wire [3:0]  candidate_chase_done
 );
 
     // ------------------------------------------------------------------------
@@ -84,14 +84,21 @@ module trf_op_queue #(
 
     wire [37:0] in_fields = {in_tag, in_bytes, in_rows, in_last_row, in_base, in_stride};
     wire [75:0] slot_fields;
-    wire [1:0]  slot_chase;
-    wire [9:0]  slot_chase_seq;
-    wire [1:0]  slot_chase_done;
+    wire [7:0]  slot_chase;
+    wire [39:0] slot_chase_seq;
+    wire [7:0]  slot_chase_done;
+    wire [3:0]  in_chase_done_now;
 
-    wire in_chase_done_now = in_chase_done | (opnd_finish & (in_chase_seq == opnd_issue_seq));
+    genvar stream;
+    generate
+        for (stream = 0; stream < 4; stream = stream + 1) begin : g_in_chase
+            wire issued_now = finish[stream] & (in_chase_seq[stream*5 +: 5] == issue_seq[stream*5 +: 5]);
+
+            assign in_chase_done_now[stream] = in_chase_done[stream] | issued_now;
+        end
+    endgenerate
 
     genvar slot;
-    genvar stream;
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
             reg [37:0] fields;
@@ -143,39 +150,43 @@ module trf_op_queue #(
 
             assign slot_order_ok[slot] = ~|order_pending;
 
-            // RESULT chase of an OPERAND op
-            if (CHASE) begin : g_chase
-                reg       chase;
-                reg       chase_done;
-                reg [4:0] chase_seq;
+            // Row by row dependences. The flag tells that the op has issued
+            // all its rows, so the number is not compared after it wraps.
+            for (stream = 0; stream < 4; stream = stream + 1) begin : g_chase
+                if (ROW_MASK[stream]) begin : g_used
+                    reg       chase;
+                    reg       chase_done;
+                    reg [4:0] chase_seq;
 
-                wire chase_done_now = chase_done | (opnd_finish & (chase_seq == opnd_issue_seq));
+                    wire issued_now     = finish[stream] & (chase_seq == issue_seq[stream*5 +: 5]);
+                    wire chase_done_now = chase_done | issued_now;
 
-                always @(posedge clk) begin
-                    if (!rst_n) begin
-                        chase      <= 1'b0;
-                        chase_done <= 1'b0;
-                    end else if (write_slot[slot]) begin
-                        chase      <= in_chase_valid;
-                        chase_done <= in_chase_done_now;
-                    end else begin
-                        chase_done <= chase_done_now;
+                    always @(posedge clk) begin
+                        if (!rst_n) begin
+                            chase      <= 1'b0;
+                            chase_done <= 1'b0;
+                        end else if (write_slot[slot]) begin
+                            chase      <= in_chase_valid[stream];
+                            chase_done <= in_chase_done_now[stream];
+                        end else begin
+                            chase_done <= chase_done_now;
+                        end
                     end
-                end
 
-                always @(posedge clk) begin
-                    if (write_slot[slot]) begin
-                        chase_seq <= in_chase_seq;
+                    always @(posedge clk) begin
+                        if (write_slot[slot]) begin
+                            chase_seq <= in_chase_seq[stream*5 +: 5];
+                        end
                     end
-                end
 
-                assign slot_chase[slot]            = chase;
-                assign slot_chase_seq[slot*5 +: 5] = chase_seq;
-                assign slot_chase_done[slot]       = chase_done_now;
-            end else begin : g_no_chase
-                assign slot_chase[slot]            = 1'b0;
-                assign slot_chase_seq[slot*5 +: 5] = 5'd0;
-                assign slot_chase_done[slot]       = 1'b0;
+                    assign slot_chase[slot*4 + stream]               = chase;
+                    assign slot_chase_seq[(slot*4 + stream)*5 +: 5] = chase_seq;
+                    assign slot_chase_done[slot*4 + stream]          = chase_done_now;
+                end else begin : g_unused
+                    assign slot_chase[slot*4 + stream]               = 1'b0;
+                    assign slot_chase_seq[(slot*4 + stream)*5 +: 5] = 5'd0;
+                    assign slot_chase_done[slot*4 + stream]          = 1'b0;
+                end
             end
         end
     endgenerate
@@ -194,16 +205,12 @@ module trf_op_queue #(
     assign candidate_base     = candidate_fields[17:9];
     assign candidate_stride   = candidate_fields[8:0];
 
-    generate
-        if (CHASE) begin : g_candidate_chase
-            assign candidate_chase_valid = queued ? slot_chase[head] : in_chase_valid;
-            assign candidate_chase_seq   = queued ? slot_chase_seq[head*5 +: 5] : in_chase_seq;
-            assign candidate_chase_done  = queued ? slot_chase_done[head] : in_chase_done_now;
-        end else begin : g_candidate_no_chase
-            assign candidate_chase_valid = 1'b0;
-            assign candidate_chase_seq   = 5'd0;
-            assign candidate_chase_done  = 1'b0;
-        end
-    endgenerate
+    wire [3:0]  head_chase      = head ? slot_chase[7:4] : slot_chase[3:0];
+    wire [19:0] head_chase_seq  = head ? slot_chase_seq[39:20] : slot_chase_seq[19:0];
+    wire [3:0]  head_chase_done = head ? slot_chase_done[7:4] : slot_chase_done[3:0];
+
+    assign candidate_chase_valid = ROW_MASK & (queued ? head_chase : in_chase_valid);
+    assign candidate_chase_seq   = queued ? head_chase_seq : in_chase_seq;
+    assign candidate_chase_done  = ROW_MASK & (queued ? head_chase_done : in_chase_done_now);
 
 endmodule

@@ -3,40 +3,41 @@
 // ============================================================================
 
 module trf_row_gen #(
-    parameter CHASE = 0
+    parameter ROW_MASK = 4'b0000
 ) (
-    input  wire       clk,
-    input  wire       rst_n,
+    input  wire        clk,
+    input  wire        rst_n,
 
-    input  wire       start,
-    input  wire [3:0] start_tag,
-    input  wire [6:0] start_bytes,
-    input  wire [4:0] start_rows,
-    input  wire [3:0] start_last_row,
-    input  wire [8:0] start_base,
-    input  wire [8:0] start_stride,
-    input  wire       start_chase_valid,
-    input  wire [4:0] start_chase_seq,
-    input  wire       start_chase_done,
+    input  wire        start,
+    input  wire [3:0]  start_tag,
+    input  wire [6:0]  start_bytes,
+    input  wire [4:0]  start_rows,
+    input  wire [3:0]  start_last_row,
+    input  wire [8:0]  start_base,
+    input  wire [8:0]  start_stride,
+    input  wire [3:0]  start_chase_valid,
+    input  wire [19:0] start_chase_seq,
+    input  wire [3:0]  start_chase_done,
 
-    input  wire       issue,
+    input  wire        issue,
 
-    input  wire       opnd_active,
-    input  wire [4:0] opnd_issue_seq,
-    input  wire [3:0] opnd_row,
-    input  wire       opnd_finish,
-    input  wire       opnd_start,
+    input  wire [3:0]  other_active,
+    input  wire [19:0] other_issue_seq,
+    input  wire [15:0] other_row,
+    input  wire [3:0]  other_issue,
+    input  wire [3:0]  other_finish,
+    input  wire [3:0]  other_start,
 
-    output reg        active,
-    output reg        bank_row,
-    output reg        last,
-    output wire [2:0] bank,
-    output reg  [7:0] bank_select,
-    output wire [5:0] entry,
-    output reg  [6:0] bytes,
-    output reg  [3:0] tag,
-    output reg  [3:0] row,
-    output wire       chase_ok
+    output reg         active,
+    output reg         bank_row,
+    output reg         last,
+    output wire [2:0]  bank,
+    output reg  [7:0]  bank_select,
+    output wire [5:0]  entry,
+    output reg  [6:0]  bytes,
+    output reg  [3:0]  tag,
+    output reg  [3:0]  row,
+    output wire        chase_ok
 );
 
     reg [4:0] rows;
@@ -108,57 +109,98 @@ module trf_row_gen #(
     assign entry = pool_row[8:3];
 
     // ------------------------------------------------------------------------
-    // RESULT chase of an OPERAND op
+    // Row by row order
     // ------------------------------------------------------------------------
 
+    wire [3:0] chase_stream_ok;
+
+    genvar stream;
     generate
-        if (CHASE) begin : g_chase
-            reg       chase_wait;
-            reg       chase_done;
-            reg       chase_in_opnd;
-            reg [4:0] chase_seq;
+        for (stream = 0; stream < 4; stream = stream + 1) begin : g_chase
+            if (ROW_MASK[stream]) begin : g_used
+                reg       chase_wait;
+                reg       chase_done;
+                reg       chase_in_generator;
+                reg [4:0] chase_seq;
 
-            // Whether the chased op is in the OPERAND generator is kept as a
-            // flag, set from compares of registered numbers, so no number
-            // compare lies in the request path. The generator holds op
-            // opnd_issue_seq, and the next op to start there takes that
-            // number, or the one after it if the current op finishes now.
-            wire [4:0] opnd_next_seq = opnd_issue_seq + 5'd1;
+                wire [4:0] new_seq   = start_chase_seq[stream*5 +: 5];
+                wire [4:0] issue_seq = other_issue_seq[stream*5 +: 5];
+                wire [3:0] their_row = other_row[stream*4 +: 4];
+                wire       advance   = other_issue[stream];
+                wire       finish    = other_finish[stream];
+                wire       enter     = other_start[stream];
 
-            wire opnd_stays = opnd_active & ~opnd_finish;
-            wire is_now      = (opnd_issue_seq == chase_seq);
-            wire is_next     = (opnd_next_seq == chase_seq);
-            wire new_is_now  = (opnd_issue_seq == start_chase_seq);
-            wire new_is_next = (opnd_next_seq == start_chase_seq);
+                // Whether the chased op is in the other generator is kept as
+                // a flag, set from compares of registered numbers, so no
+                // number compare lies in the request path. That generator
+                // holds op issue_seq, and the next op to start there takes
+                // that number, or the one after it if the current op
+                // finishes now.
+                wire [4:0] next_seq = issue_seq + 5'd1;
 
-            wire held_now   = opnd_stays & is_now;
-            wire enters_now = opnd_start & (opnd_finish ? is_next : is_now);
-            wire held_new   = opnd_stays & new_is_now;
-            wire enters_new = opnd_start & (opnd_finish ? new_is_next : new_is_now);
+                wire stays       = other_active[stream] & ~finish;
+                wire is_now      = (issue_seq == chase_seq);
+                wire is_next     = (next_seq == chase_seq);
+                wire new_is_now  = (issue_seq == new_seq);
+                wire new_is_next = (next_seq == new_seq);
 
-            always @(posedge clk) begin
-                if (!rst_n) begin
-                    chase_wait    <= 1'b0;
-                    chase_done    <= 1'b0;
-                    chase_in_opnd <= 1'b0;
-                    chase_seq     <= 5'd0;
-                end else if (start) begin
-                    chase_wait    <= start_chase_valid;
-                    chase_done    <= start_chase_done;
-                    chase_in_opnd <= held_new | enters_new;
-                    chase_seq     <= start_chase_seq;
-                end else begin
-                    chase_done    <= chase_done | (opnd_finish & chase_in_opnd);
-                    chase_in_opnd <= held_now | enters_now;
+                wire held_now   = stays & is_now;
+                wire enters_now = enter & (finish ? is_next : is_now);
+                wire held_new   = stays & new_is_now;
+                wire enters_new = enter & (finish ? new_is_next : new_is_now);
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        chase_wait         <= 1'b0;
+                        chase_done         <= 1'b0;
+                        chase_in_generator <= 1'b0;
+                        chase_seq          <= 5'd0;
+                    end else if (start) begin
+                        chase_wait         <= start_chase_valid[stream];
+                        chase_done         <= start_chase_done[stream];
+                        chase_in_generator <= held_new | enters_new;
+                        chase_seq          <= new_seq;
+                    end else begin
+                        chase_done         <= chase_done | (finish & chase_in_generator);
+                        chase_in_generator <= held_now | enters_now;
+                    end
                 end
-            end
 
-            // The OPERAND row count is registered, so it counts only rows
-            // issued before this cycle.
-            assign chase_ok = ~chase_wait | chase_done | (chase_in_opnd & (opnd_row > row));
-        end else begin : g_no_chase
-            assign chase_ok = 1'b1;
+                // The compare of the two row counts is registered from
+                // their next values, so the grant only selects between
+                // compares of settled counts and the request sees a flag.
+                // The other count then holds only rows issued before this
+                // cycle. A count that wraps belongs to a last row, after
+                // which the flag is not used until the next start, so the
+                // compares ignore the wrap.
+                reg chase_ahead;
+
+                wire ahead_hold    = (their_row > row);
+                wire ahead_issue   = (their_row > row_after);
+                wire ahead_advance = (their_row >= row);
+                wire ahead_start   = advance | (their_row != 4'd0);
+                wire ahead_run     = issue ? (advance ? ahead_hold : ahead_issue)
+                                           : (advance ? ahead_advance : ahead_hold);
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        chase_ahead <= 1'b0;
+                    end else if (enter) begin
+                        chase_ahead <= 1'b0;
+                    end else if (start) begin
+                        chase_ahead <= ahead_start;
+                    end else begin
+                        chase_ahead <= ahead_run;
+                    end
+                end
+
+                assign chase_stream_ok[stream] = ~chase_wait | chase_done | (chase_in_generator & chase_ahead);
+            end else begin : g_unused
+                assign chase_stream_ok[stream] = 1'b1;
+            end
         end
     endgenerate
+
+    assign chase_ok = &chase_stream_ok;
 
 endmodule

@@ -228,7 +228,7 @@
 
     static task automatic axi_drive();
         bit live;
-        live = aresetn_at_edge;
+        live = aresetn_at_edge && next_aresetn;
 
         if (live && axi_wait == 0 && axi_pending.size() > 0 && drive_percent(100 - axi_gap_percent)) begin
             int  id;

@@ -435,10 +435,12 @@
         stream_push(OP_STORE, 0, 16, 2);
         settle();
 
-        // write after read waits for a stalled reader
+        // write after read on a tile whose rows repeat waits for a stalled
+        // reader, since such a tile is never followed row by row
+        config_push(2, 16, 64, 64, 64);
         st_percent = 15;
-        stream_push(OP_STORE, 0, 16, 3);
-        stream_push(OP_LOAD, 0, 16, 3);
+        stream_push(OP_STORE, 2, 16, 3);
+        stream_push(OP_LOAD, 2, 16, 3);
         wait_op_accepted(STREAM_LD, 3, op_load);
         op_store = find_op(STREAM_ST, 3);
         wait_op_done(op_load);
