@@ -327,6 +327,26 @@
         expect_error_state(32'h3, "poison through the result stream");
         clear_errors();
 
+        // poisoned rows answered from every slot of the write-holding queue:
+        // a stride of 8 keeps the tile in one bank, the store follows the
+        // load row by row, and a slow load source spaces the writes, so each
+        // read finds its row still queued, in each slot in turn
+        ld_percent = 20;
+        config_push(14, 16, 64, 200, 8);
+        request             = op_make(OP_LOAD, 14, 16, 11);
+        request.poison_mask = 16'h5555;
+        op_push(request);
+        stream_push(OP_STORE, 14, 16, 11);
+        request             = op_make(OP_LOAD, 14, 16, 12);
+        request.poison_mask = 16'hAAAA;
+        op_push(request);
+        stream_push(OP_STORE, 14, 16, 12);
+        quiet_point();
+        full_rate();
+        uncorrectable_expected = 16;
+        expect_error_state(32'h3, "poisoned rows answered from the queue");
+        clear_errors();
+
         // the result row takes the flips when both write streams write at once
         config_push(2, 1, 64, 201, 1);
         config_push(3, 1, 64, 210, 1);
