@@ -171,3 +171,15 @@ trf-picture: $(TRF_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen TRF_PICTURE_DEF=$(TRF_RESULTS)/3_place.def \
 	    TRF_PICTURE=$(CURDIR)/doc/images/trf_place.png \
 	    openroad -no_init -exit flow/trf/picture.tcl > $(TRF_LOGS)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Synthesis without the partition's views, for CI
+# ----------------------------------------------------------------------------
+TRF_SYNTH_CI := $(TRF_BUILD)/synth_ci
+
+.PHONY: trf-synth-ci
+trf-synth-ci:
+	@mkdir -p $(TRF_SYNTH_CI)
+	TRF_BANK_LEF= TRF_BANK_LIB= SYNTH_THREADS=$(TRF_THREADS) $(GATESYN) tools/trf_synth.tcl $(TRF_SYNTH_CI) \
+	    > $(TRF_SYNTH_CI)/synth.log 2>&1 || { tail -20 $(TRF_SYNTH_CI)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-6]" $(TRF_SYNTH_CI)/synth.log

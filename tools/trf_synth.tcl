@@ -31,12 +31,17 @@ if {$bank_lib ne ""} {
     read_liberty $bank_lib
 }
 
-read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-read_lef -library [list \
+# Without the partition's abstract, as in CI, the partition stays a black
+# box with its RTL's ports and no wire estimate across it.
+set lefs [list \
     $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-    $::env(TRF_BANK_LEF)]
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+if {[info exists ::env(TRF_BANK_LEF)] && [file exists $::env(TRF_BANK_LEF)]} {
+    lappend lefs $::env(TRF_BANK_LEF)
+}
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+read_lef -library $lefs
 
 # The layout bars the same small cells. DFFHQx4 has no scan twin, and scan
 # and clock gate cells come from the flow and the RTL only.
