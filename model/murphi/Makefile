@@ -1,0 +1,140 @@
+# ============================================================================
+# Makefile                 Murphi ordering models
+# ============================================================================
+
+BUILD   ?= $(abspath ../../build/murphi)
+THREADS ?= 4
+LIMIT   ?= 300
+RUMUR   ?= rumur
+CC      ?= cc
+CFLAGS  ?= -O2 -mcx16
+
+# ----------------------------------------------------------------------------
+# Checked configurations
+# ----------------------------------------------------------------------------
+
+MODELS := bank_depth2 bank_depth1 bank_two_banks tile
+
+bank_depth2_SOURCE    := trf_bank_order.m
+bank_depth2_SET       := WQ_DEPTH=2 BANKS=1 ENTRIES=2
+bank_depth2_DEADLOCK  := stuck
+
+bank_depth1_SOURCE    := trf_bank_order.m
+bank_depth1_SET       := WQ_DEPTH=1 BANKS=1 ENTRIES=2
+bank_depth1_DEADLOCK  := stuck
+
+bank_two_banks_SOURCE   := trf_bank_order.m
+bank_two_banks_SET      := WQ_DEPTH=1 BANKS=2 ENTRIES=1
+bank_two_banks_DEADLOCK := stuck
+
+tile_SOURCE           := trf_tile_order.m
+tile_SET              := CREDITS=1 LIVE_OPS=3 MAX_ROWS=3 ENGINE_ROWS=0
+tile_DEADLOCK         := stuttering
+
+# ----------------------------------------------------------------------------
+# Seeded faults, each must fail with its message
+# ----------------------------------------------------------------------------
+
+FAULTS := fault_late_forward fault_full_grants_write fault_write_forward \
+          fault_no_exception fault_chase_same fault_chase_queued
+
+fault_late_forward_SOURCE        := trf_bank_order.m
+fault_late_forward_SET           := LATE_FORWARD=true
+fault_late_forward_DEADLOCK      := stuck
+fault_late_forward_EXPECT        := read returned stale or foreign data
+
+fault_full_grants_write_SOURCE   := trf_bank_order.m
+fault_full_grants_write_SET      := FULL_GRANTS_WR=true
+fault_full_grants_write_DEADLOCK := stuck
+fault_full_grants_write_EXPECT   := read request not granted in two cycles
+
+fault_write_forward_SOURCE       := trf_bank_order.m
+fault_write_forward_SET          := WRITE_FORWARD=true
+fault_write_forward_DEADLOCK     := stuck
+fault_write_forward_EXPECT       := read returned stale or foreign data
+
+fault_no_exception_SOURCE        := trf_tile_order.m
+fault_no_exception_SET           := NO_EXCEPTION=true
+fault_no_exception_DEADLOCK      := stuttering
+fault_no_exception_EXPECT        := deadlock
+
+fault_chase_same_SOURCE          := trf_tile_order.m
+fault_chase_same_SET             := CHASE_SAME=true
+fault_chase_same_DEADLOCK        := stuttering
+fault_chase_same_EXPECT          := RESULT row issued before the OPERAND op issued it
+
+fault_chase_queued_SOURCE        := trf_tile_order.m
+fault_chase_queued_SET           := CHASE_QUEUED=true
+fault_chase_queued_DEADLOCK      := stuttering
+fault_chase_queued_EXPECT        := RESULT row issued before the OPERAND op issued it
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: all models faults clean
+.DELETE_ON_ERROR:
+
+all: models faults
+	@cat $(addprefix $(BUILD)/,$(addsuffix .result,$(MODELS) $(FAULTS))) > $(BUILD)/summary.txt
+	@cat $(BUILD)/summary.txt
+
+models: $(addprefix $(BUILD)/,$(addsuffix .result,$(MODELS)))
+
+faults: $(addprefix $(BUILD)/,$(addsuffix .result,$(FAULTS)))
+
+$(BUILD):
+	mkdir -p $@
+
+# Each run copies its source with the constants set, and fails when a
+# constant is not found, so that a renamed constant cannot go unchecked.
+define generate
+$(BUILD)/$(1).m: $($(1)_SOURCE) Makefile | $(BUILD)
+	cp $$< $$@.tmp
+	for pair in $($(1)_SET); do \
+	  name=$$$${pair%%=*}; value=$$$${pair#*=}; \
+	  test "$$$$(grep -c "^  $$$$name *: [0-9a-z]*;" $$@.tmp)" = 1 || \
+	    { echo "$(1): constant $$$$name not found once"; exit 1; }; \
+	  sed -i "s/^\(  $$$$name *\): [0-9a-z]*;/\1: $$$$value;/" $$@.tmp; \
+	done
+	mv $$@.tmp $$@
+
+$(BUILD)/$(1): $(BUILD)/$(1).m
+	$(RUMUR) --quiet --threads $$(if $$(filter fault_%,$(1)),1,$(THREADS)) --deadlock-detection $($(1)_DEADLOCK) \
+	  --colour off -o $$@.c $$<
+	$(CC) $(CFLAGS) -o $$@ $$@.c -lpthread
+endef
+
+$(foreach run,$(MODELS) $(FAULTS),$(eval $(call generate,$(run))))
+
+# A model passes only on a clean exit with both summary lines present. A
+# time-out, a crash or a missing line is a failure.
+$(addprefix $(BUILD)/,$(addsuffix .result,$(MODELS))): $(BUILD)/%.result: $(BUILD)/%
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(BUILD)/$*.log | tail -n 1); \
+	if [ $$status -eq 0 ] && grep -q "No error found" $(BUILD)/$*.log && [ -n "$$states" ]; then \
+	  printf '%-26s pass  %10s states %5s s\n' $* $$states $$seconds > $@; \
+	else \
+	  printf '%-26s FAIL  exit %s after %s s, see %s\n' $* $$status $$seconds $(BUILD)/$*.log; \
+	  exit 1; \
+	fi
+
+# A seeded fault passes when the checker stops on the expected message. Fault
+# runs use one thread, because with several the first error reported, and so
+# its message, depends on the thread schedule.
+$(addprefix $(BUILD)/,$(addsuffix .result,$(FAULTS))): $(BUILD)/%.result: $(BUILD)/%
+	@start=$$(date +%s); \
+	timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && \
+	   grep -q "$($*_EXPECT)" $(BUILD)/$*.log; then \
+	  printf '%-26s caught  "%s" %5s s\n' $* "$($*_EXPECT)" $$seconds > $@; \
+	else \
+	  printf '%-26s MISSED  exit %s after %s s, see %s\n' $* $$status $$seconds $(BUILD)/$*.log; \
+	  exit 1; \
+	fi
+
+clean:
+	rm -rf $(BUILD)
