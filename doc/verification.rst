@@ -181,14 +181,15 @@ test=tiles              rows never written read zero without error,   3.1, 3.2, 
                         511, pool wrap, op row counts against tile
                         rows, dropped ops and OP_ERROR, overlapping
                         tiles ordered and unordered
-test=order              row by row order of a read after a write and  3.2, 3.3,
+test=order              row by row order of a read after a write and  3.2, 3.3, 4,
                         a write after a read, whole-op order on a     finding R8
                         tile whose rows repeat, unordered readers,
                         RESULT behind OPERAND with another copy of
-                        the entry, CONFIG behind a queued op, pool rows
-                        handed to another tile after the
+                        the entry, CONFIG behind a queued op, pool
+                        rows handed to another tile after the
                         completions, an uncompleted op on its old
-                        copy, overlapping tiles at random
+                        copy, the cases of section 3.1 on order,
+                        overlapping tiles at random
 test=ecc                single and double flips in data, Hamming,     5.2 to 5.4, 7.3,
                         parity and poison bits, indices past the      finding R4
                         word, disarm, poison in on load and result,
@@ -209,10 +210,11 @@ test=registers          every word address, aliases of address bits   7.1, 7.2
                         skew, a write and a read held together, slow
                         response takers, counters, PERF_CLEAR,
                         BANK_WAITS, STREAM_STATE with a stalled sink
-test=review             findings R1, R3 and R7, in-place accumulate   3.3, 4.6,
+test=review             findings R1, R3 and R7, in-place accumulate   3.3, 4.6, 5.1,
                         through an engine holding two rows, on a      findings R1, R3,
-                        tile shorter than the op, and no exception    R7
-                        on a tile whose rows repeat
+                        tile shorter than the op, no exception on a   R7
+                        tile whose rows repeat, and the cases of
+                        section 3.1 on R1 and R3
 test=handshake          each reset alone in each of 32 clk cycles of  6.3, finding R2
                         a write of INJECT and a read of ID, with an
                         odd and an even number of accesses before
@@ -231,13 +233,15 @@ Finding  Cover in the bench
 R1       test=review reads rows 3, 11 and 19 of bank 3 at twelve offsets
          against a stride-8 load of the same rows, so that reads meet
          drains and refills of the queue, and checks each row against its
-         versions and the model
+         versions and the model. Two cases of section 3.1 then place the
+         failing cycles exactly.
 R2       test=handshake and test=resets, with the check that INJECT is
          never armed without a write and that no access is invented,
          repeated or lost
 R3       test=review runs an OPERAND tile and back-to-back RESULT tiles,
          all of stride 8 in bank 3, and asserts that operand rows come at
-         most two cycles apart and the first within nine cycles
+         most two cycles apart and the first within nine cycles. The full
+         bank case of section 3.1 bounds the wait of a STORE.
 R4       test=ecc flips the poison bit alone and with a data bit, and
          carries a poisoned row through operand, result and store
 R5, R6   layout items, covered by the runs recorded in runs/
@@ -250,6 +254,90 @@ R8       test=order queues STORE ops behind a stalled sink, sends a CONFIG
          of their tile, and checks that the queued ops read the old rows
 R9, R10  layout items, covered by the runs recorded in runs/
 =======  =================================================================
+
+3.1 Cases at exact issue cycles
+-------------------------------
+
+Some faults of forwarding and row order show only when rows of different
+ops issue in particular cycles. The bench places such rows as follows. A
+write row issues in the cycle after its beat handshake, so the beat of
+each one-row write op is offered in a chosen cycle. A read op is placed
+behind a one-row gate write on its own tile, with a CONFIG between the two
+that changes the tile's base. The read then starts only once the gate has
+completed, and issues two cycles after the gate's row.
+
+Issue cycles are measured at the ports. A one-row write op issued its row
+in the cycle before its done pulse, and a read row that finds its port
+empty and its sink ready is taken six cycles after it issued. Each case
+checks these cycles, so a change of timing that moves a case away from its
+target fails the run.
+
+The cases are listed below. The first three are in test=review and the
+rest in test=order. Every case is also compared with the model in every
+cycle, and the last column gives the check that the bench makes on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Case
+     - Stimulus
+     - Own check
+   * - R1, one pool row
+     - A RESULT (tile 9) writes pool row 45 in cycle c while a LOAD
+       (tile 11) of row 45 loses to it. In c+1 that LOAD issues together
+       with a STORE (tile 10) of row 45. This is the same-row form of the
+       design review, finding R1.
+     - The STORE row equals the RESULT row. The LOAD and STORE issue in
+       one cycle, after the RESULT.
+   * - R1, refill
+     - In bank 3, RESULT ops on tiles 9, 11 and 12 write rows 3, 11 and
+       19. Row 3 is written in c, read by a STORE (tile 10) together with
+       the write of row 11 in c+1, drained from the full queue in c+2, and
+       row 19 takes the freed entry in c+3.
+     - The STORE row equals the row 3 written in c. At WQ_DEPTH 2 the
+       four issue cycles are as given.
+   * - R3, full bank
+     - RESULT (tile 9) writes pool row 27 in c. An OPERAND (tile 13) of
+       row 27 and a RESULT (tile 11) of it fill the queue in c+1. A LOAD
+       (tile 14) and a STORE (tile 10) of row 27 are requested in c+2,
+       when the bank grants nothing.
+     - At WQ_DEPTH 2 or more the STORE row reaches its port by seven
+       cycles after its request, so it was granted in the request cycle
+       or the next. The OPERAND returns the first RESULT row and the
+       STORE the second. At WQ_DEPTH 2 the queue fills in c+1.
+   * - Read and write in one cycle
+     - An OPERAND (tile 13) and a LOAD (tile 14) of pool row 333 issue in
+       one cycle.
+     - The OPERAND returns the row stored before. Both issue in one
+       cycle.
+   * - In-place, three rows
+     - OPERAND then RESULT of three rows on tile 14, the result beats made
+       from operand rows already taken. The engine holds one row with a
+       latency of one cycle, then three rows with a latency of four.
+     - Both ops complete within 64 cycles of the RESULT handshake.
+   * - Chase, held
+     - OPERAND then RESULT of one row on tile 13 (pool row 340). Eight
+       zero rows of an OPERAND on tile 12 take every operand credit while
+       the sink is stalled for 24 cycles, and the RESULT beat waits in its
+       skid.
+     - The RESULT row issues at least two cycles after the first operand
+       take, because the first credit is free one cycle after that take.
+       The OPERAND returns the row stored before.
+   * - Chase, queued
+     - OPERAND, OPERAND, RESULT of one row on tile 13, held in the same
+       way, so that the second OPERAND stays queued.
+     - The RESULT row issues at least three cycles after the first
+       operand take. Both OPERANDs return the row stored before.
+   * - STORE after LOAD
+     - 16 rows on tile 14 (pool rows 288 to 303) with a load source that
+       offers a beat in 25% of cycles.
+     - Every STORE row equals the loaded row, and the first is taken
+       before the LOAD completes.
+   * - LOAD after STORE
+     - The same tile with a store sink that is ready in 20% of cycles.
+     - Every STORE row equals the row stored before the LOAD, and the
+       LOAD completes before the STORE.
 
 4 Dot-product workload
 ======================
@@ -337,81 +425,52 @@ prints the figure at depth 1. It is run outside the sign-off bench.
 5 Results
 =========
 
-The runs below were made with the RTL and the model in the checkout, at
-the WQ_DEPTH that ``rtl/trf_defines.vh`` set (3), with the design's file
-list of section 1.2. Verilator and the event-driven simulator gave the same
-result and the same failing cycle for every run, and the bench check of the
-sign-off command gave the same results. Each run took under 0.4 s in
-Verilator.
+The runs below were made by the bench check of the sign-off command, in
+Verilator, with the RTL and the model in the checkout at WQ_DEPTH 2 and
+the design's file list of section 1.2. The sign-off bench check of the bank
+partition, which runs the same bench through the top level, also passed.
+Every run passed, and each took under 0.5 s.
 
 ==================  ======================================================
 Run                 Result
 ==================  ======================================================
-test=workload       pass, 2,179 cycles
-test=streams        fail in cycle 2026, ``sts_error`` design 0, model 1
-test=tiles          fail in cycle 2610, ``sts_error`` design 0, model 1
-test=order          fail in cycle 1999, ``sts_error`` design 0, model 1
-test=ecc            fail in cycle 1184, ``sts_error`` design 0, model 1
-test=resets         fail in cycle 149, AXI ready high while the clk domain
-                    is in reset
+test=workload       pass, 2,123 cycles
+test=streams        pass, 5,255 cycles
+test=tiles          pass, 2,831 cycles
+test=order          pass, 3,272 cycles
+test=ecc            pass, 3,977 cycles
+test=resets         pass, 9,341 cycles
 test=registers      pass, 12,089 cycles
-test=review         pass, 1,602 cycles
-test=handshake      fail in cycle 123, AXI ready high while the clk domain
-                    is in reset
-test=random seed 1  fail in cycle 379, ``sts_error`` design 0, model 1
-test=random seed 7  fail in cycle 135, ``sts_error`` design 0, model 1
+test=review         pass, 1,796 cycles
+test=handshake      pass, 27,533 cycles
+test=random seed 1  pass, 4,911 cycles
+test=random seed 7  pass, 4,533 cycles
 ==================  ======================================================
 
-Two differences cause every failure. The failing runs stay in and are
-listed in ``tb/pending``.
+The event-driven simulator of ``tools/README.rst`` ran test=review and
+test=order. Both passed, with the same issue cycles for every case of
+section 3.1. The other runs were not repeated in it for this revision.
 
-``sts_error`` rises one cycle later in the design than in the model, both
-after a dropped op sets OP_ERROR and after a poisoned row sets
-UNCORRECTABLE. In the trace of test=tiles below, a LOAD op with a row count
-of 0 is accepted in cycle 2608. The model raises ``sts_error`` in cycle 2610
-and the design in cycle 2611 (fields cut, D is the design and M the model).
-The interface definition does not give the cycle in which ERR_STATUS
-changes, so that cycle must be fixed there before either side is changed.
+The cases of section 3.1 met their target cycles. The lines below are
+printed by test=review and test=order.
 
 ::
 
-   trace 2608 rst 1 tile v1 op1 t9 r0 D1 M1 | ... err D0 M0
-   trace 2609 rst 1 tile v1 op2 t9 r17 D0 M0 | ... err D0 M0
-   trace 2610 rst 1 tile v1 op2 t9 r17 D1 M1 | ... err D0 M1
-   trace 2611 rst 1 tile v1 op3 t9 r31 D0 M0 | ... err D1 M1
+   review R1 same row: gate 1641, RESULT 1642, LOAD 1643, STORE 1643
+   review R1 refill: gate 1698, rows 3, 11 and 19 1699 1700 1702, read 1700
+   review R3 full bank: RESULT 1764 1765, OPERAND 1765, STORE requested 1766 issued 1767, LOAD 1767
+   order same cycle: OPERAND 1307, LOAD 1307
+   order held chase: first take 1477, RESULT 1479
+   order queued chase: first take 1550, RESULT 1553
 
-The AXI4-Lite slave takes ``rst_n`` one aclk edge later than section 6.3
-states. In test=resets, ``rst_n`` is first sampled low by the aclk edge of
-cycle 149 and AWREADY is still high in that aclk cycle. In test=handshake
-a read of ID is accepted in the aclk cycle of cycle 617, the aclk edge of
-cycle 621 samples ``rst_n`` low with no response given, and the design
-answers OKAY with the ID in cycle 623 where SLVERR is due.
-
-::
-
-   trace 617 aclk aresetn 1 aw 01 w 01 b 01 0 ar 11 r 01 0 00000000
-   trace 621 aclk aresetn 1 aw 01 w 01 b 01 0 ar 00 r 01 0 00000000
-   trace 623 aclk aresetn 1 aw 00 w 00 b 01 0 ar 00 r 11 0 54524601
-
-A scratch copy of the bench, not part of the project, took the slave's
-view of ``rst_n`` from the clk edge before each aclk edge and left
-``sts_error`` uncompared. With it every run passed in Verilator, from
-time-0 states of zeros, all ones and three random draws.
-
-The workload figure is given below for each write-queue depth. The design
-and the model gave the same figure at each depth.
+The workload figure at WQ_DEPTH 2 is given below. The build with
+``+define+TRF_WQ_DEPTH=1`` was not run for this revision.
 
 =========  ======  ===========  ================================
 WQ_DEPTH   Figure  Requirement  Rows in window (ld, st, opnd, res)
 =========  ======  ===========  ================================
-1          2.989   3.2          1183, 1057, 1189, 1049
-2          3.366   3.4          1186, 1057, 1187, 1050
-3          3.306   none         1185, 1057, 1188, 1050
+2          3.403   3.4          1186, 1061, 1190, 1045
 =========  ======  ===========  ================================
-
-The figure misses the requirement at depths 1 and 2. At depth 2 the
-operand stream moves a row in 89% of the window's cycles, and the store
-and result streams in 79%.
 
 Each check of section 2 was seen to fail once on a bad input. A scratch
 stand-in design, the model behind a small AXI4-Lite slave, was given
@@ -424,8 +483,19 @@ model comparison caught each fault at a clk-domain port with it on. The
 latency, response-time and row-gap checks failed when their limits were
 cut to 7, 2 and 1 cycles, and the watchdog failed on a stand-in whose
 readies stayed low. The comparison of register values failed on counter
-reads while the bench was brought up, and the check of the clk reset at
-the slave fails on the design as described above.
+reads while the bench was brought up.
+
+Each own check of section 3.1 was seen to fail once. A scratch copy of the
+bench, not part of the project, gave each check a wrong expectation in
+turn. These were the LOAD row and the RESULT's issue cycle for the R1
+same-row read, the refilled row 19 for the R1 refill read, the other
+RESULT row for each R3 read, a grant in the request cycle for the R3
+bound, the new row for the same-cycle read and for the chased OPERANDs,
+one cycle more for each chase, a completion limit of 5 cycles for the
+in-place case, the loaded row with one bit flipped for STORE after LOAD,
+the loaded row for LOAD after STORE, and the opposite overlap for both.
+Each of these 16 runs failed at its check with the design and the model in
+the checkout.
 
 Gate-level runs, coverage and mutants are left to the sign-off command and
 were not run here. The wrap of the 32-bit counters is not reached by any

@@ -41,6 +41,7 @@
     localparam int INIT_CYCLES        = 72;
     localparam int RESPONSE_LIMIT     = 12;
     localparam int OPERAND_LATENCY    = 9;
+    localparam int RETURN_CYCLES      = 6;
 
     localparam int WORKLOAD_STEPS     = 48;
     localparam int WORKLOAD_COLUMN    = 8;

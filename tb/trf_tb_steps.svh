@@ -24,6 +24,11 @@
         end
     endtask
 
+    static task automatic accepted_op(input int stream, input int tag, output int op);
+        op = find_op(stream, tag);
+        if (op < 0) fail($sformatf("no %s op with tag %0d was accepted", stream_name(stream), tag));
+    endtask
+
     static task automatic wait_op_done(input int op);
         longint limit;
         limit = cycle + 20000;
@@ -193,5 +198,91 @@
                 void'(axi_push(1'b0, address, 32'h0));
             end
             wait_cycles(1 + stimulus_below(12));
+        end
+    endtask
+
+    // ========================================================================
+    // Issue cycles
+    // ========================================================================
+
+    // Holds both write sources, so that beats can be placed on chosen cycles
+    // once the ops ahead of them are in their generators.
+    static task automatic hold_sources();
+        ld_percent  = 0;
+        res_percent = 0;
+    endtask
+
+    static task automatic wait_ops_taken();
+        longint limit;
+        limit = cycle + 400;
+        while (op_queue.size() > 0 || op_offering) begin
+            @(posedge clk);
+            if (cycle > limit) fail($sformatf("cycle %0d: queued ops never accepted", cycle));
+        end
+        wait_cycles(4);
+    endtask
+
+    // A one-row op on tile, which must complete before a read that follows
+    // it on the same tile with a new entry may start.  A gate whose row is
+    // issued in cycle k lets that read issue in cycle k+2.
+    static task automatic gate_push(input int opcode, input int tile, input int gate_row, input int tag);
+        config_push(tile, 1, 64, gate_row, 1);
+        stream_push(opcode, tile, 1, tag);
+    endtask
+
+    // Issue cycle of the last row of a write op, from its done pulse.
+    static function automatic longint write_issue(input int op);
+        if (ops[op].done_cycle < 0) return -1;
+        return ops[op].done_cycle - 1;
+    endfunction
+
+    // Issue cycle of the first row of a read op, valid only where that row
+    // found its port empty and the sink ready.
+    static function automatic longint read_issue(input int op);
+        if (ops[op].first_row_cycle < 0) return -1;
+        return ops[op].first_row_cycle - RETURN_CYCLES;
+    endfunction
+
+    // ========================================================================
+    // Row data
+    // ========================================================================
+
+    static function automatic logic [511:0] written_data(input int op, input int p);
+        for (int k = 0; k < row_versions[p].size(); k++) begin
+            if (versions[row_versions[p][k]].writer == op) return versions[row_versions[p][k]].data;
+        end
+        return 'x;
+    endfunction
+
+    static function automatic logic [511:0] stored_data(input int p);
+        int v;
+        v = newest_version(p);
+        if (v < 0) return '0;
+        return versions[v].data;
+    endfunction
+
+    static function automatic logic [511:0] taken_data(input int op, input int row);
+        int side;
+        side = (ops[op].stream == STREAM_OPND);
+        for (int k = 0; k < taken[side].size(); k++) begin
+            if (taken[side][k].op == op && taken[side][k].row == row) return taken[side][k].data;
+        end
+        return 'x;
+    endfunction
+
+    static task automatic start_capture();
+        capture = 1'b1;
+        taken[0].delete();
+        taken[1].delete();
+    endtask
+
+    static task automatic expect_row(input int op, input int row, input logic [511:0] expected,
+                                     input string what);
+        logic [511:0] data;
+        data = taken_data(op, row);
+        if (data !== expected) begin
+            fail($sformatf("%s: %s row %0d of tile %0d returned %s, expected %s", what,
+                           stream_name(ops[op].stream), row, ops[op].tile, short_row(data),
+                           short_row(expected)));
         end
     endtask

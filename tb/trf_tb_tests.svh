@@ -435,6 +435,204 @@
     // order: interlock, unordered reads, CONFIG behind a queued op, reuse
     // ========================================================================
 
+    // Ops on different tiles: a read and a write of one pool row issued in
+    // the same cycle, where the read must return the old row.
+    static task automatic order_same_cycle();
+        int           row_p;
+        int           op_operand;
+        int           op_load;
+        logic [511:0] old_row;
+        longint       start;
+
+        row_p = 333;
+        settle();
+        old_row = stored_data(row_p);
+        hold_sources();
+        start_capture();
+        config_push(14, 1, 64, row_p, 1);
+        gate_push(OP_RESULT, 13, 404, 1);
+        config_push(13, 1, 64, row_p, 1);
+        stream_push(OP_OPERAND, 13, 1, 1);
+        stream_push(OP_LOAD, 14, 1, 1);
+        wait_ops_taken();
+
+        // gate in start+1, read and write in start+3
+        start = cycle + 8;
+        res_source[0].ready_cycle = start;
+        ld_source[0].ready_cycle  = start + 2;
+        full_rate();
+        settle();
+        capture = 1'b0;
+
+        accepted_op(STREAM_OPND, 1, op_operand);
+        accepted_op(STREAM_LD, 1, op_load);
+        $display("order same cycle: OPERAND %0d, LOAD %0d", read_issue(op_operand), write_issue(op_load));
+        if (read_issue(op_operand) != write_issue(op_load)) begin
+            fail($sformatf("same-cycle read and write: OPERAND issued in cycle %0d, LOAD in %0d",
+                           read_issue(op_operand), write_issue(op_load)));
+        end
+        expect_row(op_operand, 0, old_row, "same-cycle read and write");
+    endtask
+
+    // In-place accumulate of three rows, the engine offering a result beat
+    // only for an operand row that it has taken.
+    static task automatic order_in_place_short();
+        int capacities [2] = '{1, 3};
+        int latencies  [2] = '{1, 4};
+        for (int round = 0; round < 2; round++) begin
+            op_request_t request;
+            int          op_operand;
+            int          op_result;
+            longint      limit;
+
+            settle();
+            engine_capacity = capacities[round];
+            engine_latency  = latencies[round];
+            config_push(14, 3, 64, 360, 1);
+            request              = op_make(OP_OPERAND, 14, 3, 2 + round);
+            request.feeds_engine = 1'b1;
+            op_push(request);
+            request              = op_make(OP_RESULT, 14, 3, 2 + round);
+            request.from_engine  = 1'b1;
+            op_push(request);
+            wait_op_accepted(STREAM_RES, 2 + round, op_result);
+            accepted_op(STREAM_OPND, 2 + round, op_operand);
+
+            // three rows through the engine take about twenty cycles
+            limit = ops[op_result].accept_cycle + 64;
+            while ((ops[op_operand].done_cycle < 0 || ops[op_result].done_cycle < 0) && cycle <= limit) begin
+                @(posedge clk);
+            end
+            if (ops[op_operand].done_cycle < 0 || ops[op_result].done_cycle < 0) begin
+                fail($sformatf("in-place accumulate of three rows, engine capacity %0d: OPERAND done %0d, RESULT done %0d",
+                               capacities[round], ops[op_operand].done_cycle, ops[op_result].done_cycle));
+            end
+            $display("order in place, engine capacity %0d: OPERAND done %0d, RESULT done %0d",
+                     capacities[round], ops[op_operand].done_cycle, ops[op_result].done_cycle);
+            settle();
+            stream_push(OP_STORE, 14, 3, 2 + round);
+        end
+        settle();
+        engine_capacity = 1 << 30;
+        engine_latency  = 1;
+    endtask
+
+    // OPERAND ops on tile 13 held behind eight zero rows of tile 12 that fill
+    // the operand credits while the sink is stalled, then a RESULT on tile 13
+    // whose beat waits in its skid.  Returns the cycle of the first take.
+    static task automatic chase_held(input int readers, input int tag, output int op_result,
+                                     output longint first_take);
+        int op_filler;
+        settle();
+        opnd_percent = 0;
+        config_push(12, 0, 64, 0, 1);
+        config_push(13, 1, 64, 340, 1);
+        stream_push(OP_OPERAND, 12, 8, tag);
+        for (int k = 0; k < readers; k++) stream_push(OP_OPERAND, 13, 1, tag + 1 + k);
+        stream_push(OP_RESULT, 13, 1, tag);
+        wait_ops_taken();
+        wait_cycles(24);
+        opnd_percent = 100;
+        settle();
+        capture = 1'b0;
+        accepted_op(STREAM_OPND, tag, op_filler);
+        accepted_op(STREAM_RES, tag, op_result);
+        first_take = ops[op_filler].first_row_cycle;
+    endtask
+
+    // The first free credit comes in the cycle after the first take, so
+    // the OPERAND row issues then, and the RESULT row one cycle later.
+    static task automatic order_chase_held();
+        int           op_operand;
+        int           op_result;
+        longint       first_take;
+        logic [511:0] old_row;
+
+        settle();
+        old_row = stored_data(340);
+        start_capture();
+        chase_held(1, 4, op_result, first_take);
+        accepted_op(STREAM_OPND, 5, op_operand);
+        $display("order held chase: first take %0d, RESULT %0d", first_take, write_issue(op_result));
+        if (write_issue(op_result) < first_take + 2) begin
+            fail($sformatf("held chase: RESULT issued in cycle %0d, OPERAND row held until a credit in cycle %0d",
+                           write_issue(op_result), first_take + 1));
+        end
+        expect_row(op_operand, 0, old_row, "held chase");
+    endtask
+
+    // With a second OPERAND queued behind the held one, the RESULT row must
+    // also wait for the queued op's row, one cycle later again.
+    static task automatic order_chase_queued();
+        int           op_operand [2];
+        int           op_result;
+        longint       first_take;
+        logic [511:0] old_row;
+
+        settle();
+        old_row = stored_data(340);
+        start_capture();
+        chase_held(2, 7, op_result, first_take);
+        accepted_op(STREAM_OPND, 8, op_operand[0]);
+        accepted_op(STREAM_OPND, 9, op_operand[1]);
+        $display("order queued chase: first take %0d, RESULT %0d", first_take, write_issue(op_result));
+        if (write_issue(op_result) < first_take + 3) begin
+            fail($sformatf("queued chase: RESULT issued in cycle %0d, second OPERAND row not before cycle %0d",
+                           write_issue(op_result), first_take + 2));
+        end
+        expect_row(op_operand[0], 0, old_row, "queued chase, first OPERAND");
+        expect_row(op_operand[1], 0, old_row, "queued chase, second OPERAND");
+    endtask
+
+    // Row by row order on one tile for the pairs STORE after LOAD and LOAD
+    // after STORE, each checked while the earlier op is still running.
+    static task automatic order_rows_follow();
+        int           op_load;
+        int           op_store;
+        logic [511:0] old_rows [16];
+
+        // STORE after a slow LOAD returns every loaded row
+        settle();
+        config_push(14, 16, 64, 288, 1);
+        ld_percent = 25;
+        start_capture();
+        stream_push(OP_LOAD, 14, 16, 10);
+        stream_push(OP_STORE, 14, 16, 10);
+        settle();
+        full_rate();
+        capture  = 1'b0;
+        accepted_op(STREAM_LD, 10, op_load);
+        accepted_op(STREAM_ST, 10, op_store);
+        $display("order STORE after LOAD: first row %0d, LOAD done %0d", ops[op_store].first_row_cycle,
+                 ops[op_load].done_cycle);
+        if (ops[op_store].first_row_cycle >= ops[op_load].done_cycle) begin
+            fail("STORE after LOAD on one tile took no row while the LOAD ran");
+        end
+        for (int r = 0; r < 16; r++) begin
+            expect_row(op_store, r, written_data(op_load, 288 + r), "STORE after LOAD");
+        end
+
+        // LOAD after a slow STORE leaves it every old row
+        for (int r = 0; r < 16; r++) old_rows[r] = stored_data(288 + r);
+        st_percent = 20;
+        start_capture();
+        stream_push(OP_STORE, 14, 16, 11);
+        stream_push(OP_LOAD, 14, 16, 11);
+        settle();
+        full_rate();
+        capture  = 1'b0;
+        accepted_op(STREAM_LD, 11, op_load);
+        accepted_op(STREAM_ST, 11, op_store);
+        $display("order LOAD after STORE: LOAD done %0d, STORE done %0d", ops[op_load].done_cycle,
+                 ops[op_store].done_cycle);
+        if (ops[op_load].done_cycle >= ops[op_store].done_cycle) begin
+            fail("LOAD after STORE on one tile did not complete while the STORE ran");
+        end
+        for (int r = 0; r < 16; r++) begin
+            expect_row(op_store, r, old_rows[r], "LOAD after STORE");
+        end
+    endtask
+
     static task automatic run_order();
         int op_load;
         int op_store;
@@ -532,6 +730,13 @@
         stream_push(OP_STORE, 6, 16, 12);
         stream_push(OP_STORE, 4, 16, 12);
         settle();
+
+        // exact issue cycles and row chases
+        order_same_cycle();
+        order_in_place_short();
+        order_chase_held();
+        order_chase_queued();
+        order_rows_follow();
 
         // ops on different tiles with overlapping rows, random timing
         for (int round = 0; round < 4; round++) begin
@@ -713,6 +918,178 @@
     // review: cases named by the design review
     // ========================================================================
 
+    // R1, one pool row: RESULT writes row A in cycle c while the LOAD write
+    // of A loses to it, and in cycle c+1 a STORE read of A issues with that
+    // LOAD write.  The read must return the RESULT row, not the newer entry.
+    static task automatic review_forward_same_row();
+        int     row_a;
+        int     op_gate;
+        int     op_load;
+        int     op_result;
+        int     op_store;
+        longint start;
+
+        row_a = 45;
+        settle();
+        hold_sources();
+        start_capture();
+        config_push(9, 1, 64, row_a, 1);
+        config_push(11, 1, 64, row_a, 1);
+        gate_push(OP_LOAD, 10, 100, 1);
+        config_push(10, 1, 64, row_a, 1);
+        stream_push(OP_STORE, 10, 1, 1);
+        stream_push(OP_LOAD, 11, 1, 2);
+        stream_push(OP_RESULT, 9, 1, 1);
+        wait_ops_taken();
+
+        // gate in start+1, RESULT in start+2, LOAD and STORE in start+3
+        start = cycle + 8;
+        ld_source[0].ready_cycle  = start;
+        ld_source[1].ready_cycle  = start + 1;
+        res_source[0].ready_cycle = start + 1;
+        full_rate();
+        settle();
+        capture = 1'b0;
+
+        accepted_op(STREAM_LD, 1, op_gate);
+        accepted_op(STREAM_LD, 2, op_load);
+        accepted_op(STREAM_RES, 1, op_result);
+        accepted_op(STREAM_ST, 1, op_store);
+        $display("review R1 same row: gate %0d, RESULT %0d, LOAD %0d, STORE %0d", write_issue(op_gate),
+                 write_issue(op_result), write_issue(op_load), read_issue(op_store));
+        if (write_issue(op_load) != read_issue(op_store) || write_issue(op_result) >= read_issue(op_store)) begin
+            fail($sformatf("R1 same row: RESULT, LOAD and STORE issued in cycles %0d, %0d and %0d",
+                           write_issue(op_result), write_issue(op_load), read_issue(op_store)));
+        end
+        expect_row(op_store, 0, written_data(op_result, row_a), "R1 same row");
+    endtask
+
+    // R1 as found: in bank 3, row 3 is written in cycle c, read in cycle c+1
+    // with a write of row 11, the full queue drains row 3 in c+2, and row 19
+    // takes the freed entry in c+3.  The read must return row 3's data.
+    static task automatic review_forward_refill();
+        int     op_gate;
+        int     op_store;
+        int     op_write [3];
+        longint start;
+
+        settle();
+        hold_sources();
+        start_capture();
+        config_push(9, 3, 64, 3, 8);
+        config_push(11, 2, 64, 11, 8);
+        config_push(12, 1, 64, 19, 8);
+        gate_push(OP_LOAD, 10, 108, 3);
+        config_push(10, 3, 64, 3, 8);
+        stream_push(OP_STORE, 10, 1, 3);
+        stream_push(OP_RESULT, 9, 1, 3);
+        stream_push(OP_RESULT, 11, 1, 4);
+        stream_push(OP_RESULT, 12, 1, 5);
+        wait_ops_taken();
+
+        // gate in start+1, row 3 in start+2, read and row 11 in start+3
+        start = cycle + 8;
+        ld_source[0].ready_cycle  = start;
+        res_source[0].ready_cycle = start + 1;
+        res_source[1].ready_cycle = start + 2;
+        res_source[2].ready_cycle = start + 3;
+        full_rate();
+        settle();
+        capture = 1'b0;
+
+        accepted_op(STREAM_LD, 3, op_gate);
+        accepted_op(STREAM_ST, 3, op_store);
+        for (int k = 0; k < 3; k++) accepted_op(STREAM_RES, 3 + k, op_write[k]);
+        $display("review R1 refill: gate %0d, rows 3, 11 and 19 %0d %0d %0d, read %0d", write_issue(op_gate),
+                 write_issue(op_write[0]), write_issue(op_write[1]), write_issue(op_write[2]),
+                 read_issue(op_store));
+        if (`TRF_WQ_DEPTH == 2) begin
+            if (write_issue(op_write[0]) != read_issue(op_store) - 1 ||
+                write_issue(op_write[1]) != read_issue(op_store) ||
+                write_issue(op_write[2]) != read_issue(op_store) + 2) begin
+                fail("R1 refill: rows 3, 11 and 19 did not issue around the read as intended");
+            end
+        end else begin
+            $display("review R1 refill: issue cycles are checked at WQ_DEPTH 2 only");
+        end
+        expect_row(op_store, 0, written_data(op_write[0], 3), "R1 refill");
+    endtask
+
+    // R3, full bank: RESULT writes row A in cycle c, an OPERAND read and a
+    // RESULT write of A fill the queue in c+1, and a LOAD write and a STORE
+    // read of A are requested in c+2, when the bank grants nothing.  The
+    // STORE must be granted in c+3, so its row is at the port by c+9.
+    static task automatic review_full_bank();
+        int     row_a;
+        int     op_gate_read;
+        int     op_gate_write;
+        int     op_first;
+        int     op_second;
+        int     op_operand;
+        int     op_load;
+        int     op_store;
+        longint start;
+        longint request;
+
+        row_a = 27;
+        settle();
+        hold_sources();
+        start_capture();
+        config_push(9, 1, 64, row_a, 1);
+        config_push(11, 1, 64, row_a, 1);
+        config_push(14, 1, 64, row_a, 1);
+        gate_push(OP_RESULT, 13, 116, 6);
+        config_push(13, 1, 64, row_a, 1);
+        stream_push(OP_OPERAND, 13, 1, 6);
+        gate_push(OP_LOAD, 10, 125, 6);
+        config_push(10, 1, 64, row_a, 1);
+        stream_push(OP_STORE, 10, 1, 6);
+        stream_push(OP_RESULT, 9, 1, 7);
+        stream_push(OP_RESULT, 11, 1, 8);
+        stream_push(OP_LOAD, 14, 1, 7);
+        wait_ops_taken();
+
+        // RESULT gate, A, A in start+1 to start+3, LOAD gate in start+2
+        start = cycle + 8;
+        res_source[0].ready_cycle = start;
+        res_source[1].ready_cycle = start + 1;
+        res_source[2].ready_cycle = start + 2;
+        ld_source[0].ready_cycle  = start + 1;
+        ld_source[1].ready_cycle  = start + 2;
+        full_rate();
+        settle();
+        capture = 1'b0;
+
+        accepted_op(STREAM_RES, 6, op_gate_read);
+        accepted_op(STREAM_RES, 7, op_first);
+        accepted_op(STREAM_RES, 8, op_second);
+        accepted_op(STREAM_OPND, 6, op_operand);
+        accepted_op(STREAM_LD, 6, op_gate_write);
+        accepted_op(STREAM_LD, 7, op_load);
+        accepted_op(STREAM_ST, 6, op_store);
+        request       = write_issue(op_gate_write) + 2;
+        $display("review R3 full bank: RESULT %0d %0d, OPERAND %0d, STORE requested %0d issued %0d, LOAD %0d",
+                 write_issue(op_first), write_issue(op_second), read_issue(op_operand), request,
+                 read_issue(op_store), write_issue(op_load));
+        if (`TRF_WQ_DEPTH == 2) begin
+            if (write_issue(op_first) != write_issue(op_gate_read) + 1 ||
+                write_issue(op_second) != write_issue(op_first) + 1 ||
+                read_issue(op_operand) != write_issue(op_second) ||
+                request != write_issue(op_second) + 1 ||
+                write_issue(op_load) != read_issue(op_store)) begin
+                fail("R3 full bank: the queue did not fill in the cycle before the STORE request");
+            end
+        end else begin
+            $display("review R3 full bank: the full queue is set up at WQ_DEPTH 2 only");
+        end
+        if (`TRF_WQ_DEPTH >= 2 && ops[op_store].first_row_cycle > request + 1 + RETURN_CYCLES) begin
+            fail($sformatf("R3 full bank: STORE requested in cycle %0d reached its port in cycle %0d",
+                           request, ops[op_store].first_row_cycle));
+        end
+        expect_row(op_operand, 0, written_data(op_first, row_a), "R3 full bank, OPERAND");
+        expect_row(op_store, 0, written_data(op_second, row_a), "R3 full bank, STORE");
+    endtask
+
     static task automatic run_review();
         int op_operand;
         int op_result;
@@ -837,5 +1214,10 @@
         end
         settle();
         engine_capacity = 1 << 30;
+
+        // forwarding and a full bank at exact issue cycles
+        review_forward_same_row();
+        review_forward_refill();
+        review_full_bank();
         quiet_point();
     endtask
