@@ -370,16 +370,27 @@ tracks, which also join the partitions' M6 straps.
 7 Budgets
 =========
 
-The sizes below are the first estimates, checked at the first synthesis.
+The sizes below were first estimates, and the first synthesis of each
+level is given beside them. The partition comes out under its estimate at
+every queue depth, because a queue entry costs about 540 flops and 1,000
+cells rather than 1,500, and the ECC trees are smaller than planned. The
+top comes out over its estimate, because the two read FIFOs with their 8:1
+selects take about 10,600 cells each and the write steering about 6,200.
 
-==============================  ================  ======================
-Item                            Planned           Limit or target
-==============================  ================  ======================
-partition cells                 19,000 (depth 2)  38,000 in the limits
-top cells                       25,000            34,000 in the limits
-placed cells, all levels        177,000           reported
-SLVT share                      under 32%         each level and in all
-throughput                      3.4 rows a cycle  3.4 (3.2 at depth 1)
-operand latency                 8 cycles          at most 9
-IR drop                         1.0% + 1.0%       each level's limit
-==============================  ================  ======================
+==============================  ================  ======================  ======================
+Item                            Planned           First synthesis         Limit or target
+==============================  ================  ======================  ======================
+partition cells                 19,000 (depth 2)  11,120 / 11,647 /       38,000 in the limits
+                                                  12,658 at depth 1/2/3
+top cells                       25,000            about 40,000            34,000 in the limits
+SLVT share                      under 32%         see the flow documents  each level and in all
+throughput                      3.4 rows a cycle  3.403 at depth 2        3.4 (3.2 at depth 1)
+operand latency                 8 cycles          8 cycles                at most 9
+IR drop                         1.0% + 1.0%       not measured            each level's limit
+==============================  ================  ======================  ======================
+
+The write-queue depth is two. At three the partition would come nearest
+its cell estimate, but the dot-product workload moves 3.398 rows a cycle
+there against 3.403 at two, and only two meets the 3.4 target. At one the
+workload moves 2.861 rows a cycle, short of the 3.2 given for that depth.
+The figures are those of the bench's workload run.
