@@ -1,0 +1,19 @@
+# ============================================================================
+# cts_post.tcl             constraints against the tree, then repair
+# ============================================================================
+# The SRAMs stay on the register tree, where the tree builder balances
+# them with the flops (run bank 04 of the run table).
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now, so the source SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(BANK_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,48 @@
+.. ==========================================================================
+.. table.rst            runs of the implementation flow
+.. ==========================================================================
+
+=========
+Run table
+=========
+
+Each run that decided something has a record of its own in this folder.
+Setup is at SS and hold at FF, with 5% OCV and the specification's
+uncertainty. Placed and tree figures rest on estimated parasitics, final
+ones on extraction. Overflow is that of global routing after its repair,
+and DRC the detailed router's count. A dash marks a figure that the run
+did not reach or did not record.
+
+======================  =========  ========  ========  =========  ========  ===  ===========
+Run                     Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+======================  =========  ========  ========  =========  ========  ===  ===========
+bank 01 floorplan size  floorplan  --        --        --         --        --   11,600 core
+bank 02 pin groups      pins       --        --        --         --        --   11,026 core
+bank 03 placed          placed     +49.7     0         -10.2      --        --   2,661 cells
+bank 04 SRAMs moved     cts        -0.4      --        -170.3     --        --   --
+bank 04 SRAMs on tree   cts        +17.1     0         +10.2      --        --   --
+bank 05 straps 2.7 um   final      +28.9     0         +10.0      --        0    --
+bank 06 148.5 um core   final      +45.6     0         +8.3       --        0    2,948 cells
+bank 06 153.36 um core  final      +53.3     0         +7.7       --        0    2,917 cells
+bank 07 stock tree      final      +26.6     0         +9.4       --        0    2,643 cells
+bank 07 60 ps aim       final      +4.6      0         +7.8       --        0    --
+bank 08 149.58 um core  final      +37.6     0         +6.4       --        0    2,639 cells
+bank 08 sign-off        final      +50.4     0         +6.8       --        0    2,598 cells
+bank 09 hold 15 ps      final      +17.9     0         +10.3      --        0    2,690 cells
+bank 09 sign-off        final      +31.8     0         +10.1      --        0    2,648 cells
+trf 01 scan enable      placed     -331.3    -72,296   +6.6       --        --   --
+trf 02 place repair     placed     +12.7     0         +6.8       --        --   --
+trf 03 bank budgets     placed     -5.3      -6.1      +6.4       --        --   9,892 cells
+trf 04 pin slices       placed     +11.5     0         +8.5       1,244     --   --
+trf 05 repair flavours  placed     -29.5     -2,418    +8.5       1,776     --   10,043 cells
+trf 06 bank views       placed     +32.9     0         +10.3      591       --   11,171 cells
+trf 07 row order        placed     +27.9     0         +2.7       --        --   --
+======================  =========  ========  ========  =========  ========  ===  ===========
+
+Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
+01 to 05 rest on a stand-in of the partition and are estimates, run 06 on
+the depth-three views and run 07 on the depth-two views. Top overflow comes
+from scratch global routes outside the flow. The workload's throughput
+runs are recorded in bench_01_workload.rst. The
+sign-off rows are sign-off's own timing of the layouts of runs 08 and 09,
+whose cell area leaves out taps.
