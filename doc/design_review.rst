@@ -146,5 +146,5 @@ test or run that covers it.
        OPERAND, follows row by row when no CONFIG between them changed the
        tile's base, stride or rows and the tile's rows do not repeat. The
        workload then moves 3.403 rows a cycle at a queue depth of two.
-     - bench runs ``test=workload`` and ``test=order``; Murphi interlock
-       model (open: it still checks the RESULT-behind-OPERAND case alone)
+     - bench runs ``test=workload`` and ``test=order``; Murphi tile model
+       (row order for every pair, deadlock with three streaming pairs)

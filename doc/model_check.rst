@@ -107,97 +107,149 @@ writes apart in some run. The queue is modelled as a shifting FIFO.
 The model holds the op register, the tile entries of two tiles, and for
 each of the four streams its op queue of two, its row generator and, for
 STORE and OPERAND, the ops whose rows are still on their way to the port.
-Every accepted op copies its tile's entry and records its dependences as
-it leaves the op register. A dependence is kept as the position of the
-youngest conflicting op in each stream, which steps down when the head of
-that stream completes, because ops of one stream complete in order.
+Every accepted op copies its tile's entry and records its order as it
+leaves the op register. For each stream it keeps the position of the
+youngest earlier op of its tile that it must follow as a whole, and for
+each other stream the position of the youngest one that it follows row by
+row. Both step down when the head of that stream completes, because ops of
+one stream complete in order.
 
-A RESULT op that section 3.3 of the interface definition excepts from an
-OPERAND op records a chase on the youngest such OPERAND op of its tile.
-Its row r issues only once that op has started and has issued row r in an
-earlier cycle, or has issued all of its rows. An older excepted OPERAND op
-needs no chase of its own, because it finished issuing before the younger
-one started.
+Two ops on a tile are ordered when either of them writes. The later op
+follows the earlier one row by row when the earlier op still holds the
+tile's current entry and that entry does not repeat, and as a whole
+otherwise. A CONFIG that changes a tile's entry marks every uncompleted op
+of the tile as stale, so a later CONFIG that restores the old value does
+not make them current again. A CONFIG that writes the value the entry
+already holds is not a change. Row r of an op issues only once every op
+that it chases has started and has issued row r in an earlier cycle, or
+has issued all of its rows. An op chases only the youngest op of each
+other stream, because the older ops of that stream finished issuing before
+the youngest one started. Within one stream the generator keeps the order
+by itself.
 
 A tile entry is one of two values. One maps every row to its own pool row,
-and the other repeats rows, so it never takes the exception. Row issue,
-load beats, store takes and the engine are free choices in every cycle. A
-bank grant is such a choice too, which covers every arbiter outcome. A row
-issued in one cycle may be taken at its port from the next cycle on.
+and the other repeats rows. Row grants, load beats, store takes, operand
+takes and result beats are free choices in every cycle, within the
+couplings below. A bank grant is such a choice too, which covers every
+arbiter outcome. A row issued in one cycle may be taken at its port from
+the next cycle on. The write beats of an op are not held per op, because
+they follow from the skid and the rows already issued. The load source
+gives beats only for LOAD ops already offered, and the engine gives result
+beats in the order of the RESULT ops.
 
-The engine is a streaming engine that holds no row between cycles. It
-takes an operand row of an in-place pair only in the cycle in which it
-gives the matching result beat, and takes every other operand row at will.
-Software offers an in-place pair as an OPERAND op followed at once by a
-RESULT op of the same tile and row count, and only where the entry does
-not repeat. The load source gives beats only for LOAD rows already
-accepted, and the engine gives result beats in the order of the RESULT
-ops.
+3.2 Streaming pairs
+-------------------
 
-3.2 Properties
+Software may offer a streaming pair as two ops back to back on one tile,
+with the same row count and an entry that does not repeat. One pair is
+open at a time. The pairs and the couplings that make the first op depend
+on the progress of the second are listed in the following table, with k
+counting the rows of the pair from 0.
+
+=============  ========  =========  =========================================
+Pair           First op  Second op  Coupling
+=============  ========  =========  =========================================
+In place       OPERAND   RESULT     the engine takes operand row k only in
+                                    the cycle in which it gives result
+                                    beat k
+Load, store    LOAD      STORE      the load source gives beat k only after
+                                    the store sink has taken row k-1
+Reload         OPERAND   LOAD       the engine takes operand row k only in
+                                    the cycle in which it gives load beat k
+=============  ========  =========  =========================================
+
+The engine holds no row between cycles, and the store sink lets the source
+run one row ahead. Under whole-op order each pair deadlocks at the row
+counts of sections 6.4 to 6.6.
+
+3.3 Properties
 --------------
 
 The following properties are checked. The order checks use a ghost record
-of acceptance order, kept apart from the dependences that the design
-records.
+of acceptance order and of stale ops, kept apart from the positions that
+the design records and from the chase.
 
 ===============================  ===========================================
 Property                         Check
 ===============================  ===========================================
-Order                            an op starts only when every earlier op on
-                                 its tile that it must follow has
+Whole-op order                   an op starts only when every earlier op on
+                                 its tile that it must follow as a whole
+                                 (stale, or a repeating entry) has
                                  completed in an earlier cycle
-Row chase                        a RESULT row r of an excepted op issues
-                                 only after every earlier OPERAND op on its
-                                 tile has issued row r in an earlier cycle,
-                                 or all of its rows
+Row order                        row r of an op issues only when every
+                                 earlier ordered op on its tile has issued
+                                 row r in an earlier cycle, or all of its
+                                 rows, judged on the counts at the start
+                                 of the cycle
 In-order completion              each completing op is the oldest of its
                                  stream
 Credits                          a read stream never has more rows in
                                  flight than its credits
-Completion and deadlock          from every reachable state, with no new
-                                 ops and every source, sink and grant
-                                 ready, all accepted ops complete
+Completion and deadlock          from every reachable state outside a
+                                 half-offered pair, with no new ops, every
+                                 grant given and every source and sink as
+                                 fast as its coupling allows, all accepted
+                                 ops complete
 ===============================  ===========================================
 
-The last property is checked by a drain mode that the model may enter in
-any state outside an in-place pair. In it every choice is fixed, so a state
-that stops changing before idle is reported as a deadlock.
+The row order check covers every ordered pair of streams, the two ops of
+one stream included. The last property is checked by a drain mode that the
+model may enter in any state outside a half-offered pair. In it every
+choice is fixed, and every step moves a row, a beat or an op forward, so a
+state that stops changing before idle is reported as a deadlock.
 
-3.3 Size
+3.4 Size
 --------
 
-The configuration is given in the following table.
+The tile model is checked in two configurations, listed in the following
+table. ``tile_ops`` has three ops in flight with multi-row pairs, and
+``tile_rows`` has multi-row ops of every kind, two at a time.
 
-=========================  =======
-Item                       Value
-=========================  =======
-Tiles                      2
-Op queue depth             2
-OPERAND, RESULT rows       1 to 3
-LOAD, STORE rows           1
-Read credits               1
-Ops past the op register   3
-Engine rows                0
-=========================  =======
+==========================  ========  =========
+Item                        tile_ops  tile_rows
+==========================  ========  =========
+Tiles                       2         2
+Entry values                2         2
+Op queue depth              2         2
+Ops past the op register    3         2
+Rows of a paired op         1 to 3    1 to 3
+Rows of any other op        1         1 to 3
+Read credits                1         1
+Engine rows                 0         0
+Store sink rows ahead       1         1
+==========================  ========  =========
 
-The run explored 1,575,591 states in 117 s with four threads, and gives
-the same count with two.
+The last run gave the following counts, with four threads on the shared
+machine.
 
-Three rows are the least at which the missing exception deadlocks the
-engine, since the result skid takes two beats. Eight credits, more
-ops past the op register and LOAD and STORE ops of several rows exceed the time limit.
-At four ops past the op register and one credit the run had explored about 4 million
-states, with more than a million still queued, when it was stopped at
-300 s.
+===========  ===========  =========
+Run          States       Time (s)
+===========  ===========  =========
+tile_ops     497,408      65
+tile_rows    159,766      20
+===========  ===========  =========
 
-3.4 Left out
+Three rows are the least at which the in-place and the reload pairs
+deadlock under whole-op order, since the skids hold two beats. The earlier
+single configuration (three ops, OPERAND and RESULT ops of up to three
+rows whether paired or not) no longer fits. With row by row order between
+every pair it had explored 2.4 million states after 258 s, with more than
+100,000 still queued on each thread, and it was stopped at 300 s. Unpaired ops
+therefore have one row when three ops are in flight.
+
+3.5 Left out
 ------------
 
 The model leaves out dropped ops, reset, the exact six-cycle return
-latency, zero rows and the banks themselves. Besides the op
-register, at most three accepted ops are held at once, so a full op queue
-behind a blocked op register is checked only in part.
+latency, zero rows, bytes, the banks themselves and the eight credits.
+Besides the op register, at most three accepted ops are held at once, so
+a full op queue behind a blocked op register is checked only in part. A
+change between two entries that both do not repeat cannot be expressed
+with two entry values. The stale marking that it relies on is checked
+through a change to or from the repeating value and back. Only the three
+couplings of section 3.2 are modelled, one pair at a time and only back to
+back. Other ordered pairs (for example STORE after RESULT, or OPERAND after
+LOAD) are checked for order, but not with a coupled source or sink.
 
 4 Decisions
 ===========
@@ -205,31 +257,36 @@ behind a blocked op register is checked only in part.
 The following points are not settled by the interface definition and were
 fixed for the models. The RTL must match them or the models must change.
 
-* A RESULT op chases only the youngest excepted OPERAND op of its tile,
-  and a chased op that has not started counts as having issued no rows.
-* A dependence counts positions in a stream and steps down on each
-  completion at its head, so no op number is reused while it is waited on.
+* An op chases only the youngest op of each other stream on its tile that
+  it follows row by row, and a chased op that has not started counts as
+  having issued no rows.
+* An op accepted before a CONFIG that changed its tile's base, stride or
+  rows is followed as a whole by every later op, even after another CONFIG
+  has restored the old values.
+* A position counts ops in a stream and steps down on each completion at
+  its head, so no op number is reused while it is waited on.
 * A queue entry vacated by a drain is not read again, because the
   forwarded row is captured in the cycle of the SRAM read.
 * A partition write finds a free entry before the drain of the same cycle.
   The arbiter never grants a write to a full queue, so the partition needs
   no simultaneous drain and refill of a full queue.
-* Deadlock freedom holds only for software that offers an in-place
-  OPERAND and RESULT pair back to back on a tile whose rows do not repeat.
-  Any other pairing that makes the engine wait for result rows can
-  deadlock, as the first case of section 6 shows.
+* Deadlock freedom holds only for software that offers a streaming pair
+  back to back on a tile whose rows do not repeat. A pair that is
+  followed as a whole, because a CONFIG changed the entry between its ops
+  or the entry repeats, can deadlock, as sections 6.4 to 6.6 show.
 
 5 Seeded faults
 ===============
 
 Every property was seen to fail on a faulty copy of its model. Each fault
 is switched on by one constant, and the run passes only when the checker
-stops with the expected message. The faults are listed in the following
-table.
+stops with the expected message. Three tile faults also restrict the pairs
+that software offers, so that the deadlock found is the one of the named
+pair. The faults are listed in the following table.
 
-=========================  =========================================  =======
+=========================  =========================================  ========
 Run                        Fault                                      Message
-=========================  =========================================  =======
+=========================  =========================================  ========
 fault_late_forward         forwarded row selected by slot in cycle    data
                            g+4, as before the fix for the design
                            review, finding R1
@@ -237,20 +294,29 @@ fault_full_grants_write    a full bank grants a write into the entry  starved
                            freed by its drain, as before the fix for
                            the design review, finding R3
 fault_write_forward        a read takes the write of the same cycle   data
-fault_no_exception         RESULT always waits for the OPERAND op     deadlock
-                           to complete
-fault_chase_same           chase allows row r once the OPERAND op     chase
-                           has issued r rows
-fault_chase_queued         a chased op that has not started counts    chase
+fault_no_row_order         whole-op order for every pair, in-place    deadlock
+                           pairs only
+fault_old_rule             row by row order only for RESULT behind    deadlock
+                           OPERAND
+fault_old_rule_reload      as fault_old_rule, without load and store  deadlock
+                           pairs
+fault_chase_same           row r allowed once the chased op has       row
+                           issued r rows
+fault_chase_queued         a chased op that has not started counts    row
                            as finished
-=========================  =========================================  =======
+fault_chase_oldest         the chase follows the oldest op of a       row
+                           stream instead of the youngest
+fault_chase_stale          the chase ignores a CONFIG change          start
+fault_chase_repeats        the chase ignores repeating rows           start
+=========================  =========================================  ========
 
 6 Counterexamples
 =================
 
 Each counterexample below is a testbench case. Pool rows A and B are in one
 bank (for example rows 3 and 11 of bank 3), and cycles count from the first
-grant.
+grant. In the tile cases, T is one tile whose entry does not repeat unless
+the case says otherwise (for example base 0, stride 1, rows 4).
 
 6.1 Late forward select
 -----------------------
@@ -282,43 +348,107 @@ In cycle 0 a STORE read of A and a LOAD write of A with new data are
 granted together. The STORE must return the data that A held before
 cycle 0.
 
-6.4 Missing exception
----------------------
+6.4 In-place pair under whole-op order
+--------------------------------------
 
-An in-place OPERAND op of three rows is followed by its RESULT op on the
-same tile, whose entry does not repeat. The engine passes each operand row
-straight to a result beat. Rows 0 and 1 fill the result skid. Without the
-exception the RESULT op waits for the OPERAND op, whose row 2 the engine
-cannot take, so both wait for ever. The test runs this pair with
-``res_valid`` raised only for rows already taken on the operand stream
-and checks that both ops complete. The same test with a repeating entry
+An in-place OPERAND op of three rows is followed by its RESULT op of three
+rows on T. The bench engine takes an operand row only in the cycle in which
+it gives the matching result beat. Rows 0 and 1 fill the result skid. If
+the RESULT op waits for the whole OPERAND op, the engine cannot take
+operand row 2, and both ops wait for ever. The test runs this pair and
+checks that both ops complete. The same test with a repeating entry
 (stride 0) is a software error and is not run.
 
-6.5 Chase of the same cycle
----------------------------
+6.5 Load and store under the old rule
+-------------------------------------
 
-An OPERAND op and then a RESULT op of one row each are accepted on one
-tile with an entry that does not repeat. The operand stream is held back
-(``opnd_ready`` low until its credits run out, or a bank conflict) so that
-the OPERAND row is not issued. The RESULT beat is offered. The RESULT row
-must not be issued before the OPERAND row, which the test sees as the
-OPERAND op returning the data that the row held before the RESULT op.
+A LOAD op of two rows is followed by a STORE op of two rows on T. The load
+source gives beat 0 at once and beat 1 only after the store sink has taken
+STORE row 0. LOAD row 0 is issued. If the STORE waits for the whole LOAD
+op, beat 1 never comes and both ops wait for ever. With row by row order
+the STORE issues its row 0 from the cycle after LOAD row 0, the sink
+takes it, and the pair completes. The test runs this pair and checks that
+both ops complete and that the STORE returns the loaded rows.
 
-6.6 Chase of a queued op
+6.6 Reload under the old rule
+-----------------------------
+
+An OPERAND op of three rows is followed by a LOAD op of three rows on T.
+The bench engine takes an operand row only in the cycle in which it gives
+a load beat for it. Operand rows 0 and 1 fill the load skid. If the LOAD
+waits for the whole OPERAND op, the engine cannot take operand row 2, and
+both ops wait for ever. The test runs this pair and checks that both ops
+complete and that each operand row returns the data that the row held
+before the LOAD op.
+
+6.7 Row compare off by one
+--------------------------
+
+A LOAD op and then a STORE op of one row each are accepted on T, and the
+load beat is held back (``ld_valid`` low). The STORE starts at once. Its
+row must not be issued until the LOAD row has been issued in an earlier
+cycle. The test gives the load beat a few cycles later and checks that
+the STORE returns the loaded data, which it would not if the STORE row were
+issued before or in the same cycle as the LOAD row.
+
+6.8 Chase of a queued op
 ------------------------
 
-Two OPERAND ops and then a RESULT op of one row each are accepted on one
-tile with an entry that does not repeat. The first OPERAND row is held
-back as in section 6.5, so the second OPERAND op stays queued. The RESULT
-row must not be issued until the second OPERAND op has issued its row, and
-the second OPERAND op must return the old data.
+Two LOAD ops and then a STORE op of one row each are accepted on T, with
+the load beats held back. The first LOAD starts and the second stays
+queued. The STORE chases the second LOAD, which has not started, so its
+row must wait. The test gives both beats later, with different data, and
+checks that the STORE returns the data of the second LOAD.
+
+6.9 Chase of the oldest op
+--------------------------
+
+Two LOAD ops and then a STORE op of one row each are accepted on T. Only
+the first load beat is given, so the first LOAD issues its row and
+completes while the second starts without a beat. The STORE row must wait
+for the second LOAD row. The test gives the second beat later and checks
+that the STORE returns its data.
+
+6.10 Stale entry
+----------------
+
+A CONFIG gives T a repeating entry (stride 0, rows 2). A LOAD op of one row
+on T is accepted with its beat held back. A second CONFIG gives T a
+non-repeating entry with the same base, and a STORE op of one row on T
+follows. The LOAD holds the old copy of the entry, so the STORE must not
+start until the LOAD has completed. Tile row 0 is the same pool row in
+both entries. The test gives the load beat later and checks that the
+STORE returns the loaded data and that its done pulse comes after the
+LOAD's. The test should also be run with a first CONFIG that changes the
+entry and a second that restores the one that the LOAD copied, where the
+STORE must still wait.
+
+6.11 Repeating entry
+--------------------
+
+A CONFIG gives T a repeating entry (stride 0, rows 2). A LOAD op and then
+a STORE op of one row each are accepted on T, with the load beat held
+back. The STORE must not start until the LOAD has completed, because the
+rows of T repeat. The test gives the load beat later and checks that the
+STORE returns the loaded data and that its done pulse comes after the
+LOAD's.
 
 7 Findings
 ==========
 
 The checked design passes every property in every configuration of
-sections 2.3 and 3.3. Neither model found a fault in the rules of the
-interface definition at these sizes. The first runs of the tile model
-reported a deadlock that came from the model itself, where a result beat
-given in the cycle in which its RESULT op left the op register was lost.
-It was fixed in the model and gives no test.
+sections 2.3 and 3.4. Neither model found a fault in the rules of the
+interface definition at these sizes.
+
+Two faults of the tile model itself were fixed when it was extended to row
+by row order. Its row check read the OPERAND count after the issue of the
+same cycle, so it would have passed a RESULT row issued in the same cycle
+as the OPERAND row. The check now reads the counts at the start of the
+cycle. It also compared the two copies of the entry, so a CONFIG that
+changed the entry and a second one that restored it left the pair row by
+row, where the interface definition asks for whole-op order. Ops are now
+marked stale on a change. Neither fault gives a test beyond sections 6.7
+and 6.10. The first runs of the earlier model reported a deadlock that came
+from the model itself, where a result beat given in the cycle in which its
+RESULT op left the op register was lost. It was fixed in the model and
+gives no test.

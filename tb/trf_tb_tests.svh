@@ -179,6 +179,48 @@
     endfunction
 
     // One injected write and its read, with the counters and log that follow.
+    // Every bit of both halves corrected once. Each case flips one bit of
+    // the low half and one of the high half, so both halves hold a single
+    // error, and the row is read back from the SRAM once it has drained.
+    static task automatic ecc_sweep();
+        quiet_point();
+        clear_errors();
+        for (int k = 0; k < 267; k++) begin
+            int a;
+            int b;
+            int p;
+            bit corrected;
+            bit uncorrectable;
+            logic [9:0] low;
+            logic [9:0] high;
+
+            if (k < 256) begin
+                a = k;
+                b = 256 + k;
+            end else if (k < 266) begin
+                a = 512 + (k - 256);
+                b = 522 + (k - 256);
+            end else begin
+                a = 532;
+                b = -1;
+            end
+            p = (11 + 37 * k) % 512;
+
+            write_ok(REG_INJECT, inject_value(1'b1, a, 1'b1, (b < 0) ? 0 : b, b >= 0));
+            config_push(11, 1, 64, p, 1);
+            stream_push(OP_LOAD, 11, 1, 13);
+            quiet_point();
+            score_flip_newest(p, a, b);
+            stream_push(OP_STORE, 11, 1, 13);
+            quiet_point();
+
+            flip_outcome(a, b, corrected, uncorrectable, low, high);
+            if (uncorrectable || !corrected) fail($sformatf("ecc sweep: flips %0d and %0d not a single error in each half", a, b));
+            corrected_expected += 1;
+        end
+        expect_error_state(32'h0, "every bit of both halves corrected");
+    endtask
+
     static task automatic ecc_case(input int flip_a, input bit a_enable, input int flip_b, input bit b_enable,
                                    input bit poison_in, input int opcode, input string what);
         int           p;
@@ -263,6 +305,8 @@
         ecc_case(1, 1, 400, 1, 0, OP_STORE, "one error in each half");
         ecc_case(450, 1, 0, 0, 0, OP_OPERAND, "bit A only");
         ecc_case(0, 0, 33, 1, 0, OP_STORE, "bit B only");
+
+        ecc_sweep();
 
         // double errors
         ecc_case(7, 1, 200, 1, 0, OP_STORE, "two data bits of the low half");

@@ -13,7 +13,7 @@ CFLAGS  ?= -O2 -mcx16
 # Checked configurations
 # ----------------------------------------------------------------------------
 
-MODELS := bank_depth2 bank_depth1 bank_two_banks tile
+MODELS := bank_depth2 bank_depth1 bank_two_banks tile_ops tile_rows
 
 bank_depth2_SOURCE    := trf_bank_order.m
 bank_depth2_SET       := WQ_DEPTH=2 BANKS=1 ENTRIES=2
@@ -27,16 +27,22 @@ bank_two_banks_SOURCE   := trf_bank_order.m
 bank_two_banks_SET      := WQ_DEPTH=1 BANKS=2 ENTRIES=1
 bank_two_banks_DEADLOCK := stuck
 
-tile_SOURCE           := trf_tile_order.m
-tile_SET              := CREDITS=1 LIVE_OPS=3 MAX_ROWS=3 ENGINE_ROWS=0
-tile_DEADLOCK         := stuttering
+tile_ops_SOURCE       := trf_tile_order.m
+tile_ops_SET          := LIVE_OPS=3 MAX_ROWS=3 FREE_ROWS=1 CREDITS=1
+tile_ops_DEADLOCK     := stuttering
+
+tile_rows_SOURCE      := trf_tile_order.m
+tile_rows_SET         := LIVE_OPS=2 MAX_ROWS=3 FREE_ROWS=3 CREDITS=1
+tile_rows_DEADLOCK    := stuttering
 
 # ----------------------------------------------------------------------------
 # Seeded faults, each must fail with its message
 # ----------------------------------------------------------------------------
 
 FAULTS := fault_late_forward fault_full_grants_write fault_write_forward \
-          fault_no_exception fault_chase_same fault_chase_queued
+          fault_no_row_order fault_old_rule fault_old_rule_reload \
+          fault_chase_same fault_chase_queued fault_chase_oldest \
+          fault_chase_stale fault_chase_repeats
 
 fault_late_forward_SOURCE        := trf_bank_order.m
 fault_late_forward_SET           := LATE_FORWARD=true
@@ -53,20 +59,45 @@ fault_write_forward_SET          := WRITE_FORWARD=true
 fault_write_forward_DEADLOCK     := stuck
 fault_write_forward_EXPECT       := read returned stale or foreign data
 
-fault_no_exception_SOURCE        := trf_tile_order.m
-fault_no_exception_SET           := NO_EXCEPTION=true
-fault_no_exception_DEADLOCK      := stuttering
-fault_no_exception_EXPECT        := deadlock
+fault_no_row_order_SOURCE        := trf_tile_order.m
+fault_no_row_order_SET           := NO_ROW_ORDER=true LOAD_STORE_PAIRS=false OPERAND_LOAD_PAIRS=false
+fault_no_row_order_DEADLOCK      := stuttering
+fault_no_row_order_EXPECT        := deadlock
+
+fault_old_rule_SOURCE            := trf_tile_order.m
+fault_old_rule_SET               := OLD_RULE=true
+fault_old_rule_DEADLOCK          := stuttering
+fault_old_rule_EXPECT            := deadlock
+
+fault_old_rule_reload_SOURCE     := trf_tile_order.m
+fault_old_rule_reload_SET        := OLD_RULE=true LOAD_STORE_PAIRS=false
+fault_old_rule_reload_DEADLOCK   := stuttering
+fault_old_rule_reload_EXPECT     := deadlock
 
 fault_chase_same_SOURCE          := trf_tile_order.m
 fault_chase_same_SET             := CHASE_SAME=true
 fault_chase_same_DEADLOCK        := stuttering
-fault_chase_same_EXPECT          := RESULT row issued before the OPERAND op issued it
+fault_chase_same_EXPECT          := row issued before an earlier op on its tile issued it
 
 fault_chase_queued_SOURCE        := trf_tile_order.m
 fault_chase_queued_SET           := CHASE_QUEUED=true
 fault_chase_queued_DEADLOCK      := stuttering
-fault_chase_queued_EXPECT        := RESULT row issued before the OPERAND op issued it
+fault_chase_queued_EXPECT        := row issued before an earlier op on its tile issued it
+
+fault_chase_oldest_SOURCE        := trf_tile_order.m
+fault_chase_oldest_SET           := CHASE_OLDEST=true
+fault_chase_oldest_DEADLOCK      := stuttering
+fault_chase_oldest_EXPECT        := row issued before an earlier op on its tile issued it
+
+fault_chase_stale_SOURCE         := trf_tile_order.m
+fault_chase_stale_SET            := CHASE_STALE=true
+fault_chase_stale_DEADLOCK       := stuttering
+fault_chase_stale_EXPECT         := op started before an earlier op on its tile completed
+
+fault_chase_repeats_SOURCE       := trf_tile_order.m
+fault_chase_repeats_SET          := CHASE_REPEATS=true
+fault_chase_repeats_DEADLOCK     := stuttering
+fault_chase_repeats_EXPECT       := op started before an earlier op on its tile completed
 
 # ----------------------------------------------------------------------------
 # Targets

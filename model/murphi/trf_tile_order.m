@@ -7,22 +7,32 @@
 -- ----------------------------------------------------------------------------
 
 const
-  TILES         : 2;
-  MAX_ROWS      : 3;
-  QUEUE_DEPTH   : 2;
-  CREDITS       : 1;
-  CONFIGS       : 2;
-  ENGINE_ROWS   : 0;
-  LDST_ROWS     : 1;
-  LIVE_OPS      : 3;
-  READ_LIST     : CREDITS + QUEUE_DEPTH + 1;
-  WRITE_LIST    : QUEUE_DEPTH + 1;
+  TILES              : 2;
+  MAX_ROWS           : 3;
+  FREE_ROWS          : 1;
+  QUEUE_DEPTH        : 2;
+  CREDITS            : 1;
+  CONFIGS            : 2;
+  ENGINE_ROWS        : 0;
+  SINK_ROWS          : 1;
+  LIVE_OPS           : 3;
+  READ_LIST          : CREDITS + QUEUE_DEPTH + 1;
+  WRITE_LIST         : QUEUE_DEPTH + 1;
+
+  -- pairs that software offers
+  IN_PLACE_PAIRS     : true;
+  LOAD_STORE_PAIRS   : true;
+  OPERAND_LOAD_PAIRS : true;
 
   -- Fault switches, all false in the checked design. The Makefile sets one
   -- at a time to show that the matching property catches the fault.
-  NO_EXCEPTION  : false;
-  CHASE_SAME    : false;
-  CHASE_QUEUED  : false;
+  NO_ROW_ORDER       : false;
+  OLD_RULE           : false;
+  CHASE_SAME         : false;
+  CHASE_QUEUED       : false;
+  CHASE_STALE        : false;
+  CHASE_REPEATS      : false;
+  CHASE_OLDEST       : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -34,24 +44,29 @@ type
   config_t  : 0 .. CONFIGS - 1;
   stream_t  : enum { LD, ST, OPND, RES };
   position_t: 0 .. READ_LIST;
+  owner_t   : 0 .. READ_LIST + 1;
   index_t   : 0 .. READ_LIST - 1;
   skid_t    : 0 .. 2;
   kind_t    : enum { NONE, CONFIG, OP_LD, OP_ST, OP_OPND, OP_RES };
+  link_t    : enum { UNLINKED, IN_PLACE, LOAD_STORE, OPERAND_LOAD };
 
-  -- deps, older and chase count list positions from the head, so they
-  -- step down when the head of that list completes.
+  -- deps, chase, older and whole count list positions from the head, so
+  -- they step down when the head of that list completes. deps and chase
+  -- are what the design records. older and whole are ghost state for the
+  -- checks.
   op_t : record
     tile    : tile_t;
     rows    : rows_t;
     config  : config_t;
+    fresh   : boolean;
     started : boolean;
     issued  : rows_t;
     taken   : rows_t;
-    deps    : array [stream_t] of position_t;
-    older   : array [stream_t] of position_t;
-    chase   : position_t;
     paired  : boolean;
-    beats   : rows_t;
+    deps    : array [stream_t] of position_t;
+    chase   : array [stream_t] of position_t;
+    older   : array [stream_t] of position_t;
+    whole   : array [stream_t] of position_t;
   end;
 
   list_t : record
@@ -65,7 +80,6 @@ type
     rows    : rows_t;
     config  : config_t;
     paired  : boolean;
-    beats   : rows_t;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -78,12 +92,13 @@ var
   list         : array [stream_t] of list_t;
   ld_skid      : skid_t;
   res_skid     : skid_t;
-  ld_owed      : 0 .. 4 * MAX_ROWS;
-  engine_held  : 0 .. ENGINE_ROWS;
   draining     : boolean;
+  pair_kind    : link_t;
+  pair_pending : boolean;
   pair_tile    : tile_t;
   pair_rows    : rows_t;
-  pair_pending : boolean;
+  pair_lead    : rows_t;
+  pair_follow  : rows_t;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -99,6 +114,11 @@ begin
   return s = LD | s = RES;
 end;
 
+function ordered(earlier : stream_t; later : stream_t) : boolean;
+begin
+  return writes(earlier) | writes(later);
+end;
+
 function stream_of(k : kind_t) : stream_t;
 begin
   switch k
@@ -110,18 +130,33 @@ begin
   end;
 end;
 
-function excepted(earlier : stream_t; later : stream_t;
-                  earlier_config : config_t; later_config : config_t) : boolean;
+function leader_kind(l : link_t) : kind_t;
 begin
-  return !NO_EXCEPTION & earlier = OPND & later = RES &
-         earlier_config = later_config & !repeats(later_config);
+  switch l
+    case LOAD_STORE: return OP_LD;
+  else
+    return OP_OPND;
+  end;
 end;
 
-function conflicts(earlier : stream_t; later : stream_t;
-                   earlier_config : config_t; later_config : config_t) : boolean;
+function offered(l : link_t) : boolean;
 begin
-  return (writes(earlier) | writes(later)) &
-         !excepted(earlier, later, earlier_config, later_config);
+  switch l
+    case IN_PLACE:   return IN_PLACE_PAIRS;
+    case LOAD_STORE: return LOAD_STORE_PAIRS;
+  else
+    return OPERAND_LOAD_PAIRS;
+  end;
+end;
+
+function follower_kind(l : link_t) : kind_t;
+begin
+  switch l
+    case IN_PLACE:   return OP_RES;
+    case LOAD_STORE: return OP_ST;
+  else
+    return OP_LD;
+  end;
 end;
 
 -- first op of a list that has not started, or count if none
@@ -190,93 +225,157 @@ begin
   return result;
 end;
 
--- result op that the next beat belongs to: 0 none, 1 plain, 2 in place
-function beat_owner() : 0 .. 2;
+function skid(s : stream_t) : skid_t;
 begin
-  for i : index_t do
-    if i < list[RES].count then
-      if list[RES].op[i].beats < list[RES].op[i].rows then
-        return list[RES].op[i].paired ? 2 : 1;
-      end;
-    end;
-  end;
-  if op_register.kind = OP_RES then
-    if op_register.beats < op_register.rows then
-      return op_register.paired ? 2 : 1;
-    end;
-  end;
-  return 0;
+  return s = LD ? ld_skid : res_skid;
 end;
 
--- rows held in the engine after a take and a give in one cycle, or
--- ENGINE_ROWS + 1 when the pair is not possible
-function engine_after(take : boolean; give : boolean) : 0 .. ENGINE_ROWS + 2;
+-- Write beats are not kept per op. The skid holds the beats of the
+-- oldest unissued rows, so the beats of an op follow from the list.
+-- Position count stands for the op register, count + 1 for no op.
+function beat_owner(s : stream_t) : owner_t;
 var
-  held  : 0 .. ENGINE_ROWS + 2;
-  owner : 0 .. 2;
+  remaining : 0 .. 2;
+  unissued  : rows_t;
 begin
-  held := engine_held;
-  if take then
-    if port_head(OPND) = list[OPND].count then
-      return ENGINE_ROWS + 1;
-    end;
-    if list[OPND].op[port_head(OPND)].paired then
-      held := held + 1;
-    end;
-  end;
-  if give then
-    owner := beat_owner();
-    if res_skid = 2 | owner = 0 then
-      return ENGINE_ROWS + 1;
-    end;
-    if owner = 2 then
-      if held = 0 then
-        return ENGINE_ROWS + 1;
+  remaining := skid(s);
+  for i : index_t do
+    if i < list[s].count then
+      unissued := list[s].op[i].rows - list[s].op[i].issued;
+      if unissued > remaining then
+        return i;
       end;
-      held := held - 1;
+      remaining := remaining - unissued;
     end;
   end;
-  if held > ENGINE_ROWS then
-    return ENGINE_ROWS + 1;
+  if op_register.kind != NONE & op_register.kind != CONFIG then
+    if stream_of(op_register.kind) = s & op_register.rows > remaining then
+      return list[s].count;
+    end;
   end;
-  return held;
+  return list[s].count + 1;
 end;
 
-function engine_allowed(take : boolean; give : boolean) : boolean;
+function owner_paired(s : stream_t; p : owner_t) : boolean;
 begin
-  return engine_after(take, give) <= ENGINE_ROWS;
+  if p < list[s].count then
+    return list[s].op[p].paired;
+  end;
+  return op_register.paired;
 end;
 
--- Drain policy: every resource is offered as soon as it applies, and the
--- engine takes and gives whenever its capacity allows.
+-- Pair counts after the cycle's port events: lead counts the events of
+-- the leading op and follow those of the following op. MAX_ROWS + 1
+-- means that an event has no op to belong to.
+function pair_count(ld_beat : boolean; st_take : boolean;
+                    opnd_take : boolean; res_give : boolean;
+                    lead : boolean) : 0 .. MAX_ROWS + 1;
+var
+  leading   : rows_t;
+  following : rows_t;
+  p         : owner_t;
+begin
+  leading := pair_lead;
+  following := pair_follow;
+  if ld_beat then
+    p := beat_owner(LD);
+    if ld_skid = 2 | p > list[LD].count then
+      return MAX_ROWS + 1;
+    end;
+    if owner_paired(LD, p) then
+      if pair_kind = LOAD_STORE then
+        leading := leading + 1;
+      else
+        following := following + 1;
+      end;
+    end;
+  end;
+  if st_take then
+    p := port_head(ST);
+    if p = list[ST].count then
+      return MAX_ROWS + 1;
+    end;
+    if list[ST].op[p].paired then
+      following := following + 1;
+    end;
+  end;
+  if opnd_take then
+    p := port_head(OPND);
+    if p = list[OPND].count then
+      return MAX_ROWS + 1;
+    end;
+    if list[OPND].op[p].paired then
+      leading := leading + 1;
+    end;
+  end;
+  if res_give then
+    p := beat_owner(RES);
+    if res_skid = 2 | p > list[RES].count then
+      return MAX_ROWS + 1;
+    end;
+    if owner_paired(RES, p) then
+      following := following + 1;
+    end;
+  end;
+  return lead ? leading : following;
+end;
+
+-- The engine passes each operand row of a pair to the following op and
+-- holds at most ENGINE_ROWS. A load source that feeds a STORE runs at
+-- most SINK_ROWS ahead of the store sink.
+function environment_allowed(ld_beat : boolean; st_take : boolean;
+                             opnd_take : boolean; res_give : boolean) : boolean;
+var
+  leading   : 0 .. MAX_ROWS + 1;
+  following : 0 .. MAX_ROWS + 1;
+begin
+  leading := pair_count(ld_beat, st_take, opnd_take, res_give, true);
+  following := pair_count(ld_beat, st_take, opnd_take, res_give, false);
+  if leading > MAX_ROWS | following > MAX_ROWS then
+    return false;
+  end;
+  if pair_kind = LOAD_STORE then
+    return leading <= following + SINK_ROWS;
+  end;
+  return leading <= following + ENGINE_ROWS & following <= leading;
+end;
+
+-- Drain policy: every grant is given, and the largest set of port events
+-- that the environment allows, the first found in a fixed order.
+function environment_choice() : 0 .. 15;
+var
+  best  : 0 .. 15;
+  most  : 0 .. 5;
+  count : 0 .. 4;
+begin
+  best := 0;
+  most := 0;
+  for code : 0 .. 15 do
+    count := code % 2 + code / 2 % 2 + code / 4 % 2 + code / 8;
+    if count + 1 > most &
+       environment_allowed(code % 2 = 1, code / 2 % 2 = 1,
+                           code / 4 % 2 = 1, code / 8 = 1) then
+      best := code;
+      most := count + 1;
+    end;
+  end;
+  return best;
+end;
+
 function cooperative(grant_ld : boolean; grant_st : boolean;
                      grant_opnd : boolean; grant_res : boolean;
                      ld_beat : boolean; st_take : boolean;
-                     engine_take : boolean; engine_give : boolean) : boolean;
+                     opnd_take : boolean; res_give : boolean) : boolean;
 var
-  best_take : boolean;
-  best_give : boolean;
+  code : 0 .. 15;
 begin
-  if engine_allowed(true, true) then
-    best_take := true;
-    best_give := true;
-  elsif engine_allowed(true, false) then
-    best_take := true;
-    best_give := false;
-  elsif engine_allowed(false, true) then
-    best_take := false;
-    best_give := true;
-  else
-    best_take := false;
-    best_give := false;
-  end;
+  code := environment_choice();
   return grant_ld = (generator(LD) < list[LD].count) &
          grant_st = (generator(ST) < list[ST].count) &
          grant_opnd = (generator(OPND) < list[OPND].count) &
          grant_res = (generator(RES) < list[RES].count) &
-         ld_beat = (ld_skid < 2 & ld_owed > 0) &
-         st_take = (port_head(ST) < list[ST].count) &
-         engine_take = best_take & engine_give = best_give;
+         ld_beat = (code % 2 = 1) & st_take = (code / 2 % 2 = 1) &
+         opnd_take = (code / 4 % 2 = 1) & res_give = (code / 8 = 1);
 end;
 
 function live_ops() : 0 .. 4 * READ_LIST;
@@ -290,77 +389,85 @@ begin
   return total;
 end;
 
+function paired_ops() : boolean;
+begin
+  return op_register.kind != NONE & op_register.kind != CONFIG &
+           op_register.paired |
+         exists t : stream_t do
+           exists i : index_t do
+             i < list[t].count & list[t].op[i].paired
+           end
+         end;
+end;
+
 function idle() : boolean;
 begin
   return op_register.kind = NONE &
          forall t : stream_t do list[t].count = 0 end;
 end;
 
-procedure give_beat();
+-- A row may issue once every op that it chases has issued that row in an
+-- earlier cycle, or all of its rows.
+function chase_clear(s : stream_t; g : position_t) : boolean;
 var
-  done : boolean;
-begin
-  done := false;
-  for i : index_t do
-    if i < list[RES].count & !done then
-      if list[RES].op[i].beats < list[RES].op[i].rows then
-        list[RES].op[i].beats := list[RES].op[i].beats + 1;
-        done := true;
-      end;
-    end;
-  end;
-  if !done then
-    op_register.beats := op_register.beats + 1;
-  end;
-end;
-
--- A RESULT row may issue once every OPERAND op that it chases has issued
--- that row in an earlier cycle.
-function chase_clear(r : position_t) : boolean;
-var
-  p : position_t;
+  p   : position_t;
   row : rows_t;
 begin
-  alias op : list[RES].op[r] do
-    if op.chase = 0 then
-      return true;
-    end;
-    p := op.chase - 1;
-    row := op.issued;
-    if !list[OPND].op[p].started then
-      return CHASE_QUEUED;
-    end;
-    if CHASE_SAME then
-      return list[OPND].op[p].issued >= row;
-    end;
-    return list[OPND].op[p].issued > row |
-           list[OPND].op[p].issued = list[OPND].op[p].rows;
-  end;
-end;
-
--- Dependences and ghost order of an op entering its stream in this cycle.
-procedure record_order(s : stream_t; var op : op_t);
-var
-  later_config : config_t;
-begin
-  later_config := op.config;
+  row := list[s].op[g].issued;
   for t : stream_t do
-    op.deps[t] := 0;
-    op.older[t] := 0;
-    for i : index_t do
-      if i < list[t].count then
-        if list[t].op[i].tile = op.tile then
-          op.older[t] := i + 1;
-          if conflicts(t, s, list[t].op[i].config, later_config) then
-            op.deps[t] := i + 1;
+    if list[s].op[g].chase[t] > 0 then
+      p := list[s].op[g].chase[t] - 1;
+      alias earlier : list[t].op[p] do
+        if !earlier.started then
+          if !CHASE_QUEUED then
+            return false;
           end;
+        elsif CHASE_SAME then
+          if earlier.issued < row then
+            return false;
+          end;
+        elsif earlier.issued <= row & earlier.issued < earlier.rows then
+          return false;
         end;
       end;
     end;
   end;
-  op.chase := 0;
-  if s = RES & op.older[OPND] > op.deps[OPND] then
-    op.chase := op.older[OPND];
+  return true;
+end;
+
+-- Dependences and ghost order of an op entering its stream in this cycle.
+-- An earlier op is followed row by row when it still holds the tile's
+-- current entry and the entry does not repeat, and as a whole otherwise.
+procedure record_order(s : stream_t; var op : op_t);
+var
+  by_row : boolean;
+  fresh  : boolean;
+begin
+  for t : stream_t do
+    op.deps[t] := 0;
+    op.chase[t] := 0;
+    op.older[t] := 0;
+    op.whole[t] := 0;
+    for i : index_t do
+      if i < list[t].count then
+        if list[t].op[i].tile = op.tile & ordered(t, s) then
+          op.older[t] := i + 1;
+          if !list[t].op[i].fresh | repeats(op.config) then
+            op.whole[t] := i + 1;
+          end;
+
+          fresh := list[t].op[i].fresh | CHASE_STALE;
+          by_row := fresh & (!repeats(op.config) | CHASE_REPEATS) &
+                    !NO_ROW_ORDER &
+                    (!OLD_RULE | (t = OPND & s = RES));
+          if !by_row then
+            op.deps[t] := i + 1;
+          elsif t != s & (!CHASE_OLDEST | op.chase[t] = 0) then
+            op.chase[t] := i + 1;
+          end;
+        end;
+      end;
+    end;
   end;
 end;
 
@@ -369,11 +476,8 @@ procedure check_start(s : stream_t; op : op_t);
 begin
   for t : stream_t do
     for i : index_t do
-      if i < op.older[t] then
-        if list[t].op[i].tile = op.tile &
-           (writes(t) | writes(s)) &
-           !(t = OPND & s = RES & list[t].op[i].config = op.config &
-             !repeats(op.config)) then
+      if i < op.whole[t] then
+        if list[t].op[i].tile = op.tile & ordered(t, s) then
           error "op started before an earlier op on its tile completed";
         end;
       end;
@@ -381,15 +485,18 @@ begin
   end;
 end;
 
--- Row check against the ghost order, independent of chase.
-procedure check_result_row(op : op_t);
+-- Row check against the ghost order, independent of chase, on the counts
+-- at the start of the cycle.
+procedure check_row(s : stream_t; op : op_t);
 begin
-  for i : index_t do
-    if i < op.older[OPND] then
-      if list[OPND].op[i].tile = op.tile then
-        assert list[OPND].op[i].issued > op.issued |
-               list[OPND].op[i].issued = list[OPND].op[i].rows
-               "RESULT row issued before the OPERAND op issued it";
+  for t : stream_t do
+    for i : index_t do
+      if i < op.older[t] then
+        if list[t].op[i].tile = op.tile & ordered(t, s) then
+          assert list[t].op[i].issued > op.issued |
+                 list[t].op[i].issued = list[t].op[i].rows
+                 "row issued before an earlier op on its tile issued it";
+        end;
       end;
     end;
   end;
@@ -407,14 +514,19 @@ begin
   for t : stream_t do
     for i : index_t do
       if i < list[t].count then
-        if list[t].op[i].deps[s] > 0 then
-          list[t].op[i].deps[s] := list[t].op[i].deps[s] - 1;
-        end;
-        if list[t].op[i].older[s] > 0 then
-          list[t].op[i].older[s] := list[t].op[i].older[s] - 1;
-        end;
-        if s = OPND & list[t].op[i].chase > 0 then
-          list[t].op[i].chase := list[t].op[i].chase - 1;
+        alias op : list[t].op[i] do
+          if op.deps[s] > 0 then
+            op.deps[s] := op.deps[s] - 1;
+          end;
+          if op.chase[s] > 0 then
+            op.chase[s] := op.chase[s] - 1;
+          end;
+          if op.older[s] > 0 then
+            op.older[s] := op.older[s] - 1;
+          end;
+          if op.whole[s] > 0 then
+            op.whole[s] := op.whole[s] - 1;
+          end;
         end;
       end;
     end;
@@ -438,7 +550,6 @@ begin
   undefine op_register.rows;
   undefine op_register.config;
   undefine op_register.paired;
-  undefine op_register.beats;
 end;
 
 function register_op() : op_t;
@@ -449,13 +560,11 @@ begin
   op.tile := op_register.tile;
   op.rows := op_register.rows;
   op.config := entry[op_register.tile];
+  op.fresh := true;
   op.started := false;
   op.issued := 0;
   op.taken := 0;
   op.paired := op_register.paired;
-  if op_register.kind = OP_RES then
-    op.beats := op_register.beats;
-  end;
   return op;
 end;
 
@@ -464,52 +573,66 @@ end;
 -- ----------------------------------------------------------------------------
 
 -- Environment choices for the cycle: a row grant per stream, a load beat,
--- a store take, and the engine taking an operand row and giving a result
--- beat. A choice that does not apply is only allowed as false.
+-- a store take, an operand take and a result beat. A choice that does not
+-- apply is only allowed as false.
 ruleset grant_ld : boolean; grant_st : boolean; grant_opnd : boolean;
         grant_res : boolean; ld_beat : boolean; st_take : boolean;
-        engine_take : boolean; engine_give : boolean do
+        opnd_take : boolean; res_give : boolean do
 rule "clock"
   (!grant_ld | generator(LD) < list[LD].count) &
   (!grant_st | generator(ST) < list[ST].count) &
   (!grant_opnd | generator(OPND) < list[OPND].count) &
   (!grant_res | generator(RES) < list[RES].count) &
-  (!ld_beat | (ld_skid < 2 & ld_owed > 0)) &
-  (!st_take | port_head(ST) < list[ST].count) &
-  engine_allowed(engine_take, engine_give) &
+  environment_allowed(ld_beat, st_take, opnd_take, res_give) &
   (!draining | cooperative(grant_ld, grant_st, grant_opnd, grant_res,
-                           ld_beat, st_take, engine_take, engine_give))
+                           ld_beat, st_take, opnd_take, res_give))
 ==>
 var
   issue       : array [stream_t] of boolean;
+  grant       : array [stream_t] of boolean;
   g           : position_t;
   h           : position_t;
   start       : array [stream_t] of boolean;
   completes   : array [stream_t] of boolean;
   leave       : boolean;
   bypass      : boolean;
-  held        : 0 .. ENGINE_ROWS + 2;
+  leading     : rows_t;
+  following   : rows_t;
   s           : stream_t;
   op          : op_t;
 begin
 
-  held := engine_after(engine_take, engine_give);
+  leading := pair_count(ld_beat, st_take, opnd_take, res_give, true);
+  following := pair_count(ld_beat, st_take, opnd_take, res_give, false);
 
   -- row requests and grants
+  grant[LD] := grant_ld;
+  grant[ST] := grant_st;
+  grant[OPND] := grant_opnd;
+  grant[RES] := grant_res;
   for t : stream_t do
-    issue[t] := false;
     completes[t] := false;
     start[t] := false;
+    issue[t] := false;
+    g := generator(t);
+    if grant[t] then
+      if writes(t) then
+        issue[t] := skid(t) > 0;
+      else
+        issue[t] := in_flight(t) < CREDITS;
+      end;
+      if issue[t] then
+        issue[t] := chase_clear(t, g);
+      end;
+    end;
   end;
-  g := generator(LD);
-  issue[LD] := grant_ld & ld_skid > 0;
-  g := generator(RES);
-  issue[RES] := grant_res & res_skid > 0;
-  if issue[RES] then
-    issue[RES] := chase_clear(g);
+
+  -- row order, before any count moves
+  for t : stream_t do
+    if issue[t] then
+      check_row(t, list[t].op[generator(t)]);
+    end;
   end;
-  issue[ST] := grant_st & in_flight(ST) < CREDITS;
-  issue[OPND] := grant_opnd & in_flight(OPND) < CREDITS;
 
   -- port takes, from rows issued in earlier cycles
   if st_take then
@@ -520,7 +643,7 @@ begin
       completes[ST] := true;
     end;
   end;
-  if engine_take then
+  if opnd_take then
     h := port_head(OPND);
     list[OPND].op[h].taken := list[OPND].op[h].taken + 1;
     if list[OPND].op[h].taken = list[OPND].op[h].rows then
@@ -542,11 +665,6 @@ begin
         end;
       end;
     end;
-  end;
-
-  -- result beat, before the op register copies its count
-  if engine_give then
-    give_beat();
   end;
 
   -- op register, with the bypass
@@ -574,9 +692,6 @@ begin
   for t : stream_t do
     if issue[t] then
       g := generator(t);
-      if t = RES then
-        check_result_row(list[RES].op[g]);
-      end;
       list[t].op[g].issued := list[t].op[g].issued + 1;
       if writes(t) & list[t].op[g].issued = list[t].op[g].rows then
         assert g = 0 "write ops completed out of order";
@@ -584,22 +699,22 @@ begin
       end;
     end;
   end;
+
+  -- write skids
   if issue[LD] then
     ld_skid := ld_skid - 1;
   end;
   if issue[RES] then
     res_skid := res_skid - 1;
   end;
-
-  -- beats into the skids
   if ld_beat then
     ld_skid := ld_skid + 1;
-    ld_owed := ld_owed - 1;
   end;
-  if engine_give then
+  if res_give then
     res_skid := res_skid + 1;
   end;
-  engine_held := held;
+  pair_lead := leading;
+  pair_follow := following;
 
   -- starts take effect
   for t : stream_t do
@@ -607,8 +722,22 @@ begin
       list[t].op[first_waiting(t)].started := true;
     end;
   end;
+
+  -- A CONFIG that changes the entry leaves every uncompleted op of the
+  -- tile on its old copy.
   if leave then
     if op_register.kind = CONFIG then
+      if entry[op_register.tile] != op_register.config then
+        for t : stream_t do
+          for i : index_t do
+            if i < list[t].count then
+              if list[t].op[i].tile = op_register.tile then
+                list[t].op[i].fresh := false;
+              end;
+            end;
+          end;
+        end;
+      end;
       entry[op_register.tile] := op_register.config;
     else
       op.started := bypass;
@@ -625,22 +754,32 @@ begin
     end;
   end;
 
+  -- pair ends with its last op
+  if pair_kind != UNLINKED & !pair_pending & !paired_ops() then
+    pair_kind := UNLINKED;
+    pair_lead := 0;
+    pair_follow := 0;
+  end;
+
 end;
 end;
 
--- Software offers an op while the op register is empty. An in-place
--- OPERAND is followed at once by its RESULT, and the engine keeps each of
--- its rows until the matching result beat is given.
+-- Software offers an op while the op register is empty. The second op of
+-- a pair follows the first at once, on the same tile and row count, and
+-- only where the entry does not repeat.
 ruleset k : kind_t; t : tile_t; n : 1 .. MAX_ROWS; c : config_t;
-        in_place : boolean do
+        link : link_t do
 rule "tile op"
   !draining & op_register.kind = NONE & k != NONE &
   (k = CONFIG | c = 0) &
-  (k != CONFIG | n = 1) &
-  (k = OP_OPND | !in_place) &
-  (!pair_pending | (k = OP_RES & t = pair_tile & n = pair_rows)) &
-  (!in_place | !repeats(entry[t])) &
-  (n <= LDST_ROWS | k = OP_OPND | k = OP_RES) &
+  (k != CONFIG | (n = 1 & link = UNLINKED)) &
+  (pair_pending ->
+     (link = pair_kind & k = follower_kind(link) &
+      t = pair_tile & n = pair_rows)) &
+  (!pair_pending & link != UNLINKED ->
+     (pair_kind = UNLINKED & offered(link) & k = leader_kind(link) &
+      !repeats(entry[t]))) &
+  (n <= FREE_ROWS | link != UNLINKED) &
   live_ops() < LIVE_OPS
 ==>
 begin
@@ -648,28 +787,22 @@ begin
   op_register.tile := t;
   op_register.rows := n;
   op_register.config := c;
-  op_register.paired := in_place | (k = OP_RES & pair_pending);
-  op_register.beats := 0;
+  op_register.paired := link != UNLINKED;
   if k = CONFIG then
     undefine op_register.rows;
     undefine op_register.paired;
-    undefine op_register.beats;
   else
     undefine op_register.config;
   end;
-  if k != OP_RES then
-    undefine op_register.beats;
-  end;
-  if k = OP_LD then
-    ld_owed := ld_owed + n;
-  end;
-  pair_pending := in_place;
-  if in_place then
-    pair_tile := t;
-    pair_rows := n;
-  else
+  if pair_pending then
+    pair_pending := false;
     undefine pair_tile;
     undefine pair_rows;
+  elsif link != UNLINKED then
+    pair_kind := link;
+    pair_pending := true;
+    pair_tile := t;
+    pair_rows := n;
   end;
 end;
 end;
@@ -708,12 +841,13 @@ begin
   end;
   ld_skid := 0;
   res_skid := 0;
-  ld_owed := 0;
-  engine_held := 0;
+  draining := false;
+  pair_kind := UNLINKED;
   pair_pending := false;
   undefine pair_tile;
   undefine pair_rows;
-  draining := false;
+  pair_lead := 0;
+  pair_follow := 0;
 end;
 
 -- ----------------------------------------------------------------------------
