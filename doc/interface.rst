@@ -505,7 +505,8 @@ Offset    Name                  Type  Content
                                       [25:16] bit B, [26] B enable,
                                       [31] ARM
 0x040     TILE_0 to TILE_15     RO    [4:0] rows, [11:5] bytes,
- to 0x07C                             [20:12] base, [29:21] stride
+                                      [20:12] base, [29:21] stride,
+                                      tile n at 0x040 + 4n
 0x080     STREAM_STATE          RO    [3:0] generator busy (LOAD, STORE,
                                       OPERAND, RESULT), [11:4] queue
                                       occupancy, two bits a stream in the
@@ -533,8 +534,9 @@ yet show them.
 
 The first row returned poisoned while ERR_STATUS.UNCORRECTABLE is clear
 sets that bit and loads ERR_LOG with its bank, entry, both syndromes, and
-a flag for an uncorrectable half (clear when only the poison bit was set). A further such row
-while the bit is set sets OVERFLOW and leaves the log unchanged. If several
+a flag for an uncorrectable half (clear when only the poison bit was
+set). A further such row while the bit is set sets OVERFLOW and leaves the
+log unchanged. If several
 banks return such rows in one cycle, the lowest bank is logged and the rest
 count as further rows. Writing one to a bit of ERR_STATUS clears it.
 

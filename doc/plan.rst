@@ -76,7 +76,7 @@ Cycle  Step                                                      Place
 4      input register; SRAM address set up and clocked;          partition
        forwarding compare and capture of the matched entry
 5      SRAM data, syndromes, forwarded row held beside it        partition
-6      correction, poison, mask, forward select, output register partition
+6      correction, poison, mask, forward select, output reg.     partition
 7      read bus, 8:1 select, FIFO bypass into the port register  spine east
 8      row valid at the east edge                                port
 =====  ========================================================  ==========
@@ -236,18 +236,18 @@ clocks.
 
 The partition is sized from its cells and macros at 52% utilization,
 counting standard cells with taps and clock and repair buffers plus the
-macros, over the core. The figures below are the first estimates, to be
-replaced by the placed figures of the first layout run.
+macros, over the core. The first estimates and the figures of the routed
+layout at a write-queue depth of two (run bank 08) are given below.
 
-==========================================  ============  ==============
-Item                                        Value         Basis
-==========================================  ============  ==============
-two fakeram7_64x256, 33.25 x 46.8 um        3,112 um2     LEF
-one fakeram7_64x21, 5.51 x 11.2 um          62 um2        LEF
-standard cells at WQ_DEPTH 2                2,900 um2     19,000 cells
-core area at 52%                            11,680 um2    (3,174 + 2,900) / 0.52
-core at 2:1                                 153 x 76.5 um
-==========================================  ============  ==============
+==================================  ==============  ======================  ====================
+Item                                Estimate        Basis                   Layout, depth 2
+==================================  ==============  ======================  ====================
+two fakeram7_64x256, 33.25 x 46.8   3,112 um2       LEF                     3,112 um2
+one fakeram7_64x21, 5.51 x 11.2     62 um2          LEF                     62 um2
+standard cells                      2,900 um2       19,000 cells            2,690 um2 routed
+core area at 52%                    11,680 um2      (3,174 + 2,900) / 0.52  11,187 um2, 52.4%
+core at 2:1                         153 x 76.5 um                           149.58 x 74.79 um
+==================================  ==============  ======================  ====================
 
 The two data SRAMs stand face to face in the part of the core away from the
 spine edge, with their pin edges towards each other and an ECC column of

@@ -2,9 +2,9 @@
 .. bench_01_workload.rst    workload throughput and row by row order
 .. ==========================================================================
 
-==============================================
+===============================================
 Run bench 01: workload throughput and row order
-==============================================
+===============================================
 
 The first full bench run, on the RTL with whole-op order between ops on
 one tile (RESULT behind OPERAND aside), gave::
