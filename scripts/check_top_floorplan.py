@@ -5,7 +5,7 @@
 """Holds a DEF of the top level and its flow settings to the floorplan targets.
 
     check_top_floorplan.py --def build/trf/results/3_place.def
-                           --config flow/trf/config.mk --bank-lef LEF
+                           --config flow/trf/config.mk [--bank-lef LEF]
                            [--only partitions,pins,layers,m7,chains]
 
 Exit 0 when every rule holds, 1 when one fails, 2 when the check cannot run.
@@ -398,7 +398,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--bank-lef", required=True)
+    parser.add_argument("--bank-lef", help="the partition's abstract, needed by the partitions rule")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "asap7", "lef"))
     parser.add_argument("--only", default=",".join(RULES))
@@ -410,15 +410,17 @@ def main():
 
     failures, notes = [], []
     try:
-        lefs = [os.path.join(args.lef_dir, name) for name in sorted(os.listdir(args.lef_dir))
-                if name.endswith(".lef") and not name.startswith("asap7_tech")]
-        masters = base.read_lef(lefs + [args.bank_lef])
-        if "trf_bank" not in masters:
-            raise base.Unreadable(f"{args.bank_lef} has no trf_bank")
         design = base.read_def(args.def_file)
         config = base.read_config(args.config)
         phase = read_int(config, "TRF_M7_RESERVED_PHASE", "0")
         if "partitions" in rules:
+            if not args.bank_lef:
+                raise base.Unreadable("the partitions rule needs --bank-lef")
+            lefs = [os.path.join(args.lef_dir, name) for name in sorted(os.listdir(args.lef_dir))
+                    if name.endswith(".lef") and not name.startswith("asap7_tech")]
+            masters = base.read_lef(lefs + [args.bank_lef])
+            if "trf_bank" not in masters:
+                raise base.Unreadable(f"{args.bank_lef} has no trf_bank")
             check_partitions(design, masters, args.bank_lef, failures, notes)
         if "pins" in rules:
             check_pins(design, failures, notes)
