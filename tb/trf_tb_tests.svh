@@ -185,28 +185,36 @@
     static task automatic ecc_sweep();
         quiet_point();
         clear_errors();
-        for (int k = 0; k < 267; k++) begin
+        for (int k = 0; k < 534; k++) begin
             int a;
             int b;
             int p;
+            int swap;
             bit corrected;
             bit uncorrectable;
             logic [9:0] low;
             logic [9:0] high;
 
-            if (k < 256) begin
-                a = k;
-                b = 256 + k;
-            end else if (k < 266) begin
-                a = 512 + (k - 256);
-                b = 522 + (k - 256);
+            // the second pass swaps bits A and B, so each flip field
+            // reaches every position
+            if (k % 267 < 256) begin
+                a = k % 267;
+                b = 256 + k % 267;
+            end else if (k % 267 < 266) begin
+                a = 512 + (k % 267 - 256);
+                b = 522 + (k % 267 - 256);
             end else begin
                 a = 532;
                 b = -1;
             end
+            if (k >= 267) begin
+                swap = a;
+                a    = b;
+                b    = swap;
+            end
             p = (11 + 37 * k) % 512;
 
-            write_ok(REG_INJECT, inject_value(1'b1, a, 1'b1, (b < 0) ? 0 : b, b >= 0));
+            write_ok(REG_INJECT, inject_value(1'b1, (a < 0) ? 0 : a, a >= 0, (b < 0) ? 0 : b, b >= 0));
             config_push(11, 1, 64, p, 1);
             stream_push(OP_LOAD, 11, 1, 13);
             quiet_point();
