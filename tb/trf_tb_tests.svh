@@ -212,7 +212,8 @@
                 a    = b;
                 b    = swap;
             end
-            p = (11 + 37 * k) % 512;
+            // bank 0, which the partition level's mutants are drawn in
+            p = 8 * ((11 + 37 * k) % 64);
 
             write_ok(REG_INJECT, inject_value(1'b1, (a < 0) ? 0 : a, a >= 0, (b < 0) ? 0 : b, b >= 0));
             config_push(11, 1, 64, p, 1);
