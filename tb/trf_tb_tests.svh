@@ -179,43 +179,42 @@
     endfunction
 
     // One injected write and its read, with the counters and log that follow.
-    // Every bit of both halves corrected once. Each case flips one bit of
-    // the low half and one of the high half, so both halves hold a single
-    // error, and the row is read back from the SRAM once it has drained.
+    // Every stored bit flipped through each injection field. Each case
+    // flips two bits of one half, so the row must come back uncorrectable,
+    // and a flip that fails to happen leaves a corrected row instead.
     static task automatic ecc_sweep();
+        int low_bits[$];
+        int high_bits[$];
+
+        for (int k = 0; k < 256; k++) low_bits.push_back(k);
+        for (int k = 512; k < 522; k++) low_bits.push_back(k);
+        low_bits.push_back(532);
+        for (int k = 256; k < 512; k++) high_bits.push_back(k);
+        for (int k = 522; k < 532; k++) high_bits.push_back(k);
+
         quiet_point();
         clear_errors();
-        for (int k = 0; k < 534; k++) begin
+        for (int k = 0; k < 533; k++) begin
             int a;
             int b;
             int p;
-            int swap;
             bit corrected;
             bit uncorrectable;
             logic [9:0] low;
             logic [9:0] high;
 
-            // the second pass swaps bits A and B, so each flip field
-            // reaches every position
-            if (k % 267 < 256) begin
-                a = k % 267;
-                b = 256 + k % 267;
-            end else if (k % 267 < 266) begin
-                a = 512 + (k % 267 - 256);
-                b = 522 + (k % 267 - 256);
+            if (k < 267) begin
+                a = low_bits[k];
+                b = low_bits[(k + 1) % 267];
             end else begin
-                a = 532;
-                b = -1;
+                a = high_bits[k - 267];
+                b = high_bits[(k - 267 + 1) % 266];
             end
-            if (k >= 267) begin
-                swap = a;
-                a    = b;
-                b    = swap;
-            end
+
             // bank 0, which the partition level's mutants are drawn in
             p = 8 * ((11 + 37 * k) % 64);
 
-            write_ok(REG_INJECT, inject_value(1'b1, (a < 0) ? 0 : a, a >= 0, (b < 0) ? 0 : b, b >= 0));
+            write_ok(REG_INJECT, inject_value(1'b1, a, 1'b1, b, 1'b1));
             config_push(11, 1, 64, p, 1);
             stream_push(OP_LOAD, 11, 1, 13);
             quiet_point();
@@ -224,6 +223,49 @@
             quiet_point();
 
             flip_outcome(a, b, corrected, uncorrectable, low, high);
+            if (!uncorrectable) fail($sformatf("ecc sweep: flips %0d and %0d not a double error", a, b));
+            uncorrectable_expected += 1;
+        end
+        expect_error_state(32'h3, "every bit flipped through both fields");
+        clear_errors();
+    endtask
+
+    // Every bit of both halves corrected once. Each case flips one bit of
+    // the low half and one of the high half, so both halves hold a single
+    // error, and the row is read back from the SRAM once it has drained.
+    static task automatic ecc_correct_sweep();
+        quiet_point();
+        clear_errors();
+        for (int k = 0; k < 267; k++) begin
+            int a;
+            int b;
+            int p;
+            bit corrected;
+            bit uncorrectable;
+            logic [9:0] low;
+            logic [9:0] high;
+
+            if (k < 256) begin
+                a = k;
+                b = 256 + k;
+            end else if (k < 266) begin
+                a = 512 + (k - 256);
+                b = 522 + (k - 256);
+            end else begin
+                a = 532;
+                b = 0;
+            end
+            p = 8 * ((5 + 29 * k) % 64);
+
+            write_ok(REG_INJECT, inject_value(1'b1, a, 1'b1, b, k < 266));
+            config_push(11, 1, 64, p, 1);
+            stream_push(OP_LOAD, 11, 1, 14);
+            quiet_point();
+            score_flip_newest(p, a, (k < 266) ? b : -1);
+            stream_push(OP_STORE, 11, 1, 14);
+            quiet_point();
+
+            flip_outcome(a, (k < 266) ? b : -1, corrected, uncorrectable, low, high);
             if (uncorrectable || !corrected) fail($sformatf("ecc sweep: flips %0d and %0d not a single error in each half", a, b));
             corrected_expected += 1;
         end
@@ -315,6 +357,7 @@
         ecc_case(450, 1, 0, 0, 0, OP_OPERAND, "bit A only");
         ecc_case(0, 0, 33, 1, 0, OP_STORE, "bit B only");
 
+        ecc_correct_sweep();
         ecc_sweep();
 
         // double errors
