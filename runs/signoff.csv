@@ -1,0 +1,16 @@
+name,figure,value
+trf_bank,bench_row_moves_per_cycle,3.403
+trf_bank,bench_window_end_ns,1766
+trf_bank,bench_window_start_ns,449
+trf_bank,cell_area_um2,2648.25
+trf_bank,core_area_um2,11187.1
+trf_bank,die_area_um2,11676.4
+trf_bank,excepted_endpoints,0
+trf_bank,exceptions,2
+trf_bank,hold_slack_ns,0.010059
+trf_bank,period_ns,1
+trf_bank,power_mw,20.5858
+trf_bank,setup_slack_ns,0.03176
+trf_bank,synth_cells,11645
+trf_bank,timed_endpoints,15322
+trf_bank,wire_length_um,266715
