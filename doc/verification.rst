@@ -438,7 +438,7 @@ test=workload       pass, 2,123 cycles
 test=streams        pass, 5,255 cycles
 test=tiles          pass, 2,831 cycles
 test=order          pass, 3,272 cycles
-test=ecc            pass, 3,977 cycles
+test=ecc            pass, 45,809 cycles
 test=resets         pass, 9,341 cycles
 test=registers      pass, 12,089 cycles
 test=review         pass, 1,796 cycles
@@ -463,8 +463,9 @@ printed by test=review and test=order.
    order held chase: first take 1477, RESULT 1479
    order queued chase: first take 1550, RESULT 1553
 
-The workload figure at WQ_DEPTH 2 is given below. The build with
-``+define+TRF_WQ_DEPTH=1`` was not run for this revision.
+The workload figure at WQ_DEPTH 2 is given below. Builds with
+``-DTRF_WQ_DEPTH=1`` and ``3`` gave 2.861 and 3.398 (run bench 01), so
+only depth two meets the requirement, and depth one misses its 3.2.
 
 =========  ======  ===========  ================================
 WQ_DEPTH   Figure  Requirement  Rows in window (ld, st, opnd, res)
@@ -500,3 +501,28 @@ the checkout.
 Gate-level runs, coverage and mutants are left to the sign-off command and
 were not run here. The wrap of the 32-bit counters is not reached by any
 run.
+
+6 Mutants
+=========
+
+The sign-off command's mutant check runs in CI on both levels and passes.
+Two early survivors were answered with better tests: a dropped poison bit
+of a row forwarded from the second queue slot (the ecc run now reads rows
+while they are queued, from each slot in turn), and the flip decode of
+particular bit positions (the ecc run now sweeps every stored bit through
+both injection fields, as single errors in each half and as double errors
+in one half). The survivors left at the last run, and why no port shows
+them, are given below.
+
+===========================================  ================================
+Survivor                                     Reason
+===========================================  ================================
+``in_range`` of the low half's correction    needs three flipped bits in one
+stuck at 1                                   half, and injection flips two
+``rd_corrected`` of the partition left out   ``rd_corrected`` counts only with
+of reset                                     ``rd_valid``, which is reset
+``init_write`` enabled during the            the entries are written with
+partition's reset                            zeros again after the reset
+occupancy shadow of bank 7 reset to two      the 72 cycles of initialization
+                                             drain it before a port opens
+===========================================  ================================
