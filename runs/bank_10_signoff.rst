@@ -41,6 +41,10 @@ and 30,172 markers in eleven rules that stock blocks also break were not
 judged. The SRAMs are black boxes with typical views only, so paths
 through them and their power are estimates. The equivalence and RTL
 checks compare the functional mode with ``scan_en`` low, and 36 of 10,924
-compare points rest on random cycles. Later commits changed only the
-bench (the ECC sweeps), so a new run is needed before the pass is claimed
-for them.
+compare points rest on random cycles.
+
+The bench then gained the ECC sweeps of the verification document, and a
+third whole run at commit 4408d0a, on the same layout, compared its
+figures with the record and closed with::
+
+    SIGNOFF PASS trf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
