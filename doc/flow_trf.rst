@@ -11,9 +11,10 @@ Majorca-TRF top-level flow
 
 The top level ``trf`` holds the control and steering logic in a vertical
 spine between two columns of four hardened bank partitions. The flow takes
-the top's RTL to a placed database at the slow corner (SS, 0.63 V, 100 C)
-and the fast corner (FF), with full scan and the RTL's clock gates. The
-partition enters as its abstract (LEF) and its timing views. It uses the
+the top's RTL through placement, clock tree and global route at the slow
+corner (SS, 0.63 V, 100 C) and the fast corner (FF), with full scan and the
+RTL's clock gates. The partition enters as its abstract (LEF) and its
+timing views. It uses the
 ORFS makefile and its stage scripts, with the top's own constraints,
 floorplan, pin, power grid, M7 reservation and scan scripts under
 ``flow/trf/``. The tools and their make targets are kept in ``tools/``.
@@ -39,11 +40,18 @@ synthesis                  RTL to gates at SS, three flavours, the
 3_4_place_resized          repair of slew, capacitance and fanout, then
                            setup repair on placement wires
 3_5_place_dp               legal placement
+4_1_cts                    clock tree, SDC read again against it, useful
+                           skew, setup and hold repair
+5_1_grt                    global route, setup and hold repair on the
+                           router's parasitics, timing report
 =========================  =============================================
 
 The make targets are ``trf-synth``, ``trf-floorplan``, ``trf-place``,
-``trf-place-timing`` (report at SS and FF), ``trf-check-floorplan``,
-``trf-check-cases`` and ``trf-picture``. The partition's views are taken
+``trf-place-timing`` (report at SS and FF), ``trf-cts``,
+``trf-cts-timing``, ``trf-grt``, ``trf-grt-timing``,
+``trf-check-floorplan``, ``trf-check-cases``, ``trf-picture`` and
+``trf-route-picture``. ``trf-run TRF_SCRIPT=FILE`` runs a script of one's
+own in the flow's settings. The partition's views are taken
 from ``build/trf_bank/views`` and can be given as ``TRF_BANK_LEF``,
 ``TRF_BANK_LIB`` (SS) and ``TRF_BANK_FAST_LIB`` (FF).
 
@@ -166,8 +174,13 @@ two free tracks between blockages stay usable.
 Every top-level M7 wire, supply included, is of minimum width on a free
 track, because a wider wire needs 0.072 um spacing and covers a reserved
 track (the design review, finding R10). The router places M7 wires on
-tracks only. Clock wires on M7 are not yet checked against the tree's
-non-default rule, which is built after placement.
+tracks only.
+
+Clock nets are routed on M4 to M7 at minimum width and spacing. The tree
+is built without a non-default rule, because its double spacing of
+0.064 um fits no free M7 track, each of which has a reserved track beside
+it at 0.032 um. With the rule and clocks kept off M7, the gated branches
+ran on M4 and reached 1,100 ps once routed (run trf 09).
 
 4 Power grid
 ============
@@ -309,7 +322,65 @@ made up most of the SLVT cells, and the share reached 29.2% of the
 placed cells against the 32% limit before the clock tree. Synthesis keeps
 every flavour for logic.
 
-8 Checks
+8 Clock tree and global route
+=============================
+
+8.1 Clock tree
+--------------
+
+The tree is built on the legal placement. The tree builder reads each
+partition's clock insertion from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of its Liberty and balances the top's
+registers against the partition's internal flops. At SS a partition's
+clock pin is reached at 284 to 330 ps, and its insertion of about 160 ps
+puts its flops level with the top's port registers at 450 to 475 ps. The
+top has no SRAMs, so there is no macro tree of its own.
+
+Once the tree stands, the SDC is read again, so that the port budgets of
+section 5.2 count from the mean register arrival. Useful skew is then
+spent on the built tree, and setup and hold are repaired. The settings
+are given below.
+
+==============================  ==========  ================================
+Setting                         Value       Reason
+==============================  ==========  ================================
+slew aim at SS                  60 ps       on placement wires, to leave
+                                            room under the 85 ps limit for
+                                            the routed detours
+leaf cluster                    30 sinks,   as in the partition
+                                20 um
+non-default rule                none        section 3
+useful skew on the built tree   250 ps      section 8.3
+hold margin                     10 ps       partition hold reads 4 to 6 ps
+                                            worse in flat timing
+==============================  ==========  ================================
+
+8.2 Global route
+----------------
+
+Signals and clocks are routed on M2 to M7 against the reservation of
+section 3. The flow's own repair of slew and wire length after global
+routing is off, because it buffered some 47,000 nets for wire length that
+no limit asked for (run trf 09). Setup and hold are repaired instead on
+the router's parasitics, with an incremental route of the changed nets,
+and the timing of section 10 is reported after that. Nothing repairs slew
+after the route yet, and the gated clock branches break the 85 ps limit
+there.
+
+8.3 Clock gates on port enables
+-------------------------------
+
+The clock gates of the store and operand return FIFOs and of the load and
+result ports each clock a 518-bit entry spread along a channel, so they
+sit about 250 ps ahead of the registers in the tree. Their enables come
+from ``st_ready`` and the other port inputs, whose budgets count from the
+mean register arrival. The enables from ``st_ready`` therefore lose about
+250 ps against ideal clocks, and they are the worst paths after the tree
+and after global routing. Useful skew recovers part of it. A full cure needs the enables
+registered, or the gates moved below their own branches, which is a change
+of the RTL.
+
+9 Checks
 ========
 
 ``scripts/check_top_floorplan.py`` holds the DEF of a stage and
@@ -340,30 +411,36 @@ chains      chains 64 to 79 on clk and 80 on aclk, from ``scan_in`` to
 reserved track) and the layers rule on ``tests/cases/trf_wire_above_m7.def``
 (wires on M8). It passes only when both are refused.
 
-9 Status
-========
+10 Status
+=========
 
 The first runs were made before the partition's own abstract and views
-existed, against a stand-in abstract of a 153 x 76.5 um block with the
-pins of the design plan, section 2.4, and against a budget timing model
-made from the partition's port budgets. The last run used the abstract and
-the SS and FF views that the partition wrote from its routed layout. The
-runs are recorded in ``runs/trf_*.rst``, and the last placed figures are
-given below.
+existed, against a stand-in abstract and a budget timing model. The last
+runs used the abstract and the SS and FF views that the partition wrote
+from its routed layout at WQ_DEPTH 2. The runs are recorded in
+``runs/trf_*.rst``, and the figures after global routing are given below.
 
 =============================  ==========================================
 Figure                         Value
 =============================  ==========================================
-synthesized cells              39,318 (estimate 25,000, bound 51,000)
-registers                      14,036
-placed cells                   71,156 and 11,974 taps
-cell area                      11,171 um2, 14.7% of the room left by the
-                               partitions
-SLVT share                     1.5%
-setup WNS and TNS at SS        +32.9 ps and 0 ps
-hold WNS at FF                 +10.3 ps, ideal clocks
-global route overflow          591, outside the flow
+synthesized cells              40,957, of them 14,537 registers
+cells after global route       94,036 and 12,044 taps
+SLVT share                     3.0%
+setup WNS and TNS at SS        -142.9 ps and -1,980.6 ps, clock-gate
+                               enables from ports (section 8.3)
+hold WNS at FF                 +10.0 ps
+clock slew at SS               271.9 ps worst, 179 pins behind the
+                               gates over 85 ps
+data slew at SS                74 pins over the library's 320 ps
+port register skew             146.8 ps at SS, 84.4 ps at FF
+global route overflow          5,609 tracks after repair, against the
+                               0.25 layer adjustment
 =============================  ==========================================
 
-.. image:: images/trf_place.png
+Setup at SS, the slew limits and the overflow are not yet met, so
+detailed routing, fill, the final report and the GDS merge with the
+partition have not been run. The picture shows the cell density after
+global routing.
+
+.. image:: images/trf_route.png
    :width: 600

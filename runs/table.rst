@@ -37,12 +37,18 @@ trf 04 pin slices       placed     +11.5     0         +8.5       1,244     --  
 trf 05 repair flavours  placed     -29.5     -2,418    +8.5       1,776     --   10,043 cells
 trf 06 bank views       placed     +32.9     0         +10.3      591       --   11,171 cells
 trf 07 row order        placed     +27.9     0         +2.7       --        --   --
+trf 08 tree             cts        -155.4    -7,635    +10.0      --        --   --
+trf 08 useful skew      cts        -120.5    -2,318    +9.2       --        --   --
+trf 09 clocks M4-M6     grt        -591.9    -440,251  -541.8     11,095    --   --
+trf 09 clocks M4-M7     grt        -142.9    -1,981    +10.0      5,609     --   --
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
 01 to 05 rest on a stand-in of the partition and are estimates, run 06 on
-the depth-three views and run 07 on the depth-two views. Top overflow comes
-from scratch global routes outside the flow. The workload's throughput
+the depth-three views and runs 07 to 09 on the depth-two views. Top
+overflow up to run 06 comes from scratch global routes outside the flow,
+and that of run 09 from the flow's own. The first trf 09 row is without
+repair after the route. The workload's throughput
 runs are recorded in bench_01_workload.rst. The
 sign-off rows are sign-off's own timing of the layouts of runs 08 and 09,
 whose cell area leaves out taps.

@@ -100,6 +100,33 @@ export SCAN_CHAIN_MAX        = 1000
 export POST_RESIZE_TCL       = $(TRF_FLOW_DIR)/place_repair.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder balances the top's registers against the partitions'
+# clock insertion, which it reads from their Liberty. Repair runs in the
+# hook once the SDC has been read again against the built tree.
+export POST_CTS_TCL           = $(TRF_FLOW_DIR)/cts_post.tcl
+
+# Clock nets get no non-default rule. Its double spacing fits no free M7
+# track, and kept off M7 the gated branches to the east and west edges
+# reached 1,100 ps on resistive M4 wires once routed (run trf 09).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 \
+                  -sink_clustering_max_diameter 20 -sink_clustering_size 30 \
+                  -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRF_SDC_FILE           = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The flow's own repair after global routing stays off. Its repair of slew
+# and wire length put 51,288 buffers on 46,930 nets, and the hold repair
+# behind it fell to -574 ps (run trf 09). Setup and hold are repaired in
+# the hook instead, on the router's parasitics.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TRF_FLOW_DIR)/grt_post.tcl
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 export HOLD_SLACK_MARGIN  = 10
