@@ -46,6 +46,7 @@ TRF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     LOG_DIR=$(CURDIR)/$(TRF_LOGS) \
     REPORTS_DIR=$(CURDIR)/$(TRF_REPORTS) \
     OBJECTS_DIR=$(CURDIR)/$(TRF_BUILD)/objects \
+    TRF_CTS_TUNE_TCL=$(CURDIR)/tools/trf_cts_tune.tcl \
     SKIP_REPORT_METRICS=1
 
 export FLOW_HOME TRF_RTL TRF_RTL_DIR TRF_SDC TRF_BANK_LEF TRF_BANK_LIB
@@ -146,11 +147,46 @@ $(TRF_REPORTS)/place_timing.txt: $(TRF_RESULTS)/3_place.odb flow/trf/report_plac
 trf-place-timing: $(TRF_REPORTS)/place_timing.txt
 
 # ----------------------------------------------------------------------------
+# Clock tree and global route
+# ----------------------------------------------------------------------------
+$(eval $(call trf-stage,4_1_cts,$(TRF_RESULTS)/3_place.odb,flow/trf/cts_post.tcl tools/trf_cts_tune.tcl))
+
+$(TRF_RESULTS)/4_cts.odb: $(TRF_RESULTS)/4_1_cts.odb
+	cp $(TRF_RESULTS)/4_1_cts.odb $@
+	cp $(TRF_RESULTS)/4_1_cts.def $(TRF_RESULTS)/4_cts.def
+
+$(eval $(call trf-stage,5_1_grt,$(TRF_RESULTS)/4_cts.odb,flow/trf/grt_post.tcl flow/trf/report_tree.tcl))
+
+.PHONY: trf-cts trf-grt
+trf-cts: $(TRF_RESULTS)/4_cts.odb
+trf-grt: $(TRF_RESULTS)/5_1_grt.odb
+
+# Tree timing at SS and FF with propagated clocks, clock slew and the
+# skew of the port registers
+$(TRF_REPORTS)/cts_timing.txt: $(TRF_RESULTS)/4_cts.odb flow/trf/report_tree.tcl
+	TRF_STAGE=4_cts TRF_TIMING_REPORT=$(CURDIR)/$@ $(TRF_ORFS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/trf/report_tree.tcl RUN_LOG_NAME_STEM=report_cts > /dev/null
+	@grep -E "^(wns|tns|hold|clock slew|port skew)" $@
+
+# A script of the layout's in the flow's settings, as TRF_SCRIPT=FILE
+.PHONY: trf-run
+trf-run:
+	$(TRF_ORFS) run RUN_SCRIPT=$(abspath $(TRF_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(TRF_SCRIPT)))
+
+.PHONY: trf-cts-timing trf-grt-timing
+trf-cts-timing: $(TRF_REPORTS)/cts_timing.txt
+
+# Overflow of the last route, after the repair of grt_post.tcl
+trf-grt-timing: $(TRF_RESULTS)/5_1_grt.odb
+	@grep -E "^(wns|tns|hold|clock slew|port skew)" $(TRF_REPORTS)/grt_timing.txt
+	@grep "GRT-9010" $(TRF_LOGS)/5_1_grt.log | tail -1
+
+# ----------------------------------------------------------------------------
 # Checks and picture
 # ----------------------------------------------------------------------------
 TRF_CHECK = python3 scripts/check_top_floorplan.py --config flow/trf/config.mk --bank-lef $(TRF_BANK_LEF)
 
-.PHONY: trf-check-floorplan trf-check-cases trf-picture
+.PHONY: trf-check-floorplan trf-check-cases trf-picture trf-route-picture
 trf-check-floorplan: $(TRF_RESULTS)/3_place.odb
 	$(TRF_CHECK) --def $(TRF_RESULTS)/3_place.def
 
@@ -171,6 +207,12 @@ trf-picture: $(TRF_RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen TRF_PICTURE_DEF=$(TRF_RESULTS)/3_place.def \
 	    TRF_PICTURE=$(CURDIR)/doc/images/trf_place.png \
 	    openroad -no_init -exit flow/trf/picture.tcl > $(TRF_LOGS)/picture.log 2>&1
+
+trf-route-picture: $(TRF_RESULTS)/5_1_grt.odb
+	QT_QPA_PLATFORM=offscreen TRF_PICTURE_DEF=$(TRF_RESULTS)/5_1_grt.def \
+	    TRF_PICTURE=$(CURDIR)/doc/images/trf_route.png \
+	    openroad -no_init -exit flow/trf/picture.tcl > $(TRF_LOGS)/picture_route.log 2>&1 \
+	    || { tail -5 $(TRF_LOGS)/picture_route.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Synthesis without the partition's views, for CI
