@@ -100,3 +100,8 @@ load_ff   = 5.0
 [[goal]]
 figure = "bench_row_moves_per_cycle"
 min    = 3.4
+
+# Outline at RTL freeze: 488.48 x 351.54 um die, about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max    = 172000

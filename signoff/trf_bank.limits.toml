@@ -29,3 +29,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 151.74 x 76.95 um die, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 11700
