@@ -27,9 +27,14 @@ read_sdc $::env(BANK_VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed stage is extracted, a placed one estimated.
+# A routed stage is extracted, a placed one estimated. The timer sees the
+# extracted wires only once they are written and read back, and views
+# written without them had the clock insertion 59 ps short at SS.
 if {[string match {[56]_*} $stage]} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/views_$corner.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
