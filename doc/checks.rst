@@ -19,6 +19,11 @@ The reset check simulates each level in four states from an all-X start
 and requires every control output to be known from the first edge that
 samples the resets low.
 
+Two reports on the final layouts go with the checks. The placed cells of
+both levels are counted by class (section 7), and the top's final layout
+is measured for the room that revision B0 needs beside the arbiter
+(section 8).
+
 Each check prints one closing line that starts with ``scan_shift LEVEL:``
 or ``reset_check NAME:`` and reads ``PASS`` or ``FAIL``. The make target
 exits non-zero on a failure and also when the check cannot run (a missing
@@ -386,3 +391,240 @@ reported but only its length and inversion are verified by the flush.
 Capture through the functional logic is not simulated. The reset check
 holds every input idle, so no output is checked under traffic, and the
 data and tag outputs are not checked.
+
+7 Placed cells by class
+=======================
+
+7.1 Classes
+-----------
+
+``make cell-classes`` counts the placed cells in the DEFs of both levels
+with ``scripts/cell_classes.py``, at ``3_place`` and ``6_final`` unless
+other stages are given in ``CELL_CLASS_STAGES``. Each cell is put in the
+first class whose rule it meets. The rules on the master are tried first,
+then the names that synthesis gives, then the other names. The classes
+are given below, where N stands for a number.
+
+=====================  ====================================================
+Class                  Rule
+=====================  ====================================================
+macros                 a master without the kit's standard-cell suffix
+                       (the SRAMs and ``trf_bank``)
+fill                   master ``FILLER*``
+decap                  master ``DECAP*``
+taps and endcaps       master ``TAPCELL*``, or name ``TAP_*`` or ``PHY_*``
+ties                   master ``TIEHI*`` or ``TIELO*``, or name ``tie*``
+clock gates            master ``ICG*``
+synthesis              name ``_N_``, or a register name that holds a ``$``
+                       before its cell type
+clock tree             ``clkbuf_*``, ``clkload*``, ``clk_trunk*``,
+                       ``clk_tap*``
+hold buffers           ``holdN``
+repair buffers         ``rebufferN``, ``load_slewN``, ``max_lengthN``,
+                       ``splitN``, ``placeN``, ``wireN``, ``inputN``,
+                       ``outputN``
+repair logic           ``remapN`` and ``cloneN``, gates that the timing
+                       repair rebuilt or cloned
+scan and port drivers  ``scan_out_buffer_*`` of the scan stitch and
+                       ``port_driver_*`` of the port ties
+other                  none of the above, counted and listed by name (the
+                       first 10)
+=====================  ====================================================
+
+Three totals are printed under each table. Logic cells are all classes but
+taps, fill, decap and macros. Standard cells add the taps and endcaps, and
+the last total adds fill and decap as well. The table of all levels counts
+the partition once for each of its instances in the top and leaves those
+instances out of the macros. A component that is not placed is reported
+and not counted. The script ends in ``cell_classes: FAIL, cannot run`` and
+exits non-zero when a DEF is missing, a component cannot be parsed or the
+components read differ from the count of the COMPONENTS line. The tables
+are kept in ``build/trf_reports/cell_classes.txt``.
+
+7.2 Results
+-----------
+
+The counts of the signed-off layouts (run bank 10 and run trf 11) are given
+below. No cell fell in the other class.
+
+=====================  ========  ========  ========  ========  ========  ========
+Class                  trf_bank  trf_bank  trf       trf       all       all
+                       3_place   6_final   3_place   6_final   3_place   6_final
+=====================  ========  ========  ========  ========  ========  ========
+synthesis              11,614    11,541    41,571    41,540    134,483   133,868
+clock tree             0         168       0         1,532     0         2,876
+clock gates            6         6         22        22        70        70
+repair buffers         1,958     2,695     33,253    32,866    48,917    54,426
+repair logic           0         76        327       403       327       1,011
+scan and port drivers  8         8         0         0         64        64
+hold buffers           0         2,418     0         26,144    0         45,488
+ties                   0         0         2         2         2         2
+logic cells            13,586    16,912    75,175    102,509   183,863   237,805
+taps and endcaps       1,417     1,417     12,044    12,044    23,380    23,380
+standard cells         15,003    18,329    87,219    114,553   207,243   261,185
+fill                   0         8,640     0         68,579    0         137,699
+decap                  0         18,878    0         214,929   0         365,953
+with fill and decap    15,003    45,847    87,219    398,061   207,243   764,837
+macros                 3         3         8         8         24        24
+=====================  ========  ========  ========  ========  ========  ========
+
+The final layouts of all levels hold 261,185 standard cells without fill
+and decap, 155% of the specification's estimate of about 169,000 placed
+cells. Without taps and endcaps they hold 237,805 (141%), the figure given
+in Majorca-TRF, section 2, and with fill and decap 764,837. At placement
+the count was 207,243 (123%). Of the 53,942 logic cells added after
+placement, 45,488 are hold buffers, 26,144 of them in the top, and 2,876
+are clock tree buffers and inverters. The top's port driver is a tie cell
+and is counted with the ties.
+
+8 Room for the B0 change
+========================
+
+8.1 Design
+----------
+
+Revision B0 adds a loss counter and changes the grant logic inside the
+arbiter loop, under 150 gates, to A0's routed top, with at most 3% of its
+instances moved. A0's final layout must therefore keep at least 120 ps of
+setup slack at SS on the arbiter loop, free placement room beside the
+arbiter, and a margin on the top's port register skew, which sign-off
+measured at 47.5 ps against 50 ps.
+
+``make b0-room`` runs ``flow/trf/report_b0_room.tcl`` in the top's flow
+settings on its final layout, with the SS parasitics of the sign-off run
+(``TRF_B0_SPEF``, by default ``build/signoff/trf/parasitics/SS.spef``).
+When ``TRF_B0_SPEF`` is empty, the layout is extracted with the kit's
+rules instead. Timing uses the constraints saved with the layout, with
+propagated clocks, at the slow corner. The log and the worst path are kept
+in ``build/trf_reports``, and the targets are in ``tools/trf_reports.mk``.
+A run takes about 10 s on two threads, and about 25 s with the extraction.
+
+8.2 Figures and limits
+----------------------
+
+The three figures that are judged are given below with their limits. The
+limits are set by ``TRF_B0_SLACK_LIMIT``, ``TRF_B0_GATES`` with
+``TRF_B0_FLOPS``, and ``TRF_B0_SKEW_LIMIT``.
+
+==================  ==============================================  =====================
+Figure              Measure                                         Limit
+==================  ==============================================  =====================
+loop slack          worst setup slack at SS of a path from a        120 ps
+                    register of the arbiter or a row generator,
+                    through a grant gate, to a loop register
+free room           site area in the arbiter's box less the area    150 gates and 8 flops
+                    of its placed standard cells other than fill
+                    and decap
+port register skew  largest offset at SS of a port register's       45 ps
+                    latency from the mean of all registers of its
+                    clock
+==================  ==============================================  =====================
+
+The loop registers are the arbiter's 24 (``occupancy`` and ``is_full`` of
+each bank) and the 96 generator registers that a grant loads (``active``,
+``bank_row``, ``last``, ``row``, ``pool_row`` and ``bank_select`` of each
+stream). Synthesis left the grant's gates without names, so they are found
+as the gates in the fan-in of both an arbiter register and a loop register
+of a generator. This leaves out the generators' row adders, whose sums the
+grant only selects. The worst path between the registers without this
+restriction, and the worst path through a grant gate from any startpoint,
+are printed beside the judged figure.
+
+The arbiter's cells are its registers and the gates in the fan-in of their
+data pins. Their bounding box is grown by 10 um and clipped to the core,
+and the sites of the rows that lie wholly inside it are counted, less any
+hard blockage. Fill and decap can be removed, so their area counts as
+free. Free area is given as a count of NAND2x1 gates (0.087 um2), and the
+need is 150 NAND2x1 gates and 8 SDFHx1 flops, or 184 NAND2x1 in area.
+
+The latency of a register is taken midway between its early and late
+clock arrival. Port registers are those at the end of a path from an input
+of the streams, tile ops, status or register port (``ld_*``, ``st_*``,
+``opnd_*``, ``res_*``, ``tile_*``, ``sts_*``, ``s_axi_*``) and those in
+the fan-in of such an output. The mean is taken over every register of the
+clock at the top, the partitions aside, as sign-off takes it. The spread
+of the port registers' latencies is printed as well but not judged.
+
+The closing line is ``report_b0_room: PASS (FIGURES)`` or
+``report_b0_room: FAIL, PROBLEMS (FIGURES)``, and the target exits
+non-zero unless the report passes. A missing layout or parasitics file,
+more than 1% of nets without parasitics, loop registers that are not found
+or a log without a closing line ends in ``report_b0_room: FAIL, cannot
+run``.
+
+8.3 Results
+-----------
+
+The report was run with ``make b0-room`` on the final layout of run trf
+11. It fails on the port register skew. The figures are given below, with
+sign-off's SS parasitics and with the flow's own extraction.
+
+=================================  =====================================  ===========
+Figure                             Sign-off SS parasitics / extraction    Limit
+=================================  =====================================  ===========
+loop slack                         +133.6 ps / +123.1 ps                  120 ps
+the same, from any startpoint      +133.6 ps / +123.1 ps                  none
+any path between loop registers    +103.3 ps / +93.3 ps                   none
+arbiter cells                      24 registers and 239 gates             none
+box, grown by 10 um                (214.69, 209.24) to (280.38, 285.94)   none
+                                   um
+site area                          5,035.1 um2                            none
+placed cells, no fill or decap     1,708.5 um2 (33.9%), 12,549 cells      none
+free room                          3,326.7 um2, 38,027 NAND2x1            184 NAND2x1
+port register skew, clk            47.7 ps / 47.1 ps                      45 ps
+port register skew, aclk           0.6 ps / 0.6 ps                        45 ps
+setup WNS of the whole top         -17.0 ps / -12.6 ps                    none
+=================================  =====================================  ===========
+
+The closing line with sign-off's parasitics reads::
+
+    report_b0_room: FAIL, port register skew 47.7 ps over 45 ps (loop slack
+    133.6 ps, room 38027 of 184 gates, skew 47.7 ps)
+
+The worst loop path starts at ``u_control.u_arbiter.g_bank[1].is_full``
+and runs through the full-bank block, the grant and the issue fan-out to
+``u_control.g_stream[2].u_generator.pool_row[3]``, with two hold buffers
+(58 ps) before the endpoint. The worst path between the loop registers is
+the row adder of stream 3 from ``pool_row[1]`` to ``pool_row[8]``, which
+starts with three hold buffers (127 ps). The farthest port register of
+``clk`` is ``u_ld_port.slot_0[230]``, 47.7 ps after a mean of 456.0 ps.
+Sign-off reports the same register at 47.5 ps, from 3,543 port registers
+against 3,465 here, because it takes the paths of every port and the
+report only those of the ports named above. The report passes with
+sign-off's limit of 50 ps (``TRF_B0_SKEW_LIMIT=50``). The whole top's WNS
+differs from sign-off's +8.5 ps on the path from ``st_ready`` to the store
+port register, whose budget counts from a reference register in the saved
+constraints and from the mean arrival in sign-off. Between registers the
+two agree, with 103.3 ps here and 103.4 ps in sign-off at ``pool_row[8]``
+of stream 3.
+
+8.4 Bad cases
+-------------
+
+``make b0-room-case`` runs the report on the final layout with each
+setting below, the other limits eased so that only the case's own figure
+can fail. It passes only when each run ends in ``FAIL`` with the expected
+problem. The verdicts last seen are listed below.
+
+==========  ====================================  =============================
+Case        Setting                               Verdict
+==========  ====================================  =============================
+b0_slack    ``TRF_B0_SLACK_LIMIT=10000``          FAIL, loop slack 133.6 ps
+                                                  under 10000 ps
+b0_room     ``TRF_B0_GATES=100000``               FAIL, free room 38027 gates
+                                                  under 100034
+b0_skew     ``TRF_B0_SKEW_LIMIT=1``               FAIL, port register skew
+                                                  47.7 ps over 1 ps
+b0_no_spef  ``TRF_B0_SPEF`` names a missing file  FAIL, cannot run: no
+                                                  parasitics
+==========  ====================================  =============================
+
+8.5 Limits
+----------
+
+Only setup at SS is judged. Hold at FF, the hold buffers on the loop paths
+and the 3% limit on moved instances are not checked. The room is an area
+and takes no account of routing congestion or of where the free sites lie
+in the box. The grant gates are found from the fan-in cones, so a gate
+that the grant shares with other logic counts as a grant gate. The timing
+uses the flow's saved constraints rather than sign-off's.
