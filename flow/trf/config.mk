@@ -106,11 +106,22 @@ export POST_RESIZE_TCL       = $(TRF_FLOW_DIR)/place_repair.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree builder balances the top's registers against the partitions'
-# clock insertion, which it reads from their Liberty. Repair runs in the
-# hook once the SDC has been read again against the built tree.
+# The clk trunk, the partition taps, the band taps and the gate copies are
+# built by script (top-level flow, section 8.1), and the tree builder grows
+# only the leaves below the band taps. The delay cells that line every tap
+# up with the partitions' insertion from their views follow in the hook
+# after the tree, which then reads the SDC again and repairs.
 export PRE_CTS_TCL            = $(TRF_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(TRF_FLOW_DIR)/cts_post.tcl
+
+export TRF_TRUNK_CELL    = BUFx16f_ASAP7_75t_R
+export TRF_TAP_CELL      = BUFx12f_ASAP7_75t_R
+export TRF_TRUNK_SEGMENT = 100
+export TRF_GATE_CELL     = ICGx4_ASAP7_75t_R
+export TRF_GATE_SINKS    = 12
+export TRF_GATE_SPAN     = 20
+export TRF_DELAY_CELL    = BUFx2_ASAP7_75t_R
+export TRF_DELAY_STEP    = 24
 
 # Clock nets get no non-default rule. Its double spacing fits no free M7
 # track, and kept off M7 the gated branches to the east and west edges

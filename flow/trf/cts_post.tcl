@@ -1,14 +1,20 @@
 # ============================================================================
-# cts_post.tcl             top constraints against the tree, then repair
+# cts_post.tcl             tap delays, constraints against the tree, repair
 # ============================================================================
 
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Port budgets count from the mean arrival at the top's registers, which
-# exists only once the tree is built, so the source SDC is read again.
+# exists only once the tree and its delays stand and the wires are
+# estimated, so the source SDC is read again here.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(TRF_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
+# The gate copies share their enables, which now reach across the spine.
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -10,15 +10,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
+# Extraction, then the SDC. The port budgets' reference register is picked
+# on the extracted latencies: picked before them, it sat 10.9 ps after the
+# FF mean once the wires were read (run trf 12).
 set ::clock_tree_built 1
-read_sdc $::env(TRF_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# Extraction
 proc trf_extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
     write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    read_sdc $::env(TRF_SDC_FILE)
+    set_propagated_clock [all_clocks]
+
+    # The SDC's port loads count only once the wires are read again.
     read_spef -corner slow $spef
     read_spef -corner fast $spef
 }
@@ -37,9 +43,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-# Sign-off read the port inputs' hold up to 26 ps below this extraction,
-# with one set of RC rules for both corners, so hold keeps 30 ps here.
-repair_timing -hold -hold_margin 30 -verbose
+# This extraction puts a long wire's coupling along it where sign-off's
+# puts it at the far end, so sign-off read the port inputs' hold at FF up
+# to 21 ps below this stage on the same layout (run trf 12). Hold keeps
+# 25 ps here.
+repair_timing -hold -hold_margin 25 -verbose
 
 set added {}
 set held {}

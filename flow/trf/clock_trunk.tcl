@@ -1,0 +1,307 @@
+# ============================================================================
+# clock_trunk.tcl          clk trunk, partition taps and gate clones
+# ============================================================================
+# Built on the legal placement, ahead of the tree builder, which then grows
+# only the leaves below the band taps and the cloned gates. The structure
+# and its sizes are derived in the top-level flow document, section 8.1.
+
+# The flow sources its hooks inside a procedure, so shared names are global.
+global block dbu rows segment_max trunk_insts trunk_nets
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+
+set trunk_cell   [$db findMaster $::env(TRF_TRUNK_CELL)]
+set tap_cell     [$db findMaster $::env(TRF_TAP_CELL)]
+set segment_max  $::env(TRF_TRUNK_SEGMENT)
+set gate_sinks   $::env(TRF_GATE_SINKS)
+set gate_span    $::env(TRF_GATE_SPAN)
+set gate_cell    [$db findMaster $::env(TRF_GATE_CELL)]
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc trunk_net {name} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Buffer at a point in microns, input on one net and output on a new one
+proc trunk_buffer {name master x y input} {
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    set output [trunk_net ${name}_net]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $output
+        }
+    }
+    lappend ::trunk_insts $inst
+    lappend ::trunk_nets $output
+    return $output
+}
+
+# Repeaters every segment_max or less on the straight run from one point
+# to another; returns the net at the far end
+proc trunk_run {name master x0 y0 x1 y1 input} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count  [expr {int(ceil($length / $::segment_max))}]
+    set net $input
+    for {set step 1} {$step <= $count} {incr step} {
+        set share [expr {double($step) / $count}]
+        set net [trunk_buffer ${name}_$step $master \
+            [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] $net]
+    }
+    return $net
+}
+
+set trunk_insts {}
+set trunk_nets  {}
+
+# ----------------------------------------------------------------------------
+# Objects
+# ----------------------------------------------------------------------------
+set clk [$block findNet clk]
+set port [$block findBTerm clk]
+set box [$port getBBox]
+set port_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+set port_y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+set partitions {}
+set gates {}
+set registers {}
+foreach iterm [$clk getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        lappend partitions [list $iterm [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    } elseif {[string match ICG* $master]} {
+        lappend gates $inst
+    } else {
+        lappend registers $iterm
+    }
+}
+if {[llength $partitions] != 8} {
+    error "clock_trunk: [llength $partitions] partition clock pins on clk, not 8"
+}
+puts "clock_trunk: [llength $partitions] partitions, [llength $gates] clock gates,\
+    [llength $registers] other sinks on clk"
+
+# Rows of partitions, and the spine between the two columns
+set rows [lsort -real -unique [lmap entry $partitions {format %.2f [lindex $entry 2]}]]
+set columns [lsort -real -unique [lmap entry $partitions {format %.2f [lindex $entry 1]}]]
+if {[llength $rows] != 4 || [llength $columns] != 2} {
+    error "clock_trunk: partition pins in [llength $rows] rows and [llength $columns] columns"
+}
+set west_x  [lindex $columns 0]
+set east_x  [lindex $columns 1]
+set spine_x [expr {($west_x + $east_x) / 2.0}]
+
+# Band of a point: the partition row nearest to it
+proc band_of {y} {
+    set best 0
+    for {set row 1} {$row < 4} {incr row} {
+        if {abs($y - [lindex $::rows $row]) < abs($y - [lindex $::rows $best])} {
+            set best $row
+        }
+    }
+    return $best
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# From the port to the centre of the four rows, then split in two and in
+# two again, so every row node lies the same length of wire and the same
+# number of cells from the port.
+set centre_y [expr {([lindex $rows 1] + [lindex $rows 2]) / 2.0}]
+set south_y  [expr {([lindex $rows 0] + [lindex $rows 1]) / 2.0}]
+set north_y  [expr {([lindex $rows 2] + [lindex $rows 3]) / 2.0}]
+
+set root   [trunk_buffer clk_trunk_root $trunk_cell $port_x [expr {$port_y + 2.0}] $clk]
+set centre [trunk_run clk_trunk_feed $trunk_cell $port_x [expr {$port_y + 2.0}] $spine_x $centre_y $root]
+set south  [trunk_buffer clk_trunk_south $trunk_cell $spine_x $south_y $centre]
+set north  [trunk_buffer clk_trunk_north $trunk_cell $spine_x $north_y $centre]
+
+set row_nets {}
+for {set row 0} {$row < 4} {incr row} {
+    set half [expr {$row < 2 ? $south : $north}]
+    lappend row_nets [trunk_buffer clk_trunk_row_$row $trunk_cell $spine_x [lindex $rows $row] $half]
+}
+
+# ----------------------------------------------------------------------------
+# Partition taps
+# ----------------------------------------------------------------------------
+# A driver beside each partition's clock pin, on the spine's edge
+set pin_offset 3.0
+foreach entry $partitions {
+    lassign $entry iterm x y
+    set row [lsearch -exact $rows [format %.2f $y]]
+    set inst [$iterm getInst]
+    set side [expr {$x < $spine_x ? 1.0 : -1.0}]
+    set pin_net [trunk_buffer clk_tap_[$inst getName] $tap_cell \
+        [expr {$x + $side * $pin_offset}] $y [lindex $row_nets $row]]
+    $iterm disconnect
+    $iterm connect $pin_net
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+# Each gate of a wide register is copied beside every group of at most
+# gate_sinks of its registers within a square of gate_span, so no gated
+# branch runs a trunk of its own. The copies share the enables, and the
+# first group keeps the original gate.
+set gated_nets {}
+set sinks_all {}
+foreach iterm $registers {
+    set location [[$iterm getInst] getLocation]
+    lappend sinks_all [list $iterm [um [lindex $location 0]] [um [lindex $location 1]]]
+}
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set gated [$output getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {$iterm ne $output} {
+            set location [[$iterm getInst] getLocation]
+            lappend sinks [list $iterm [um [lindex $location 0]] [um [lindex $location 1]]]
+        }
+    }
+
+    # Squares of gate_span, each cut into groups of gate_sinks by x
+    set squares [dict create]
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        dict lappend squares "[expr {int($x / $gate_span)}] [expr {int($y / $gate_span)}]" $sink
+    }
+    set groups {}
+    foreach key [lsort [dict keys $squares]] {
+        set members [lsort -real -index 1 [dict get $squares $key]]
+        set count [expr {int(ceil([llength $members] / double($gate_sinks)))}]
+        set size  [expr {int(ceil([llength $members] / double($count)))}]
+        for {set first 0} {$first < [llength $members]} {incr first $size} {
+            lappend groups [lrange $members $first [expr {$first + $size - 1}]]
+        }
+    }
+
+    set enables {}
+    foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {ENA SE}} {
+            dict set enables $pin [$iterm getNet]
+        }
+    }
+
+    set index 0
+    foreach group $groups {
+        set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] [llength $group]]
+        set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] [llength $group]]
+        if {$index == 0} {
+            set clone $gate
+            set net $gated
+            $gate swapMaster $gate_cell
+        } else {
+            set clone [odb::dbInst_create $block $gate_cell "[$gate getName]_clone_$index"]
+            dict for {pin enable} $enables {
+                [$clone findITerm $pin] connect $enable
+            }
+            set net [trunk_net "clk_gate_[llength $gated_nets]"]
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $clone setPlacementStatus PLACED
+        set clock [$clone findITerm CLK]
+        $clock disconnect
+        lappend sinks_all [list $clock $x $y]
+        lappend gated_nets [$net getName]
+        incr index
+    }
+}
+puts "clock_trunk: [llength $gates] clock gates became [llength $gated_nets]"
+
+# ----------------------------------------------------------------------------
+# Band taps
+# ----------------------------------------------------------------------------
+# One tap a band for the spine's own registers and gates, and one for each
+# side where some stand west or east of the spine. Those few stand in the
+# channels up to 160 um away and would make the whole band's tree deeper,
+# so their tap stands at their centre, reached from the trunk's centre by a
+# run of repeaters that starts one level above the rows. The
+# tree builder grows the leaves. The delay that lines each tap's registers
+# up with the partitions' follows once the leaves stand (clock_balance.tcl).
+set band_sinks [dict create]
+foreach sink $sinks_all {
+    lassign $sink iterm x y
+    set side [expr {$x < $west_x ? "west" : ($x > $east_x ? "east" : "spine")}]
+    dict lappend band_sinks "[band_of $y] $side" $sink
+}
+
+set band_taps [dict create]
+dict for {key members} $band_sinks {
+    lassign $key row side
+    set row_y [lindex $rows $row]
+    if {$side eq "spine"} {
+        set net [trunk_buffer clk_tap_band_${row}_spine $tap_cell [expr {$spine_x + 2.0}] $row_y \
+            [lindex $row_nets $row]]
+    } else {
+        set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] [llength $members]]
+        set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] [llength $members]]
+        set feed [trunk_buffer clk_trunk_${side}_$row $tap_cell $spine_x $centre_y $centre]
+        set feed [trunk_run clk_trunk_${side}_${row}_run $trunk_cell $spine_x $centre_y $x $y $feed]
+        set net [trunk_buffer clk_tap_band_${row}_$side $tap_cell $x $y $feed]
+    }
+    dict set band_taps $key $net
+    foreach sink $members {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "clock_trunk: [dict size $band_taps] band taps"
+
+# ----------------------------------------------------------------------------
+# aclk tap
+# ----------------------------------------------------------------------------
+# aclk keeps the tree builder's own tree, below a tap at its port, where
+# the balance puts the delay that lines it up with clk.
+set aclk [$block findNet aclk]
+set box [[$block findBTerm aclk] getBBox]
+set aclk_sinks [lmap iterm [$aclk getITerms] {set iterm}]
+set aclk_net [trunk_buffer aclk_tap $tap_cell [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]] + 2.0}] $aclk]
+foreach iterm $aclk_sinks {
+    $iterm disconnect
+    $iterm connect $aclk_net
+}
+
+# ----------------------------------------------------------------------------
+# Hand-off to the tree builder
+# ----------------------------------------------------------------------------
+global_connect
+foreach inst $trunk_insts {
+    set_dont_touch [$inst getName]
+}
+foreach net $trunk_nets {
+    if {$net ni [dict values $band_taps] && $net ne $aclk_net} {
+        set_dont_touch [$net getName]
+    }
+}
+
+# The gates drive their groups directly, so the tree builder grows no tree
+# below them and counts their delay into the band's balance.
+set clock_nets [concat [lmap net [dict values $band_taps] {$net getName}] [$aclk_net getName]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $clock_nets]]
+puts "clock_trunk: [llength $trunk_insts] trunk cells, leaves on [llength $clock_nets] nets"
