@@ -128,11 +128,15 @@ signoff-layouts:
 	$(MAKE) --no-print-directory bank-final bank-views
 	$(MAKE) --no-print-directory trf-final
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures; a plain run compares against it.
+SIGNOFF_ARGS ?=
+
 signoff-bank:
-	signoff run signoff/trf_bank.toml
+	signoff run signoff/trf_bank.toml $(SIGNOFF_ARGS)
 
 signoff-trf:
-	signoff run signoff/trf.toml
+	signoff run signoff/trf.toml $(SIGNOFF_ARGS)
 
 checks-final:
 	$(MAKE) --no-print-directory checks SCAN_BANK_LAYOUT=$(SIGNOFF_SCAN_BANK) SCAN_TRF_LAYOUT=$(SIGNOFF_SCAN_TRF)

@@ -145,9 +145,10 @@ $(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_3_fillcell.odb
 # Fill, final report, netlist and GDS
 $(eval $(call bank-sum,6_final,$(BANK_RESULTS)/5_route.odb $(BANK_FLOW_FILES),$(BANK_ORFS)))
 
-$(BANK_RESULTS)/6_final.def: $(BANK_SUMS)/6_final.sum
+$(BANK_RESULTS)/6_final.def $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds &: $(BANK_SUMS)/6_final.sum
 	$(BANK_ORFS) do-finish
 	$(BANK_ORFS) do-gds
+	@test -s $(BANK_RESULTS)/6_final.odb && test -s $(BANK_RESULTS)/6_final.gds
 
 .PHONY: bank-floorplan bank-gp bank-place bank-cts bank-route bank-final
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
@@ -270,6 +271,7 @@ BANK_VIEWS      := $(BANK_BUILD)/views
 .PHONY: bank-views
 bank-views: $(BANK_RESULTS)/$(BANK_VIEW_STAGE).odb
 	@mkdir -p $(BANK_VIEWS)
+	@rm -f $(BANK_VIEWS)/trf_bank.lef $(BANK_VIEWS)/trf_bank_*.lib
 	@for corner in SS TT FF; do \
 	    BANK_VIEW_CORNER=$$corner BANK_VIEW_STAGE=$(BANK_VIEW_STAGE) BANK_VIEW_DIR=$(CURDIR)/$(BANK_VIEWS) \
 	    BANK_VIEW_SDC=$(CURDIR)/constraints/trf_bank_views.sdc \
@@ -298,7 +300,8 @@ BANK_CLOCK_SLEW_LIMIT ?= 85
 BANK_SIGNOFF_RUN      ?= build/signoff/trf_bank
 
 .PHONY: bank-clock-slew bank-clock-slew-case
-bank-clock-slew: $(BANK_RESULTS)/6_final.def
+bank-clock-slew:
+	@test -f $(BANK_RESULTS)/6_final.def || { echo "check_clock_slew: FAIL, cannot run: no $(BANK_RESULTS)/6_final.def"; exit 2; }
 	@for corner in SS TT FF; do for mode in func shift; do \
 	    status=0; \
 	    test -f $(BANK_SIGNOFF_RUN)/parasitics/$$corner.spef \

@@ -72,6 +72,11 @@ TRF_FLOW_FILES = flow/trf/config.mk tools/flow_trf.mk $(TRF_SDC) $(TRF_BANK_LEF)
 trf-bank-views:
 	@test -f $(TRF_BANK_LEF) || { echo "trf: no partition abstract $(TRF_BANK_LEF)"; exit 1; }
 
+# The partition's results come from its own targets, which must run first
+# in a make call of their own: TRF_BANK_LIB is found when this file is read.
+$(TRF_BANK_LEF) $(TRF_BANK_GDS):
+	@echo "trf: no $@, run make bank-final bank-views first"; exit 1
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -150,7 +155,8 @@ trf-place-timing: $(TRF_REPORTS)/place_timing.txt
 # ----------------------------------------------------------------------------
 # Clock tree and global route
 # ----------------------------------------------------------------------------
-$(eval $(call trf-stage,4_1_cts,$(TRF_RESULTS)/3_place.odb,flow/trf/cts_pre.tcl flow/trf/cts_post.tcl))
+$(eval $(call trf-stage,4_1_cts,$(TRF_RESULTS)/3_place.odb,flow/trf/cts_pre.tcl flow/trf/cts_post.tcl \
+    flow/trf/clock_trunk.tcl flow/trf/clock_balance.tcl flow/trf/clock_arrivals.tcl))
 
 $(TRF_RESULTS)/4_cts.odb: $(TRF_RESULTS)/4_1_cts.odb
 	cp $(TRF_RESULTS)/4_1_cts.odb $@
@@ -165,6 +171,7 @@ $(eval $(call trf-stage,5_3_fillcell,$(TRF_RESULTS)/5_2_route.odb,))
 $(eval $(call trf-sum,5_4_eco,$(TRF_RESULTS)/5_3_fillcell.odb flow/trf/eco.tcl $(TRF_FLOW_FILES)))
 
 $(TRF_RESULTS)/5_4_eco.odb: $(TRF_SUMS)/5_4_eco.sum
+	rm -f $@
 	$(TRF_ORFS) NUM_CORES=$(TRF_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/trf/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@test -s $@
 
@@ -175,7 +182,7 @@ $(TRF_RESULTS)/5_route.odb: $(TRF_RESULTS)/5_4_eco.odb
 # Metal fill, final report, netlist, and the GDS with the partition's own
 $(eval $(call trf-sum,6_final,$(TRF_RESULTS)/5_route.odb $(TRF_BANK_GDS) $(TRF_FLOW_FILES)))
 
-$(TRF_RESULTS)/6_final.def: $(TRF_SUMS)/6_final.sum
+$(TRF_RESULTS)/6_final.def $(TRF_RESULTS)/6_final.odb $(TRF_RESULTS)/6_final.gds &: $(TRF_SUMS)/6_final.sum
 	$(TRF_ORFS) do-finish
 	$(TRF_ORFS) do-gds ADDITIONAL_GDS=$(abspath $(TRF_BANK_GDS)) GDS_ALLOW_EMPTY='fakeram.*'
 	@test -s $(TRF_RESULTS)/6_final.gds
