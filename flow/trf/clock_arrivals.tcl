@@ -144,10 +144,92 @@ proc trf_clock::groups {corner lib {channel ""}} {
 
 # Arrival and slew at the input of every trunk, tap and delay cell
 proc trf_clock::trunk {corner {channel stdout}} {
-    foreach inst [lsort -dictionary [lmap cell [get_cells {clk_trunk_* clk_tap_* clk_delay_* aclk_tap}] {get_full_name $cell}]] {
+    foreach inst [lsort -dictionary [lmap cell [get_cells {clk_trunk_* clk_tap_* clk_delay_* aclk_trunk_* aclk_tap}] {get_full_name $cell}]] {
         set pin [get_pins $inst/A]
         puts $channel [format "  %-4s %-28s input %7.1f ps  slew %5.1f ps  %s" $corner $inst \
             [trf_clock::arrival $pin $corner] [get_property $pin slew_max] \
             [get_property [get_cells $inst] ref_name]]
     }
+}
+
+# Delay cells ahead of a tap's input, beside the tap
+proc trf_clock::add_delay {tap count cell} {
+    set block [ord::get_db_block]
+    set input [get_pins $tap/A]
+    set net [get_full_name [get_nets -of_objects $input]]
+    unset_dont_touch $net
+    unset_dont_touch $tap
+    set location [[$block findInst $tap] getLocation]
+    set x [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $input -location [list $x $y] \
+            -buffer_name clk_delay_$tap -net_name clk_delay_${tap}_net]
+        set_dont_touch [get_full_name $buffer]
+    }
+    set_dont_touch $net
+    set_dont_touch $tap
+}
+
+# Delay cells ahead of every tap whose mean register arrival at SS lies
+# more than half a step before the target, in up to four rounds. Each
+# round retimes with the given command and refines the step from the
+# shifts it measured. With floor set, the target is the latest tap's and
+# the first round rounds down. Without it, the target is the mean of all
+# the top's clk registers, and taps after it are left as they are.
+proc trf_clock::balance {view cell step refresh floor} {
+    set before [trf_clock::groups slow $view stdout]
+    if {$floor} {
+        set target [tcl::mathfunc::max {*}[dict values $before]]
+    } else {
+        set sum 0.0
+        set count 0
+        dict for {tap entries} [trf_clock::registers] {
+            if {$tap eq "aclk_tap"} continue
+            set sum [expr {$sum + [dict get $before $tap] * [llength $entries]}]
+            incr count [llength $entries]
+        }
+        set target [expr {$sum / $count}]
+    }
+    set total 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set added {}
+        dict for {tap mean} $before {
+            set rounding [expr {$floor && $round == 1 ? 0.0 : 0.5}]
+            set count [expr {int(($target - $mean) / $step + $rounding)}]
+            if {$count < 1} continue
+            trf_clock::add_delay $tap $count $cell
+            dict set added $tap $count
+        }
+        set cells [tcl::mathop::+ 0 {*}[dict values $added]]
+        incr total $cells
+        puts [format "clock_balance: round %d, target %.1f ps, step %.1f ps, %d delay cells at %d taps" \
+            $round $target $step $cells [dict size $added]]
+        if {![dict size $added]} {
+            break
+        }
+        eval $refresh
+        set after [trf_clock::groups slow $view]
+        set shifts {}
+        dict for {tap count} $added {
+            lappend shifts [expr {([dict get $after $tap] - [dict get $before $tap]) / $count}]
+        }
+        set step [trf_clock::mean $shifts]
+        set before $after
+    }
+    return $total
+}
+
+# Group means at SS and FF, then the trunk, into a report
+proc trf_clock::report {file slow fast} {
+    set report [open $file w]
+    foreach {corner view} [list slow $slow fast $fast] {
+        puts $report "Mean register arrival below each tap at $corner, ps"
+        trf_clock::groups $corner $view $report
+        puts $report ""
+    }
+    puts $report "Trunk, taps and delay cells"
+    trf_clock::trunk slow $report
+    trf_clock::trunk fast $report
+    close $report
 }

@@ -275,13 +275,21 @@ puts "clock_trunk: [dict size $band_taps] band taps"
 # ----------------------------------------------------------------------------
 # aclk tap
 # ----------------------------------------------------------------------------
-# aclk keeps the tree builder's own tree, below a tap at its port, where
-# the balance puts the delay that lines it up with clk.
+# aclk keeps the tree builder's own tree below a tap at the centre of its
+# registers, reached from the port by a run of repeaters. Left at the
+# port, the tree's first wire ran 141 um to the registers and reached
+# 88.8 ps of slew once routed (run trf 13). The balance puts the delay that
+# lines aclk up with clk ahead of the tap.
 set aclk [$block findNet aclk]
 set box [[$block findBTerm aclk] getBBox]
+set aclk_port_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+set aclk_port_y [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]] + 2.0}]
 set aclk_sinks [lmap iterm [$aclk getITerms] {set iterm}]
-set aclk_net [trunk_buffer aclk_tap $tap_cell [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [expr {[um [expr {([$box yMin] + [$box yMax]) / 2}]] + 2.0}] $aclk]
+set aclk_x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap iterm $aclk_sinks {um [lindex [[$iterm getInst] getLocation] 0]}]] [llength $aclk_sinks]]
+set aclk_y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap iterm $aclk_sinks {um [lindex [[$iterm getInst] getLocation] 1]}]] [llength $aclk_sinks]]
+set feed [trunk_buffer aclk_trunk_root $trunk_cell $aclk_port_x $aclk_port_y $aclk]
+set feed [trunk_run aclk_trunk_run $trunk_cell $aclk_port_x $aclk_port_y $aclk_x $aclk_y $feed]
+set aclk_net [trunk_buffer aclk_tap $tap_cell $aclk_x $aclk_y $feed]
 foreach iterm $aclk_sinks {
     $iterm disconnect
     $iterm connect $aclk_net

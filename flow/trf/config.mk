@@ -125,8 +125,10 @@ export TRF_DELAY_STEP    = 24
 
 # Clock nets get no non-default rule. Its double spacing fits no free M7
 # track, and kept off M7 the gated branches to the east and west edges
-# reached 1,100 ps on resistive M4 wires once routed (run trf 09).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 50 \
+# reached 1,100 ps on resistive M4 wires once routed (run trf 09). Leaves
+# built to 50 ps reached 80 ps at the gate copies' clock pins once routed
+# (run trf 12), so they are built to 40 ps for the 85 ps limit.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 40 \
                   -sink_clustering_max_diameter 20 -sink_clustering_size 30 \
                   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1

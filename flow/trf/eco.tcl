@@ -32,15 +32,82 @@ trf_extract
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
-# Repair with the unchanged cells held
-set block [ord::get_db_block]
-remove_fillers
-set placed {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set placed [$inst getName] [[$inst getMaster] getName]
+# Legal places for the cells added or resized since the snapshot, with
+# the others held, and new wires for their nets
+proc trf_route_changes {placed stage} {
+    set block [ord::get_db_block]
+    set added {}
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        } elseif {[$inst getPlacementStatus] ni {FIRM COVER LOCKED}} {
+            lappend added $inst
+        }
     }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    puts "eco: $stage, [llength $added] cells added or resized"
+
+    set touched {}
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] 1
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+    }
+    puts "eco: $stage, [dict size $touched] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -droute_end_iter 64 -verbose 1
 }
+
+proc trf_placed {} {
+    set placed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set placed [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $placed
+}
+
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# Tap delays on the routed wires
+# ----------------------------------------------------------------------------
+# The taps were lined up on placement estimates, which put the end bands'
+# registers 26 to 29 ps later than their routed wires do and the middle
+# bands' 8 to 18 ps later (run trf 12). Each tap is lined up again on the
+# extraction, to the nearest delay cell. The target is the mean of the
+# top's registers, since the latest tap was a group of 20 registers in a
+# channel and put the bulk of the spine 29 ps later (run trf 13).
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+set placed [trf_placed]
+global_route -start_incremental
+set delays [trf_clock::balance $::env(TRF_BANK_SLOW) $::env(TRF_DELAY_CELL) $::env(TRF_DELAY_STEP) {} 0]
+if {$delays} {
+    trf_route_changes $placed "tap delays"
+    trf_extract
+} else {
+    global_route -end_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
+set placed [trf_placed]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 # This extraction puts a long wire's coupling along it where sign-off's
@@ -48,42 +115,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 # to 21 ps below this stage on the same layout (run trf 12). Hold keeps
 # 25 ps here.
 repair_timing -hold -hold_margin 25 -verbose
-
-set added {}
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    } elseif {[$inst getPlacementStatus] ni {FIRM COVER LOCKED}} {
-        lappend added $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $added] cells added or resized"
-
-# Rewire the nets of the new cells
-set touched {}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] 1
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-    }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+trf_route_changes $placed "repair"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -92,4 +124,5 @@ check_placement
 trf_extract
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+trf_clock::report $::env(REPORTS_DIR)/clock_balance_routed.txt $::env(TRF_BANK_SLOW) $::env(TRF_BANK_FAST)
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
