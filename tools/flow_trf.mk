@@ -168,7 +168,7 @@ $(eval $(call trf-stage,5_2_route,$(TRF_RESULTS)/5_1_grt.odb,))
 $(eval $(call trf-stage,5_3_fillcell,$(TRF_RESULTS)/5_2_route.odb,))
 
 # Hold repair on the extracted routed layout
-$(eval $(call trf-sum,5_4_eco,$(TRF_RESULTS)/5_3_fillcell.odb flow/trf/eco.tcl $(TRF_FLOW_FILES)))
+$(eval $(call trf-sum,5_4_eco,$(TRF_RESULTS)/5_3_fillcell.odb flow/trf/eco.tcl flow/trf/clock_arrivals.tcl $(TRF_FLOW_FILES)))
 
 $(TRF_RESULTS)/5_4_eco.odb: $(TRF_SUMS)/5_4_eco.sum
 	rm -f $@
