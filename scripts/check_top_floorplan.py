@@ -309,8 +309,10 @@ def check_chains(design, clk_chains, aclk_chain, failures, notes):
     clock_cache = {}
 
     def clock_of(flop):
+        # The aclk path holds a repeater run and the balance's delay cells
+        # ahead of its tree, so 16 levels were too few.
         net = net_of[flop].get("CLK")
-        for _ in range(16):
+        for _ in range(256):
             if net is None:
                 return None
             if net in clock_cache:
