@@ -235,33 +235,44 @@ puts "clock_trunk: [llength $gates] clock gates became [llength $gated_nets]"
 # ----------------------------------------------------------------------------
 # Band taps
 # ----------------------------------------------------------------------------
-# One tap a band for the spine's own registers and gates, and one for each
-# side where some stand west or east of the spine. Those few stand in the
-# channels up to 160 um away and would make the whole band's tree deeper,
-# so their tap stands at their centre, reached from the trunk's centre by a
-# run of repeaters that starts one level above the rows. The
-# tree builder grows the leaves. The delay that lines each tap's registers
-# up with the partitions' follows once the leaves stand (clock_balance.tcl).
+# One tap a band for the spine's own registers and gates, and taps for
+# those west or east of the spine. Those few stand in the channels and
+# margins up to 160 um away and would make the whole band's tree deeper,
+# so they are cut into spans of channel_span along the channel, and each
+# span's tap stands at its registers' centre, reached from the trunk's
+# centre by a run of repeaters that starts one level above the rows. One
+# tap for a whole side left a tree over 160 um whose first wires reached
+# 99.4 ps of slew (run trf 15). The tree builder grows the leaves. The
+# delay that lines each tap's registers up with the partitions' follows
+# once the leaves stand (clock_balance.tcl).
+set channel_span $::env(TRF_CHANNEL_SPAN)
 set band_sinks [dict create]
 foreach sink $sinks_all {
     lassign $sink iterm x y
-    set side [expr {$x < $west_x ? "west" : ($x > $east_x ? "east" : "spine")}]
-    dict lappend band_sinks "[band_of $y] $side" $sink
+    if {$x < $west_x} {
+        set key "[band_of $y] west [expr {int(($west_x - $x) / $channel_span)}]"
+    } elseif {$x > $east_x} {
+        set key "[band_of $y] east [expr {int(($x - $east_x) / $channel_span)}]"
+    } else {
+        set key "[band_of $y] spine 0"
+    }
+    dict lappend band_sinks $key $sink
 }
 
 set band_taps [dict create]
 dict for {key members} $band_sinks {
-    lassign $key row side
+    lassign $key row side span
     set row_y [lindex $rows $row]
     if {$side eq "spine"} {
         set net [trunk_buffer clk_tap_band_${row}_spine $tap_cell [expr {$spine_x + 2.0}] $row_y \
             [lindex $row_nets $row]]
     } else {
+        set name ${side}_${row}_$span
         set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] [llength $members]]
         set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] [llength $members]]
-        set feed [trunk_buffer clk_trunk_${side}_$row $tap_cell $spine_x $centre_y $centre]
-        set feed [trunk_run clk_trunk_${side}_${row}_run $trunk_cell $spine_x $centre_y $x $y $feed]
-        set net [trunk_buffer clk_tap_band_${row}_$side $tap_cell $x $y $feed]
+        set feed [trunk_buffer clk_trunk_$name $tap_cell $spine_x $centre_y $centre]
+        set feed [trunk_run clk_trunk_${name}_run $trunk_cell $spine_x $centre_y $x $y $feed]
+        set net [trunk_buffer clk_tap_band_${row}_${side}_$span $tap_cell $x $y $feed]
     }
     dict set band_taps $key $net
     foreach sink $members {

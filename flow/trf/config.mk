@@ -70,10 +70,11 @@ export POST_PDN_TCL        = $(TRF_FLOW_DIR)/m7_reservation.tcl
 export POST_FLOORPLAN_TCL = $(TRF_ROOT)/flow/scan_swap.tcl
 
 # West ld_ st_, east opnd_ res_, north tile_ sts_ s_axi_, south clocks,
-# resets and scan. The sides are set once the partitions are placed, since
-# the west and east slices follow the channels. Vertical pins stay off M7,
-# which holds the reservation.
+# resets and scan, each pin where the pin order given to the core puts it
+# (M4 and M6 on the side edges, M5 on the others, none on M7). The pins are
+# placed once the partitions are, and the placer then finds them all fixed.
 export POST_MACRO_PLACE_TCL = $(TRF_FLOW_DIR)/io_constraints.tcl
+export TRF_PIN_ORDER        = $(TRF_ROOT)/constraints/trf_pins.csv
 export IO_PLACER_H          = M4 M6
 export IO_PLACER_V          = M5
 
@@ -120,6 +121,7 @@ export TRF_TRUNK_SEGMENT = 100
 export TRF_GATE_CELL     = ICGx4_ASAP7_75t_R
 export TRF_GATE_SINKS    = 12
 export TRF_GATE_SPAN     = 20
+export TRF_CHANNEL_SPAN  = 40
 export TRF_DELAY_CELL    = BUFx2_ASAP7_75t_R
 export TRF_DELAY_STEP    = 24
 

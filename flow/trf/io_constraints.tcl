@@ -1,12 +1,10 @@
 # ============================================================================
-# io_constraints.tcl       pin sides of the top level
+# io_constraints.tcl       pins of the top level from the pin order
 # ============================================================================
-# West and east pins reach the spine through the channels and the north and
-# south margins. Each edge is cut at the middle of every partition, so each
-# slice holds exactly one passage, and every slice gets a share of the
-# edge's pins in proportion to its length. Left free, the pin placer puts
-# them all level with the spine's centre and overfills the middle channel.
-# North and south pins stay level with the spine.
+# Every pin stands where the pin order given to the core puts it. The order
+# was drawn by the pin placer inside the edge slices of the top-level flow
+# document (section 2.4), and is held by this file since the placer's order
+# moved with every placement.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -34,82 +32,35 @@ proc pins_named {block patterns} {
     return [lsort -dictionary $names]
 }
 
-proc interleave {first second} {
-    set names {}
-    foreach a $first b $second {
-        lappend names {*}[concat $a $b]
-    }
-    return $names
-}
-
-# Partitions of each column, and the spine between them
-set west {}
-set east {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "trf_bank"} {
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set sizes  [dict create M4 {0.084 0.024} M5 {0.024 0.084} M6 {0.069 0.032}]
+set listed {}
+set channel [open $::env(TRF_PIN_ORDER)]
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line] || [string match port,* $line]} {
         continue
     }
-    set box [$inst getBBox]
-    set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    if {[$inst getOrient] eq "R0"} {
-        lappend west $centre
-        set spine_x0 [expr {[$box xMax] / double($dbu)}]
-    } else {
-        lappend east $centre
-        set spine_x1 [expr {[$box xMin] / double($dbu)}]
+    lassign [split $line ,] port direction edge layer order offset
+    switch $edge {
+        west    { set location [list 0.0 $offset] }
+        east    { set location [list $die_x1 $offset] }
+        south   { set location [list $offset $die_y0] }
+        north   { set location [list $offset $die_y1] }
+        default { error "io_constraints: $port has no edge $edge" }
+    }
+    place_pin -pin_name $port -layer $layer -location $location \
+        -pin_size [dict get $sizes $layer] -force_to_die_boundary
+    lappend listed $port
+}
+close $channel
+
+set unlisted {}
+foreach name [pins_named $block *] {
+    if {$name ni $listed} {
+        lappend unlisted $name
     }
 }
-if {[llength $west] != 4 || [llength $east] != 4} {
-    error "io_constraints: the partitions are not placed in two columns of four"
+if {[llength $unlisted]} {
+    error "io_constraints: [llength $unlisted] ports are not in the pin order, such as [lindex $unlisted 0]"
 }
-
-proc slices {side names centres y0 y1} {
-    set cuts [concat $y0 [lsort -real $centres] $y1]
-    set total [llength $names]
-    set first 0
-    for {set k 0} {$k < [llength $cuts] - 1} {incr k} {
-        set low  [lindex $cuts $k]
-        set high [lindex $cuts [expr {$k + 1}]]
-        set last [expr {int(round($total * ($high - $y0) / ($y1 - $y0))) - 1}]
-        set_io_pin_constraint -pin_names [lrange $names $first $last] \
-            -region [format "%s:%.2f-%.2f" $side $low $high]
-        puts [format "io_constraints: %-5s %7.2f to %7.2f um  %4d pins" $side $low $high \
-            [expr {$last - $first + 1}]]
-        set first [expr {$last + 1}]
-    }
-}
-
-# Handshake and poison pins go to the slice level with the spine's centre.
-# Each drives or is driven by one register or gate in the spine, some with
-# a fanout of 518, and from the edge's end slices they missed setup by up
-# to 46 ps (run trf 10).
-proc centred {names controls y0 y1 centre} {
-    set data {}
-    foreach name $names {
-        if {$name ni $controls} {
-            lappend data $name
-        }
-    }
-    set at [expr {int(round([llength $names] * ($centre - $y0) / ($y1 - $y0))) - [llength $controls] / 2}]
-    linsert $data $at {*}$controls
-}
-
-set spine_centre [expr {([tcl::mathfunc::min {*}$west] + [tcl::mathfunc::max {*}$west]) / 2.0}]
-
-# West: load and store, east: result and operand
-set west_pins [centred [interleave [pins_named $block {ld_*}] [pins_named $block {st_*}]] \
-    [pins_named $block {ld_valid ld_ready ld_poison st_valid st_ready st_poison}] \
-    $die_y0 $die_y1 $spine_centre]
-set east_pins [centred [interleave [pins_named $block {res_*}] [pins_named $block {opnd_*}]] \
-    [pins_named $block {res_valid res_ready res_poison opnd_valid opnd_ready opnd_poison}] \
-    $die_y0 $die_y1 $spine_centre]
-slices left  $west_pins $west $die_y0 $die_y1
-slices right $east_pins $east $die_y0 $die_y1
-
-# North: tile ops, status, register port
-set_io_pin_constraint -pin_names [pins_named $block {tile_* sts_* s_axi_*}] \
-    -region [format "top:%.2f-%.2f" $spine_x0 $spine_x1]
-
-# South: clocks, resets, scan
-set_io_pin_constraint -pin_names [pins_named $block {clk aclk rst_n aresetn scan_*}] \
-    -region [format "bottom:%.2f-%.2f" $spine_x0 $spine_x1]
+puts "io_constraints: [llength $listed] pins placed from the pin order"
