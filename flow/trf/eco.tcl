@@ -107,14 +107,16 @@ if {$delays} {
 # ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
+# Metal fill and the final extraction took 4 to 9 ps of setup from this
+# stage's figure (runs trf 12 to 16), so setup keeps 10 ps here, in hold
+# repair too. With the SDC read after this extraction, sign-off read the
+# worst hold at FF within 0.7 ps of this stage (+26.8 against +27.5, run
+# trf 14), where it had read port inputs up to 21 ps lower before (run trf
+# 12). Hold keeps the 10 ps of the tree stage.
 set placed [trf_placed]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-# This extraction puts a long wire's coupling along it where sign-off's
-# puts it at the far end, so sign-off read the port inputs' hold at FF up
-# to 21 ps below this stage on the same layout (run trf 12). Hold keeps
-# 25 ps here.
-repair_timing -hold -hold_margin 25 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -setup_margin 10 -hold_margin 10 -verbose
 trf_route_changes $placed "repair"
 
 filler_placement $::env(FILL_CELLS)
