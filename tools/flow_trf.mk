@@ -116,7 +116,7 @@ $(TRF_RESULTS)/1_synth.odb: $(TRF_SUMS)/1_synth.sum $(TRF_SYNTH)/trf.v
 	    $(LAYPNR) -no_init -exit flow/trf/write_def.tcl > $(TRF_LOGS)/1_synth_def.log 2>&1
 
 $(eval $(call trf-stage,2_1_floorplan,$(TRF_RESULTS)/1_synth.odb,flow/scan_swap.tcl))
-$(eval $(call trf-stage,2_2_floorplan_macro,$(TRF_RESULTS)/2_1_floorplan.odb,flow/trf/macro_place.tcl flow/trf/io_constraints.tcl))
+$(eval $(call trf-stage,2_2_floorplan_macro,$(TRF_RESULTS)/2_1_floorplan.odb,flow/trf/macro_place.tcl flow/trf/io_constraints.tcl constraints/trf_pins.csv))
 $(eval $(call trf-stage,2_3_floorplan_tapcell,$(TRF_RESULTS)/2_2_floorplan_macro.odb,flow/tapcell.tcl))
 $(eval $(call trf-stage,2_4_floorplan_pdn,$(TRF_RESULTS)/2_3_floorplan_tapcell.odb,flow/trf/pdn.tcl flow/trf/m7_reservation.tcl))
 
