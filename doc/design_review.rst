@@ -152,3 +152,113 @@ test or run that covers it.
        workload then moves 3.403 rows a cycle at a queue depth of two.
      - bench runs ``test=workload`` and ``test=order``; Murphi tile model
        (row order for every pair, deadlock with three streaming pairs)
+
+2 Revision B0
+=============
+
+The B0 change was reviewed against the requirements, the interface
+definition (sections 3, 4.6, 4.7, 6 and 7.2), the plan (pipeline, reset
+distribution and budgets), the A0 arbiter and control unit, the B0 patch
+of the reference model, the B0 configurations of the bank model (model
+check document, section 2.5) and the room report of the checks document
+(section 8). Cases were worked cycle by cycle through the loop timing, the
+full-bank rule with full cycles inside the losing run and at the start of
+priority, row by row order between STORE, LOAD, RESULT and OPERAND ops on
+one tile, the dot-product workload, each reset alone and both together
+up to cycle R+72, and an op that ends on an error.
+
+The rules of section 4.7 held in every case worked, apart from the
+example of finding B2. The wait bounds (a STORE bank row granted by cycle
+t+5, an OPERAND bank row by cycle t+3), the count limit of 5 and the share
+of at most one cycle in five taken from the OPERAND stream were confirmed
+by hand. The B0 runs of the bank model gave again the state counts of the
+model check document, and caught its three B0 faults. The interface has no op that ends on an error. A
+dropped op never reaches a generator and so never touches the count, and
+a poisoned row is issued and completed like any other. ``rst_n`` clears
+the count with the units, no row is requested before cycle R+74, and
+``aresetn`` does not reach the arbiter.
+
+For the loop timing and the workload, a copy of the A0 sources was taken
+with the B0 patch of the reference model and with an arbiter built as
+finding B1 proposes. It matched the model in every bench run and in the
+workload at seeds 1 to 30. Each finding below gives its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - B1
+     - Section 4.7 words the count as one per bank. Eight counts take 24
+       flops against the 8 of the room report, and a standalone synthesis
+       of the arbiter at SS gives 288 gates and 48 flops against A0's 186
+       and 24. A term from the STORE request into the OPERAND grant also
+       puts the store's credit and row order logic in front of the
+       OPERAND issue fan-out, which ends A0's worst loop path (+133.6 ps
+       in run trf 11).
+     - minor
+     - One 3-bit count for the STORE generator's current row, with no
+       bank register, since the generator's own ``bank_select`` names the
+       bank. Bit 2 is the priority (the count never exceeds 5), so there
+       is no compare. The grant only selects between clear, the increment
+       formed from the register, and hold. A count of 4 or more implies
+       a STORE request, so the OPERAND grant is blocked by priority and
+       a shared bank alone. Both read grants gain one input. The copy so
+       built has 198 gates and 27 flops, and its read grants arrive 14 and
+       27 ps later at SS without wires.
+     - synthesis count of the B0 arbiter; the room report on the A0
+       layout that signs off, with the count's flops as loop registers;
+       bench assertion that priority comes with a STORE request
+   * - B2
+     - The R7 table of section 4.7 gave no write traffic. With RESULT
+       writing bank 3 whenever it can, as in the model check document,
+       section 6.12, the bank is full again in cycle 5 and the STORE row
+       is granted in cycle 6, not 5.
+     - minor
+     - The table gives the occupancy at the start of each cycle, with
+       writes granted in cycles 1 and 2 only (edited in section 4.7).
+     - B0 bench case of finding R7 against the B0 model
+   * - B3
+     - The B0 patch of the reference model leaves ID at 0x54524601, while
+       the B0 bench and the register map expect 0x54524602. Every B0 run
+       that reads ID exactly (``test=streams``, ``test=resets``,
+       ``test=registers``, ``test=handshake``) then fails against the
+       model.
+     - minor
+     - The model's B0 patch sets ID to 0x54524602.
+     - bench runs ``test=registers`` and ``test=resets`` on the B0 sources
+   * - B4
+     - The dot-product workload meets 3.4 at seed 1 with room for one
+       more cycle in its window of 1,317 (two more give 3.398). Seeds 1
+       to 30 give 3.318 to 3.428 in A0, 11 of them at 3.4 or more. The
+       STORE count reaches 4 in 34 places over these runs, 0 to 3 times a
+       run, each where a thread-1 OPERAND op chases its LOAD on one pair
+       of banks, so that the STORE row's bank is full and read by OPERAND
+       in turn. At seed 1 this happens once, before the window, and B0
+       gives 3.403.
+     - major
+     - No change in B0, which stays within 0.001 of A0 at every seed. The
+       plan and the verification document must say at which seeds the
+       target is judged. Open.
+     - bench run ``test=workload`` at seeds 1 to 30 on A0 and B0
+   * - B5
+     - The plan does not describe B0. The count, its reset, its flops in
+       the scan chains and its share of the 150 gates stand only in the
+       checks document and the integration notes.
+     - minor
+     - A B0 section in the plan's microarchitecture and budgets, with the
+       structure of finding B1.
+     - review of the plan before the B0 RTL patch
+   * - B6
+     - Section 4.7 inferred freedom from deadlock from bounded grants
+       alone, while rows that wait for a beat, a credit or an earlier row
+       are never requested.
+     - minor
+     - The text adds that such rows wait as in A0 for any order of grants
+       (edited in section 4.7). The tile model takes every grant as a free
+       choice.
+     - Murphi tile model; B0 bank model (both wait bounds)

@@ -329,9 +329,113 @@ queue occupancy at the start of cycle t:
    write, less one for a drain.
 
 A full bank therefore drains and grants nothing, so reads and writes to one
-bank each get at least every other cycle.
+bank each get at least every other cycle. Revision B0 changes the read
+order of step 2 as section 4.7 says.
 
-4.7 Completion and status
+4.7 Store priority in revision B0
+---------------------------------
+
+In revision B0, a STORE row that has waited four cycles for its bank takes
+priority over OPERAND rows on that bank, so that the store stream cannot be
+held off for ever. Revision A0 does not have this rule. There a STORE row
+loses its bank to OPERAND rows in every cycle in which one is requested for
+the same bank.
+
+Each bank b holds a wait count w of the STORE stream, which is zero after
+``rst_n``. In every cycle t, with w the count of bank b at the start of
+cycle t:
+
+1. The STORE stream has priority on bank b in cycle t if w is 4 or more.
+2. With priority, step 2 of section 4.6 grants the read to STORE before
+   OPERAND on bank b. Without it, OPERAND goes first as in revision A0.
+   Step 1 (a full bank grants nothing), the write grant, the drain and the
+   occupancy are unchanged.
+3. The count at the start of cycle t+1 is zero if a STORE bank row of bank
+   b was granted in cycle t, w plus one if one was requested for bank b in
+   cycle t and not granted, and w otherwise.
+
+A cycle counts whatever kept the row from its grant, a full bank or a read
+granted to OPERAND. Only a grant clears the count. A STORE zero row uses no
+bank and changes no count.
+
+A requested STORE row is requested again in every cycle until it is
+granted, on the same bank, because its credit and its row order condition
+(section 4.3) stay met until it is issued. A count of 4 or more at the
+start of cycle t therefore means that the waiting STORE row was requested
+for bank b and not granted in each of cycles t-4 to t-1. It has priority
+from the fifth cycle of its wait until the cycle of its grant, both
+included.
+
+The following table gives the case of the design review, finding R7. The
+STORE row is requested for bank 3 from cycle 1, and an OPERAND row of bank
+3 is requested in every cycle. The queue of bank 3 is empty at the start of
+cycle 1, and a write to bank 3 is granted in cycles 1 and 2 only.
+
+=====  ==============================  ===========  ==========  ==========
+Cycle  Bank 3                          STORE row    q at start  w at start
+=====  ==============================  ===========  ==========  ==========
+1      OPERAND and a write granted     not granted  0           0
+2      OPERAND and a write granted     not granted  1           1
+3      full, nothing granted, drain    not granted  2           2
+4      OPERAND granted                 not granted  1           3
+5      STORE granted, priority         granted      1           4
+=====  ==============================  ===========  ==========  ==========
+
+The count is zero at the start of cycle 6. Had a write been granted in
+cycle 4 as well, bank 3 would have been full in cycle 5, and the row would
+have kept its priority and been granted in cycle 6, with a count of 5 at
+the start of that cycle.
+
+A full bank grants nothing, to a STORE row with priority as well, and
+drains, so it is never full in two cycles running. A STORE row with
+priority is therefore granted in the first or second cycle of its
+priority, and a STORE bank row first requested in cycle t is granted in
+cycle t+5 at the latest. The count never exceeds 5.
+
+An OPERAND row loses its bank to store priority only in a cycle in which a
+STORE row is granted with priority. The STORE count is zero after that
+grant, so the next such cycle comes five cycles later at the earliest, and
+store priority takes at most one cycle in any five from the OPERAND
+stream. An OPERAND bank row first requested in cycle t is granted in cycle
+t+3 at the latest, after a full cycle, a cycle of store priority and a
+second full cycle, where revision A0 grants it in cycle t+1 at the latest.
+The first-row latency of section 4.5 assumes no bank conflict, and a cycle
+lost to store priority is a bank conflict.
+
+The STORE stream leaves a bank only through a grant there, which clears
+the count, and a STORE op cannot complete while one of its rows waits for
+a grant. At most one bank therefore has a count other than zero, that of
+the waiting STORE row, and the counts can be held in one counter beside
+the row's bank. The row after a grant and the first row of the next op
+start from zero on whichever bank they request. ``rst_n`` clears every
+count with the rest of the clk domain (section 6.1), and no row is
+requested before the first op after initialization. ``aresetn`` does not
+change the counts, and while it alone is low the rule runs on unchanged.
+
+Store priority changes only which of two read rows requested for one bank
+in one cycle is granted. Which rows are requested, and when each op
+starts, still follow sections 4.2 and 4.3, and these rules alone keep the
+order between ops of section 3.3:
+
+* STORE and OPERAND ops both read, and two reading ops on one tile are not
+  ordered, so a change in the order of their grants breaks no rule.
+* A STORE row that follows a LOAD or RESULT op row by row is requested only
+  after that op has issued the same row in an earlier cycle. Priority can
+  grant it sooner after its request, never before the request.
+* A LOAD or RESULT row that follows a STORE op row by row waits in the same
+  way for the STORE row, and a STORE row granted sooner only shortens that
+  wait.
+* An op that follows an earlier op as a whole starts only once that op has
+  completed, whatever the grants.
+
+Where ops on different tiles meet on one pool row, the outcome still
+follows from the cycle in which each row is issued (sections 3.3 and
+5.1). Every requested read row is granted within a bounded number of
+cycles, and a row that is not requested waits for a beat, a credit or an
+earlier row as in revision A0, for any order of grants. The rule therefore
+adds no deadlock.
+
+4.8 Completion and status
 -------------------------
 
 ``sts_ld_done`` is high in cycle t+1, with the op's tag on ``sts_ld_tag``,
@@ -490,7 +594,8 @@ The register map is given in the following table. Offsets are in bytes.
 ========  ====================  ====  ===================================
 Offset    Name                  Type  Content
 ========  ====================  ====  ===================================
-0x000     ID                    RO    0x54524601
+0x000     ID                    RO    0x54524601 in revision A0,
+                                      0x54524602 in B0, [7:0] revision
 0x004     CONFIG                RO    [1:0] WQ_DEPTH
 0x010     ERR_STATUS            W1C   [0] UNCORRECTABLE, [1] OVERFLOW,
                                       [2] OP_ERROR
