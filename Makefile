@@ -32,6 +32,7 @@ model:
 # ----------------------------------------------------------------------------
 
 include $(sort $(wildcard tools/*.mk))
+include eco/b0.mk
 
 clean:
 	rm -rf $(BUILD)/*

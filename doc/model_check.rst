@@ -15,10 +15,13 @@ the grant in the arbiter to the read data selected in the partition.
 ``trf_tile_order.m`` follows tile ops from the op register through the op
 queues, the interlock and the row generators to completion. Both are
 checked with rumur, and ``make -C model/murphi`` builds and runs every
-configuration and every seeded fault (section 5). A run fails on a
-property violation, a checker error, a missing summary line or a run past
-300 s. Models are checked with four threads and seeded faults with one, so
-that each run reports the same result every time.
+configuration and every seeded fault (section 5). The bank model also has
+the store priority of revision B0 behind a switch (section 2.5), and the
+targets ``a0`` and ``b0`` run the configurations and faults of one
+revision alone. A run fails on a property violation, a checker error, a
+missing summary line or a run past 300 s. Models are checked with four
+threads and seeded faults with one, so that each run reports the same
+result every time.
 
 2 Bank model
 ============
@@ -66,8 +69,8 @@ Progress                        a bank with a request or a queued write
 ==============================  ============================================
 
 The starvation and progress checks together exclude a deadlock. The
-STORE stream can still lose to OPERAND in every cycle, which the
-interface definition allows.
+STORE stream can still lose to OPERAND in every cycle, which revision A0
+allows.
 
 2.3 Size
 --------
@@ -94,9 +97,63 @@ and the two-bank run at depth 1 covers streams split across banks.
 ------------
 
 The model leaves out the row generators, the beats and credits behind a
-request, the B0 store priority, error codes, poison, byte masks and
-injection. The data is one of two values, which is enough to tell any two
-writes apart in some run. The queue is modelled as a shifting FIFO.
+request, error codes, poison, byte masks and injection. The data is one
+of two values, which is enough to tell any two writes apart in some run.
+The queue is modelled as a shifting FIFO.
+
+2.5 Revision B0
+---------------
+
+The constant ``B0`` adds the store priority of the interface definition,
+section 4.7, to the arbiter of the bank model. Each bank keeps the STORE
+wait count, which rises in every cycle in which the STORE row of the bank
+is not granted, whether the bank is full or the read goes to OPERAND, and
+clears on a grant. With a count of 4 the STORE row is granted before an
+OPERAND row of the bank. The model holds the count at 4 rather than
+counting on to 5, which gives the same grants, because priority holds
+from 4 upward and only a grant clears the count. Two ghost counts, apart
+from the design's count, follow the wait of the STORE and the OPERAND row
+of each bank. With ``B0`` false the new state stays zero, and the A0 runs
+explore the same states as before.
+
+The B0 runs check every property of section 2.2 and the following ones.
+
+==============================  ============================================
+Property                        Check
+==============================  ============================================
+STORE wait                      a STORE row requested for a bank is granted
+                                in the sixth cycle of its wait at the latest
+OPERAND wait                    an OPERAND row requested for a bank is
+                                granted in the fourth cycle of its wait at
+                                the latest
+Bounds reached                  a reachable state has a STORE row that has
+                                waited five cycles, and one has an OPERAND
+                                row that has waited three, so neither bound
+                                is looser than the design
+==============================  ============================================
+
+The two bounds are those of the interface definition, section 4.7. They
+exclude starvation of either read stream. With the write bound and the
+progress check of section 2.2 they also exclude a deadlock. The third
+property is checked by two cover statements, and the checker reports an
+error if either is never hit.
+
+The B0 configurations are those of section 2.3 with ``B0`` set. The
+following table gives the figures of one ``make model THREADS=2`` run, on
+two threads instead of the default four, on the shared machine.
+
+===============  ========  =====  =======  ===========  =========
+Run              WQ_DEPTH  Banks  Entries  States       Time (s)
+===============  ========  =====  =======  ===========  =========
+b0_depth2        2         1      2        6,060,807    38
+b0_depth1        1         1      2        678,309      4
+b0_two_banks     1         2      1        8,439,944    78
+===============  ========  =====  =======  ===========  =========
+
+The A0 bank runs of the same command found the state counts of section
+2.3 again, in 15, 1 and 54 s. The tile model takes every bank grant as a
+free choice (section 3.1), so its order and completion checks hold for the
+B0 arbiter without change.
 
 3 Tile model
 ============
@@ -279,10 +336,11 @@ fixed for the models. The RTL must match them or the models must change.
 ===============
 
 Every property was seen to fail on a faulty copy of its model. Each fault
-is switched on by one constant, and the run passes only when the checker
-stops with the expected message. Three tile faults also restrict the pairs
-that software offers, so that the deadlock found is the one of the named
-pair. The faults are listed in the following table.
+is switched on by one constant, with ``B0`` set as well for the faults of
+revision B0, and the run passes only when the checker stops with the
+expected message. Three tile faults also restrict the pairs that software
+offers, so that the deadlock found is the one of the named pair. The
+faults are listed in the following table.
 
 =========================  =========================================  ========
 Run                        Fault                                      Message
@@ -308,7 +366,17 @@ fault_chase_oldest         the chase follows the oldest op of a       row
                            stream instead of the youngest
 fault_chase_stale          the chase ignores a CONFIG change          start
 fault_chase_repeats        the chase ignores repeating rows           start
+fault_b0_losses_only       the STORE count rises only on a loss to    store
+                           OPERAND and clears in any other cycle, as
+                           before the fix for the design review,
+                           finding R7
+fault_b0_no_priority       the A0 arbiter under the B0 bounds         store
+fault_b0_priority_full     a STORE row with priority is granted on a  starved
+                           full bank
 =========================  =========================================  ========
+
+The B0 faults run with ``make -C model/murphi b0``, together with the B0
+configurations.
 
 6 Counterexamples
 =================
@@ -433,12 +501,34 @@ rows of T repeat. The test gives the load beat later and checks that the
 STORE returns the loaded data and that its done pulse comes after the
 LOAD's.
 
+6.12 STORE count cleared by a full bank
+---------------------------------------
+
+This is the case of the design review, finding R7, with a second full
+cycle inside the wait. In cycle 0 a STORE row and an OPERAND row of one
+bank are requested, the queue is empty, and RESULT writes the bank in
+every cycle in which it can. OPERAND wins in cycles 0 and 1 with a write
+beside it, so the bank is full in cycle 2. OPERAND wins again in cycle 3,
+and the bank is full in cycle 4. The STORE count is 4 at the start of
+cycle 4, which is full, so the STORE row is granted in cycle 5, the sixth
+cycle of its wait. A count of losses to OPERAND alone clears in cycles 2
+and 4 and never reaches 4, so the STORE row waits for as long as OPERAND
+rows come.
+
+The test reads two tiles of bank 3 (stride 8) with an OPERAND op and a
+STORE op of 16 rows each, and writes a third tile of bank 3 with a RESULT
+op of 16 rows whose beats are always offered. Both sinks are always ready.
+It compares every port with the reference model of revision B0, and
+checks that STORE rows reach their port while the OPERAND op still runs.
+
 7 Findings
 ==========
 
 The checked design passes every property in every configuration of
-sections 2.3 and 3.4. Neither model found a fault in the rules of the
-interface definition at these sizes.
+sections 2.3, 2.5 and 3.4. Neither model found a fault in the rules of the
+interface definition at these sizes. In revision B0 both wait bounds are
+reached, and the count of the design review, finding R7, fails the STORE
+bound with the trace of section 6.12.
 
 Two faults of the tile model itself were fixed when it was extended to row
 by row order. Its row check read the OPERAND count after the issue of the

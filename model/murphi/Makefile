@@ -13,7 +13,9 @@ CFLAGS  ?= -O2 -mcx16
 # Checked configurations
 # ----------------------------------------------------------------------------
 
-MODELS := bank_depth2 bank_depth1 bank_two_banks tile_ops tile_rows
+A0_MODELS := bank_depth2 bank_depth1 bank_two_banks tile_ops tile_rows
+B0_MODELS := b0_depth2 b0_depth1 b0_two_banks
+MODELS    := $(A0_MODELS) $(B0_MODELS)
 
 bank_depth2_SOURCE    := trf_bank_order.m
 bank_depth2_SET       := WQ_DEPTH=2 BANKS=1 ENTRIES=2
@@ -35,14 +37,28 @@ tile_rows_SOURCE      := trf_tile_order.m
 tile_rows_SET         := LIVE_OPS=2 MAX_ROWS=3 FREE_ROWS=3 CREDITS=1
 tile_rows_DEADLOCK    := stuttering
 
+b0_depth2_SOURCE      := trf_bank_order.m
+b0_depth2_SET         := B0=true WQ_DEPTH=2 BANKS=1 ENTRIES=2
+b0_depth2_DEADLOCK    := stuck
+
+b0_depth1_SOURCE      := trf_bank_order.m
+b0_depth1_SET         := B0=true WQ_DEPTH=1 BANKS=1 ENTRIES=2
+b0_depth1_DEADLOCK    := stuck
+
+b0_two_banks_SOURCE   := trf_bank_order.m
+b0_two_banks_SET      := B0=true WQ_DEPTH=1 BANKS=2 ENTRIES=1
+b0_two_banks_DEADLOCK := stuck
+
 # ----------------------------------------------------------------------------
 # Seeded faults, each must fail with its message
 # ----------------------------------------------------------------------------
 
-FAULTS := fault_late_forward fault_full_grants_write fault_write_forward \
-          fault_no_row_order fault_old_rule fault_old_rule_reload \
-          fault_chase_same fault_chase_queued fault_chase_oldest \
-          fault_chase_stale fault_chase_repeats
+A0_FAULTS := fault_late_forward fault_full_grants_write fault_write_forward \
+             fault_no_row_order fault_old_rule fault_old_rule_reload \
+             fault_chase_same fault_chase_queued fault_chase_oldest \
+             fault_chase_stale fault_chase_repeats
+B0_FAULTS := fault_b0_losses_only fault_b0_no_priority fault_b0_priority_full
+FAULTS    := $(A0_FAULTS) $(B0_FAULTS)
 
 fault_late_forward_SOURCE        := trf_bank_order.m
 fault_late_forward_SET           := LATE_FORWARD=true
@@ -99,16 +115,37 @@ fault_chase_repeats_SET          := CHASE_REPEATS=true
 fault_chase_repeats_DEADLOCK     := stuttering
 fault_chase_repeats_EXPECT       := op started before an earlier op on its tile completed
 
+fault_b0_losses_only_SOURCE      := trf_bank_order.m
+fault_b0_losses_only_SET         := B0=true LOSSES_ONLY=true
+fault_b0_losses_only_DEADLOCK    := stuck
+fault_b0_losses_only_EXPECT      := store read not granted in six cycles
+
+fault_b0_no_priority_SOURCE      := trf_bank_order.m
+fault_b0_no_priority_SET         := B0=true NO_PRIORITY=true
+fault_b0_no_priority_DEADLOCK    := stuck
+fault_b0_no_priority_EXPECT      := store read not granted in six cycles
+
+fault_b0_priority_full_SOURCE    := trf_bank_order.m
+fault_b0_priority_full_SET       := B0=true PRIORITY_FULL=true
+fault_b0_priority_full_DEADLOCK  := stuck
+fault_b0_priority_full_EXPECT    := write request not granted in two cycles
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all models faults clean
+.PHONY: all a0 b0 models faults clean
 .DELETE_ON_ERROR:
 
 all: models faults
 	@cat $(addprefix $(BUILD)/,$(addsuffix .result,$(MODELS) $(FAULTS))) > $(BUILD)/summary.txt
 	@cat $(BUILD)/summary.txt
+
+a0: $(addprefix $(BUILD)/,$(addsuffix .result,$(A0_MODELS) $(A0_FAULTS)))
+	@cat $^
+
+b0: $(addprefix $(BUILD)/,$(addsuffix .result,$(B0_MODELS) $(B0_FAULTS)))
+	@cat $^
 
 models: $(addprefix $(BUILD)/,$(addsuffix .result,$(MODELS)))
 

@@ -12,11 +12,21 @@ const
   ENTRIES         : 2;
   VALUES          : 2;
 
+  -- Revision B0 gives the store priority after STORE_WAITS cycles without
+  -- a grant. The bounds count the cycles up to and including the grant.
+  B0              : false;
+  STORE_WAITS     : 4;
+  STORE_BOUND     : 6;
+  OPERAND_BOUND   : 4;
+
   -- Fault switches, all false in the checked design. The Makefile sets one
   -- at a time to show that the matching property catches the fault.
   LATE_FORWARD    : false;
   FULL_GRANTS_WR  : false;
   WRITE_FORWARD   : false;
+  LOSSES_ONLY     : false;
+  NO_PRIORITY     : false;
+  PRIORITY_FULL   : false;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -28,6 +38,8 @@ type
   value_t   : scalarset(VALUES);
   count_t   : 0 .. WQ_DEPTH;
   slot_t    : 0 .. WQ_DEPTH - 1;
+  wait_t    : 0 .. STORE_WAITS;
+  waited_t  : 0 .. STORE_BOUND - 1;
   stream_t  : enum { LD, ST, OPND, RES };
 
   request_t : record
@@ -68,6 +80,9 @@ type
     shadow       : count_t;
     read_waited  : boolean;
     write_waited : boolean;
+    store_wait   : wait_t;
+    store_waited : waited_t;
+    opnd_waited  : waited_t;
     steer        : stage_t;
     input        : stage_t;
     queue        : array [slot_t] of queue_entry_t;
@@ -233,12 +248,21 @@ var
   wr_grant    : boolean;
   drain       : boolean;
   full        : boolean;
+  store_first : boolean;
+  requested   : array [stream_t] of boolean;
+  granted     : array [stream_t] of boolean;
 begin
   alias p : bank[b] do
 
     -- requests by priority
+    for s : stream_t do
+      requested[s] := request[s].valid & request[s].bank = b;
+    end;
+    store_first := B0 & !NO_PRIORITY & p.store_wait = STORE_WAITS;
     rd_request := true;
-    if request[OPND].valid & request[OPND].bank = b then
+    if store_first & requested[ST] then
+      rd_stream := ST;
+    elsif request[OPND].valid & request[OPND].bank = b then
       rd_stream := OPND;
     elsif request[ST].valid & request[ST].bank = b then
       rd_stream := ST;
@@ -257,6 +281,9 @@ begin
     -- grants
     full := p.shadow = WQ_DEPTH;
     rd_grant := rd_request & !full;
+    if PRIORITY_FULL & store_first & requested[ST] then
+      rd_grant := true;
+    end;
     if FULL_GRANTS_WR then
       wr_grant := wr_request;
     else
@@ -273,6 +300,39 @@ begin
     end;
     p.read_waited := rd_request & !rd_grant;
     p.write_waited := wr_request & !wr_grant;
+
+    -- store wait count
+    for s : stream_t do
+      granted[s] := false;
+    end;
+    if rd_grant then
+      granted[rd_stream] := true;
+    end;
+    if B0 & requested[ST] then
+      if granted[ST] then
+        p.store_wait := 0;
+      elsif LOSSES_ONLY & !granted[OPND] then
+        p.store_wait := 0;
+      elsif p.store_wait < STORE_WAITS then
+        p.store_wait := p.store_wait + 1;
+      end;
+    end;
+
+    -- bounded wait of each read stream
+    if B0 then
+      if requested[ST] & !granted[ST] then
+        assert p.store_waited + 1 < STORE_BOUND "store read not granted in six cycles";
+        p.store_waited := p.store_waited + 1;
+      else
+        p.store_waited := 0;
+      end;
+      if requested[OPND] & !granted[OPND] then
+        assert p.opnd_waited + 1 < OPERAND_BOUND "operand read not granted in four cycles";
+        p.opnd_waited := p.opnd_waited + 1;
+      else
+        p.opnd_waited := 0;
+      end;
+    end;
 
     -- progress every cycle
     if rd_request | wr_request | p.shadow > 0 then
@@ -359,6 +419,9 @@ begin
     bank[b].shadow := 0;
     bank[b].read_waited := false;
     bank[b].write_waited := false;
+    bank[b].store_wait := 0;
+    bank[b].store_waited := 0;
+    bank[b].opnd_waited := 0;
     clear_stage(bank[b].steer);
     clear_stage(bank[b].input);
     for i : slot_t do
@@ -381,3 +444,10 @@ end;
 
 invariant "queue never above its depth"
   forall b : bank_t do bank[b].queue_count <= WQ_DEPTH end;
+
+-- Both bounds are reached, so neither is looser than the design.
+cover "store read waited five cycles"
+  !B0 | exists b : bank_t do bank[b].store_waited = STORE_BOUND - 1 end;
+
+cover "operand read waited three cycles"
+  !B0 | exists b : bank_t do bank[b].opnd_waited = OPERAND_BOUND - 1 end;
