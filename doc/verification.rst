@@ -248,8 +248,8 @@ R5, R6   layout items, covered by the runs recorded in runs/
 R7       test=review drives the failing traffic (store losing bank 3 to
          operand reads with a queue-full cycle inside the run) and
          compares with the model of this revision, in which the store
-         keeps losing. The B0 priority rule is not in the interface
-         definition, so its check comes with the B0 model.
+         keeps losing. The B0 runs of section 7 check the priority rule
+         of revision B0.
 R8       test=order queues STORE ops behind a stalled sink, sends a CONFIG
          of their tile, and checks that the queued ops read the old rows
 R9, R10  layout items, covered by the runs recorded in runs/
@@ -529,3 +529,166 @@ partition's reset                            zeros again after the reset
 occupancy shadow of bank 7 reset to two      the 72 cycles of initialization
                                              drain it before a port opens
 ===========================================  ================================
+
+7 Revision B0
+=============
+
+7.1 Bench
+---------
+
+Revision B0 adds store priority (interface definition, section 4.7) and
+reads ID 0x54524602. Its bench is this bench with the patch
+``eco/b0/bench.patch``, which ``make b0-sources`` applies to a copy in
+``build/b0/src`` with the RTL and model patches. A build with ``TRF_B0``
+defined expects the B0 ID, and a build without it expects the A0 ID, so
+the patched bench serves both revisions. The design file
+``designs/trf_b0.json`` names the copied sources, defines ``TRF_B0`` and
+adds test=b0 to the eleven runs of section 3.
+
+The patch adds the runs below, in ``tb/trf_tb_b0_tests.svh``. The sign-off
+bench takes at most twelve runs, so test=b0 runs the three cases one after
+another, and each of them can also be run alone.
+
+=====================  ============================================  ==================
+Run                    Covers                                        Reference
+=====================  ============================================  ==================
+test=b0_r7             the STORE row of finding R7 granted in the    4.7, finding R7
+                       fifth cycle of its wait (section 7.2)
+test=b0_hold           priority held through a full bank, and an     4.7
+                       OPERAND row granted at its limit (7.2)
+test=b0_operand_bound  wait limits of every read bank row in         4.7
+                       random traffic on shared banks (7.3)
+test=b0                the three cases above in one run              4.7, finding R7
+=====================  ============================================  ==================
+
+7.2 Store priority at exact cycles
+----------------------------------
+
+Both cases place their rows with the gates of section 3.1. A one-row
+STORE (tile 10, pool row 131) and a 16-row OPERAND (tile 13, pool rows 259
+to 379, stride 8) are first requested in the same cycle T, all in bank 3.
+One-row RESULT writes of bank 3 issue in T and T+1, so the queue is full
+in T+2. The hold case adds one-row LOAD writes of bank 3 in T+3 and T+5,
+so the bank is also full in T+4 and T+6. A read row that finds its port
+empty and its sink ready is taken six cycles after its grant, which gives
+the grant cycles at the ports.
+
+The grants of bank 3 that each case expects at WQ_DEPTH 2 are given below.
+
+=====  ==========================  =================================
+Cycle  test=b0_r7                  test=b0_hold
+=====  ==========================  =================================
+T      OPERAND row 0, write        OPERAND row 0, write
+T+1    OPERAND row 1, write        OPERAND row 1, write
+T+2    full, nothing granted       full, nothing granted
+T+3    OPERAND row 2               OPERAND row 2, write
+T+4    STORE with priority         full, STORE keeps its priority
+T+5    OPERAND row 3               STORE with priority, write
+T+6                                full, nothing granted
+T+7                                OPERAND row 3
+=====  ==========================  =================================
+
+Each case first checks that the writes and OPERAND rows 0 to 2 issued as
+placed, and fails if they did not. It then asserts the STORE grant and
+the grant of OPERAND row 3, and compares the STORE row with the row
+loaded before. In test=b0_r7 the STORE row is granted in the fifth cycle
+of its wait, as in the example of the interface definition, section 4.7.
+In test=b0_hold it is granted in the sixth, and OPERAND row 3, first
+requested in T+4, is granted in T+7, the latest cycle that the rule
+allows. At other depths the cases print their cycles and assert only
+that the STORE row is granted within five cycles of its request.
+
+7.3 Read wait limits
+--------------------
+
+test=b0_operand_bound runs 32 rounds of 120 random ops with both sinks
+ready in every cycle and random load and result sources. STORE and
+OPERAND ops use tiles 0 to 7 and writes use tiles 8 to 15, so that no read
+op waits for another op. Half of the entries have stride 8 and one in six
+has stride 16. Such a tile lies in bank 3, or in a random bank one time in
+four, so that the two read streams and the writes meet there.
+
+With both sinks ready, the bench derives from the ports the cycle in
+which each read row is first requested. A row issued in cycle g is taken
+in g+6, and credits are never short, because at most six rows of a
+stream are between issue and port. A row is therefore first requested in
+the cycle after the row before it on its stream was issued, or two cycles
+after its op's handshake where that is later (interface definition,
+sections 4.1 to 4.3). A zero row issues in the cycle of its request, so
+every zero row checks the derivation. Every OPERAND bank row must be
+granted within three cycles of its first request, and every STORE bank
+row within five. The run fails unless it has also seen an OPERAND row
+granted after exactly three cycles and a STORE row granted after four or
+five, so that both limits are reached.
+
+7.4 Results
+-----------
+
+The runs were made with the build line of the sign-off bench check, in
+Verilator, at WQ_DEPTH 2. The B0 RTL is not yet written, so no B0 run has
+been made on the B0 design. Built without ``TRF_B0`` and run on the A0
+RTL against the A0 model, the patched bench passed the eleven runs of
+section 3 with the cycle counts of section 5.
+
+The A0 RTL has no store priority, and is the bad case of the B0 runs. The
+results on it are given below, against the B0 model with ``TRF_B0``
+defined, as ``designs/trf_b0.json`` builds them, and against the A0 model,
+where the model comparison passes and the bench's own assertions fail.
+Each of these runs took under 0.1 s.
+
+=====================  =====================================  ======================================
+Run                    A0 RTL, B0 model                       A0 RTL, A0 model
+=====================  =====================================  ======================================
+test=b0_r7             fail, cycle 166, ``st_valid`` design   fail, STORE requested in 156 and
+                       0, model 1                             granted in 173, expected 160
+test=b0_hold           fail, cycle 171, ``st_valid`` design   fail, STORE requested in 160 and
+                       0, model 1                             granted in 179, expected 165
+test=b0_operand_bound  fail, cycle 141, ``tile_ready``        fail, a STORE bank row granted seven
+                       design 0, model 1                      cycles after its request, limit five
+test=b0                fail, cycle 166, as test=b0_r7         fail, as test=b0_r7
+=====================  =====================================  ======================================
+
+Of the eleven runs of section 3 on the A0 RTL against the B0 model, only
+test=ecc passed. The runs test=streams, test=resets, test=registers and
+test=handshake failed at their first read of ID, and the other six at a
+STORE row that the B0 model grants earlier.
+
+The scratch stand-in of section 5, with the B0 model as the design, gave
+the results below. It passes every run of section 3 but test=resets and
+test=handshake, whose resets its slave does not model, with either
+model. The event-driven simulator gave the same cycles for the three B0
+cases, on the stand-in and on the A0 RTL.
+
+=====================  =====================================================
+Run                    Result on the stand-in with the B0 model
+=====================  =====================================================
+test=b0_r7             pass, 202 cycles, STORE requested 156, granted 160
+test=b0_hold           pass, 208 cycles, STORE requested 160, granted 165,
+                       OPERAND row 3 granted 167
+test=b0_operand_bound  pass, 18,334 cycles, 0.8 s
+test=b0                pass, 17,893 cycles, 0.4 s
+=====================  =====================================================
+
+The read bank rows of test=b0_operand_bound on the stand-in are counted
+below by the cycles from their first request to their grant.
+
+=======  ======  =====  ====  ===  ===  ===
+Stream   0       1      2     3    4    5
+=======  ======  =====  ====  ===  ===  ===
+OPERAND  7,445   749    59    132
+STORE    7,164   673    85    113  476  149
+=======  ======  =====  ====  ===  ===  ===
+
+Each own check of the B0 runs was seen to fail once, in a scratch copy of
+the bench on the stand-in, with these faults: the OPERAND limit cut to two
+cycles, the STORE limit cut to four, a STORE grant expected one cycle
+early, a first request derived three cycles after the handshake instead
+of two, and an operand sink ready in 90% of cycles for one round. On the
+A0 RTL with the limit checks removed, test=b0_operand_bound failed
+because no OPERAND row waited three cycles. The cases also passed on the
+stand-in at WQ_DEPTH 1 and 3.
+
+Open: the B0 runs on the B0 RTL. The B0 model still returns the A0 ID, so
+every read of ID will differ between the B0 design and the model until
+the model reads 0x54524602. The flow entries of ``designs/trf_b0.json``
+are those of A0.
