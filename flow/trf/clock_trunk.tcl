@@ -259,6 +259,11 @@ foreach sink $sinks_all {
     dict lappend band_sinks $key $sink
 }
 
+# The channel runs hang on a driver of their own at the centre. Hung on
+# the centre's net beside the two halves, they put 79.8 ps of slew on the
+# halves' inputs in sign-off's extraction (run trf 17).
+set channels [trunk_buffer clk_trunk_channels $trunk_cell $spine_x $centre_y $centre]
+
 set band_taps [dict create]
 dict for {key members} $band_sinks {
     lassign $key row side span
@@ -270,7 +275,7 @@ dict for {key members} $band_sinks {
         set name ${side}_${row}_$span
         set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] [llength $members]]
         set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] [llength $members]]
-        set feed [trunk_buffer clk_trunk_$name $tap_cell $spine_x $centre_y $centre]
+        set feed [trunk_buffer clk_trunk_$name $tap_cell $spine_x $centre_y $channels]
         set feed [trunk_run clk_trunk_${name}_run $trunk_cell $spine_x $centre_y $x $y $feed]
         set net [trunk_buffer clk_tap_band_${row}_${side}_$span $tap_cell $x $y $feed]
     }
