@@ -16,8 +16,14 @@ TRF_RTL_DIR  ?= rtl
 TRF_RTL      ?= $(sort $(wildcard rtl/*.v))
 TRF_SDC      ?= constraints/trf.sdc
 TRF_BANK_LEF ?= build/trf_bank/views/trf_bank.lef
-TRF_BANK_LIB ?= $(wildcard build/trf_bank/views/trf_bank_SS.lib)
-TRF_BANK_FAST_LIB ?= $(wildcard build/trf_bank/views/trf_bank_FF.lib)
+# An empty value from the environment counts as unset: a make call made
+# before the views existed exports TRF_BANK_LIB empty to later ones.
+ifeq ($(strip $(TRF_BANK_LIB)),)
+TRF_BANK_LIB := $(wildcard build/trf_bank/views/trf_bank_SS.lib)
+endif
+ifeq ($(strip $(TRF_BANK_FAST_LIB)),)
+TRF_BANK_FAST_LIB := $(wildcard build/trf_bank/views/trf_bank_FF.lib)
+endif
 TRF_BANK_GDS ?= build/trf_bank/results/6_final.gds
 
 TRF_RESULTS := $(TRF_BUILD)/results
