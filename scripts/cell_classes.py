@@ -41,7 +41,8 @@ SYNTHESIS = re.compile(r"^_\d+_$|\$")
 NAME_RULES = [
     ("taps and endcaps", ["TAP_*", "PHY_*"]),
     ("ties", ["tie*"]),
-    ("clock tree", ["clkbuf_*", "clkload*", "clk_trunk*", "clk_tap*"]),
+    ("clock tree", ["clkbuf_*", "clkload*", "clk_trunk*", "clk_tap*", "clk_delay*",
+                    "aclk_trunk*", "aclk_tap*"]),
     ("hold buffers", ["hold[0-9]*"]),
     ("repair buffers", ["rebuffer[0-9]*", "load_slew[0-9]*", "max_length[0-9]*",
                         "split[0-9]*", "place[0-9]*", "wire[0-9]*",
