@@ -31,23 +31,25 @@ Stage                      Work
 synthesis                  RTL to gates at SS, three flavours, the
                            partition as a black box or its slow view
 1_synth                    netlist read into the database
-2_1_floorplan              die, rows, tracks, flop swap to scan flops,
-                           pin sides
-2_2_floorplan_macro        partitions placed by name
+2_1_floorplan              die, rows, tracks, flop swap to scan flops
+2_2_floorplan_macro        partitions placed by name, pins from the pin
+                           order
 2_3_floorplan_tapcell      rows cut round the partitions, taps
 2_4_floorplan_pdn          power grid, then the M7 reservation
-3_1 to 3_3                 global placement, pins, global placement with
-                           pins, scan stitch by clock and location
+3_1 to 3_3                 global placement with the pins fixed, scan
+                           stitch by clock and location
 3_4_place_resized          repair of slew, capacitance and fanout, then
                            setup repair on placement wires
 3_5_place_dp               legal placement
-4_1_cts                    clock tree, SDC read again against it, setup
-                           and hold repair
+4_1_cts                    clock trunk and taps, leaves, tap delays, SDC
+                           read again against the tree, setup and hold
+                           repair
 5_1_grt                    global route, setup and hold repair on the
                            router's parasitics, timing report
 5_2_route, 5_3_fillcell    detailed route on 8 threads, fill cells
-5_4_eco                    extraction, setup and hold repair with only
-                           new and resized cells moving, route again
+5_4_eco                    extraction, tap delays, setup and hold repair
+                           with only new and resized cells moving, route
+                           again
 6_final                    metal fill, final report and extraction,
                            netlist, GDS merged with the partition's
 =========================  =============================================
@@ -122,11 +124,17 @@ them by the same halo.
 2.3 Pins
 --------
 
-Pins follow the edges of the interface definition, section 2. They are
-placed after a first global placement, inside the regions below, which are
-set once the partitions are placed. West and east pins reach the spine
-through the channels and the north and south margins, and jog vertically
-in the 10 um side margins.
+Pins follow the edges of the interface definition, section 2, and stand
+where the pin order given to the core puts them
+(``constraints/trf_pins.csv``, one row a pin with its edge, layer, order
+and offset). They are placed from that file once the partitions are
+placed, and the pin placer then finds them all fixed. The order was drawn
+by the pin placer inside the regions below and written from the final
+layout of run trf 12 by ``scripts/pin_order.py``, which also checks a
+layout against it (``make pin-order-check``). Left to the placer, the
+order moved with every placement (2,844 pins differ between runs trf 11
+and 12). West and east pins reach the spine through the channels and the
+north and south margins, and jog vertically in the 10 um side margins.
 
 =======  ===========================  ===========================  ========
 Edge     Ports                        Region                       Layers
@@ -369,11 +377,73 @@ every flavour for logic.
 8.1 Clock tree
 --------------
 
-The tree is built on the legal placement. The tree builder reads each
-partition's clock insertion from the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of its Liberty and balances the top's
-registers against the partition's internal flops. The top has no SRAMs,
-so there is no macro tree of its own.
+The top's clock distribution is built by ``flow/trf/clock_trunk.tcl`` on
+the legal placement, ahead of the tree builder, which then grows only the
+leaves below the taps. The script finds the clock pins, the partitions and
+the clock gates by query and builds the structure below.
+
+==================  ===========  ==========================================
+Part                Cell         Placement
+==================  ===========  ==========================================
+root                BUFx16f      2 um inside the south ``clk`` pin
+feed                BUFx16f      a repeater at most every 100 um from the
+                                 root to the spine's centre
+halves              BUFx16f      one at the south and one at the north
+                                 half of the spine, both fed from the
+                                 centre
+row nodes           BUFx16f      one on the spine at each row of
+                                 partitions, two from each half, so every
+                                 row node lies the same wire and cells
+                                 from the pin
+partition taps      BUFx12f      3 um from each partition's clock pin, on
+                                 the spine's edge, fed from its row node
+band taps           BUFx12f      one on the spine at each row for the
+                                 spine's own registers and gates
+channel taps        BUFx12f      one at the centre of the registers in
+                                 each channel, fed from the centre by a
+                                 repeater run
+gate copies         ICGx4        each of the 22 clock gates copied beside
+                                 every group of at most 12 of its
+                                 registers in a 20 um square (1,278
+                                 gates), so no gated branch runs a trunk
+``aclk`` tap        BUFx12f      at the centre of the ``aclk`` registers,
+                                 fed from the south ``aclk`` pin by a
+                                 repeater run
+==================  ===========  ==========================================
+
+Trunk cells and nets are kept from the tree builder and the repairs. The
+tree builder gets the nets of the band, channel and ``aclk`` taps
+(``-clk_nets``), builds to 40 ps of slew and leaves the gate copies' own
+nets alone, since each drives at most 12 registers within 20 um.
+
+The segment length comes from the 85 ps limit of the SDC at SS. On the
+routed trunk of run trf 14, a BUFx16f driving 73 to 96 um of clock wire to
+the next one gave 29 to 52 ps at the next input, and the longest segment
+that legalization left (151 um) gave 73.2 ps, so slew grows by about
+0.5 ps a micron and reaches 85 ps near 170 um. Segments of 100 um or less
+keep the trunk near 50 ps, with room for a detour. The taps are BUFx12f,
+which drive a partition's clock pin 3 um away or the root of a leaf tree.
+Leaves built to 50 ps reached 80 ps at the gate copies' clock pins once
+routed (run trf 12), and the tree builder's 40 ps keeps them under 75 ps
+(run trf 14).
+
+The partitions are timed against the clock insertion of their timing
+views, midway between the views' ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs at the slew that the pin sees. The views give
+204 to 205 ps at SS and 109 ps at FF there, against the partition
+sign-off run's mean register arrival of 219.4 ps and 113.9 ps (run trf
+12, ``make bank-insertion``). The difference is the sign-off run's driving
+cell on the partition's clock port, which the views leave out.
+
+``flow/trf/clock_balance.tcl`` then lines the taps up. For every band,
+channel and ``aclk`` tap it takes the mean arrival of the registers below
+it at SS, and for every partition tap the pin arrival plus the view's
+insertion. Each tap before the latest gets BUFx2 delay cells ahead of it,
+rounded down in the first round and to the nearest in up to three more,
+each of which measures the cell's delay anew. Placement estimates put the
+end rows' registers 26 to 29 ps later than their routed wires do, so the
+repair stage after detailed routing lines the taps up once more on the
+extraction, to the mean of the top's ``clk`` registers (section 8.4).
 
 Once the tree stands, the SDC is read again, so that the port budgets of
 section 5.2 count from the mean register arrival, and setup and hold are
@@ -382,25 +452,28 @@ repaired. The settings are given below.
 ==============================  ==========  ================================
 Setting                         Value       Reason
 ==============================  ==========  ================================
-slew aim at SS                  50 ps       built to 60 ps, the gated
-                                            branches reached 105 to 132 ps
-                                            once routed (run trf 10)
+leaf slew aim at SS             40 ps       built to 50 ps, gate copies
+                                            reached 80 ps once routed (run
+                                            trf 12)
 clock wire values               M4's        the platform's clock wire has
                                             0.145 fF/um, the routed M4 and
                                             M5 0.17 to 0.19
 leaf cluster                    30 sinks,   as in the partition
                                 20 um
 non-default rule                none        section 3
+delay cell                      BUFx2       about 23 ps at SS beside its
+                                            tap
 useful skew                     none        it spread the port registers
                                             over 146 ps (run trf 09)
 hold margin                     10 ps       partition hold reads 4 to 6 ps
                                             worse in flat timing
 ==============================  ==========  ================================
 
-A buffer every 40 um on the trunks made the tree 22 levels deep, with
-850 ps of insertion and 43 ps of setup lost to the derates, and the tree
-builder's own repair of clock wires over 60 um unbalanced it by 320 ps.
-Neither was kept (run trf 10).
+The tree builder's own tree of run trf 11 put the partitions' registers
+42 to 64 ps after the top's port registers and left 20 trunk pins of the
+gated branches over 85 ps. A buffer every 40 um on the trunks made the
+tree 22 levels deep, with 850 ps of insertion, and the tree builder's own
+repair of clock wires over 60 um unbalanced it by 320 ps (run trf 10).
 
 8.2 Clock gates on port enables
 -------------------------------
@@ -432,13 +505,16 @@ section 10 is reported after that.
 
 Detailed routing runs on 8 threads and follows the global route's guides,
 and fill cells follow. A repair stage (``flow/trf/eco.tcl``) then extracts
-the routed layout, repairs setup and then hold with 30 ps kept, holds
-every unchanged cell in place while the new and resized ones are
-legalized, and routes their nets again. Sign-off times one corner a
-session and picks the reference register of the port budgets for each,
-and it read the port inputs' hold up to 26 ps below the flow's figure, so
-the stage keeps more hold than the tree's 10 ps (run trf 10). Metal fill
-and the final report follow, and the final report's extraction gives
+the routed layout and reads the SDC against that extraction, so that the
+port budgets' reference register is picked on routed latencies. It lines
+the clock taps up on the extraction with delay cells (section 8.1),
+repairs setup and then hold, holds every unchanged cell in place while the
+new and resized ones are legalized, and routes their nets again after
+each of the two steps. The stage keeps 25 ps of hold, because its
+extraction spreads a long wire's coupling along it where sign-off's puts
+it at the far end, and sign-off read the port inputs' hold at FF up to
+21 ps below this stage on the same layout (run trf 12). Metal fill and the
+final report follow, and the final report's extraction gives
 ``6_final.spef``. The GDS is written from the final DEF with the
 partition's own GDS merged in, whose SRAMs are empty stubs. The final
 stage drops the M7 routing blockages, so the floorplan check judges the

@@ -324,18 +324,34 @@ The same holds on the east side for operand and result.
 4 Clocking
 ==========
 
-``clk`` enters at the south edge in the spine. A trunk runs north up the
-spine and feeds each partition's clock pin and the spine's own clusters.
-The top's tree is balanced against the partitions' clock insertion, taken
-from their timing views. Registers on port paths are held within 50 ps of
-their clock's mean arrival, and clock slew at register pins within 60 ps at
-TT. The SDC also
-limits clock-path slew, the tree is built to meet that limit at SS, and a
-project script measures it at every clock-tree pin at each corner and mode
-(the design review, finding R5).
+``clk`` enters at the south edge in the spine. A trunk of repeaters runs
+north to the spine's centre, splits there into a south and a north half,
+and each half into two row nodes, one level with each row of partitions,
+so that every row node lies the same wire and cells from the pin. Each
+row node feeds a driver beside each of its two partitions' clock pins and
+a tap for the spine's own registers of that row. The few registers in
+the channels get a tap at their centre, fed from the trunk's centre.
+Repeaters stand at most 100 um apart, which keeps the trunk near 50 ps of
+slew at SS against the SDC's 85 ps. Each clock gate is copied beside every
+group of at most 12 of its registers, so that no gated branch runs a
+trunk of its own, and the tree builder grows only the leaves below the
+taps.
 
-``aclk`` has its own tree to the register block at the spine's north end.
-Paths between ``clk`` and ``aclk`` are timed as ordinary paths between
+The top's registers are lined up with the partitions' internal registers.
+Each partition counts with the clock insertion of its timing view at SS
+(about 205 ps), and each tap gets delay cells until the mean arrival of
+its registers lies within half a cell (about 12 ps) of its target, once
+on placement estimates and again on the routed layout's extraction.
+Registers on port paths are held within 50 ps of their clock's mean
+arrival, the partitions' registers within 50 ps of the top's port
+registers, and clock slew at register pins within 60 ps at TT. The SDC
+also limits clock-path slew to 85 ps, and a project script measures it at
+every clock-tree pin at each corner and mode (the design review, finding
+R5).
+
+``aclk`` has its own tree below a tap at the centre of the register
+block at the spine's north end, fed from its south pin by a run of
+repeaters, and the balance lines it up with ``clk``. Paths between ``clk`` and ``aclk`` are timed as ordinary paths between
 related clocks, since ``aclk`` is ``clk`` divided by two with rising edges
 aligned. Each such path has one full ``clk`` period.
 

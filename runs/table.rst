@@ -50,6 +50,14 @@ trf 10 M4-M7 at 0.10    grt        +24.4     0         +10.1      149       --  
 trf 10 M4-M7 at 0.10    sign-off   +24.1     0         -19.2      149       0    --
 trf 10 exception, ECO   sign-off   +8.5      0         -3.2       386       0    13,576 cells
 trf 11 30 ps kept       sign-off   +8.5      0         +27.4      386       0    14,364 cells
+trf 12 clock trunk      final      +14.1     0         +27.5      275       0    --
+trf 13 routed taps      final      +13.6     0         +27.5      333       0    --
+trf 14 mean target      final      +2.1      0         +27.5      224       0    --
+trf 14 mean target      sign-off   +3.8      0         +26.8      224       0    13,994 cells
+trf 15 pin order        final      +23.8     0         +27.5      279       0    --
+trf 16 channel spans    final      -7.2      -45.0     +27.0      216       0    --
+trf 17 10 ps kept       final      +4.7      0         +13.9      216       0    --
+trf 18 channel driver   final      +26.5     0         +13.6      192       0    --
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -62,4 +70,6 @@ runs are recorded in bench_01_workload.rst. The
 sign-off rows are sign-off's own timing of the layouts of runs 08 and 09,
 whose cell area leaves out taps. Top run 10's rows are at global route
 unless marked, and its sign-off rows and run 11 are sign-off's own timing
-of the final layouts, with the overflow of their global route.
+of the final layouts, with the overflow of their global route. The final
+rows of runs 12 to 18 are the flow's own extraction of the final layout,
+and they are recorded under run trf 12 and runs trf 13 to 18.
