@@ -414,7 +414,12 @@ gate copies         ICGx4        each of the 22 clock gates copied beside
 Trunk cells and nets are kept from the tree builder and the repairs. The
 tree builder gets the nets of the band, channel and ``aclk`` taps
 (``-clk_nets``), builds to 40 ps of slew and leaves the gate copies' own
-nets alone, since each drives at most 12 registers within 20 um.
+nets alone, since each drives at most 12 registers within 20 um. The
+picture shows the clock wires of the final layout of run trf 19, without
+the signal nets (``make trf-clock-picture``).
+
+.. image:: images/trf_clock.png
+   :width: 600
 
 The segment length comes from the 85 ps limit of the SDC at SS. On the
 routed trunk of run trf 14, a BUFx16f driving 73 to 96 um of clock wire to
