@@ -41,6 +41,16 @@ trf-final-picture:
 	    || { tail -5 $(TRF_LOGS)/picture_final.log; exit 1; }
 
 
+# Clock wires of the final layout, without the signal nets
+.PHONY: trf-clock-picture
+trf-clock-picture:
+	@test -f $(TRF_RESULTS)/6_final.def || { echo "trf: no final layout $(TRF_RESULTS)/6_final.def"; exit 2; }
+	QT_QPA_PLATFORM=offscreen TRF_PICTURE_DEF=$(TRF_RESULTS)/6_final.def \
+	    TRF_PICTURE=$(CURDIR)/doc/images/trf_clock.png TRF_BANK_LEF=$(abspath $(TRF_BANK_LEF)) \
+	    openroad -no_init -exit flow/trf/picture_clock.tcl > $(TRF_LOGS)/picture_clock.log 2>&1 \
+	    || { tail -5 $(TRF_LOGS)/picture_clock.log; exit 1; }
+
+
 # ----------------------------------------------------------------------------
 # Bad cases of the partitions and chains rules
 # ----------------------------------------------------------------------------
