@@ -281,38 +281,31 @@ ends in ``cannot run``.
 4.3 Results
 -----------
 
-The check was run with ``make flat-timing`` on the sign-off runs of the
-final layouts of both levels (run trf 11). It fails with 13 problems. The
-slack and the clock figures are given below.
+The check was run by ``make signoff`` from a clean checkout on the sign-off
+runs of the final layouts of both levels (run trf 19), and passes. The
+slack and the clock figures are given below, with those of run trf 11.
 
-=========  ==========  ========  =========  ========  =============  =============
-Session    Setup (ps)  Failing   Hold (ps)  Failing   Port register  Partitions
-                                                      skew (ps)      against port
-                                                                     registers (ps)
-=========  ==========  ========  =========  ========  =============  =============
-func/SS    -35.52      813       +39.34     0         73.5           +42 to +64
-func/FF    +165.72     0         +9.51      0         41.7           +21 to +35
-shift/SS   +7,273.44   0         +39.34     0         73.5           +41 to +63
-shift/FF   +7,571.87   0         +9.51      0         41.7           +21 to +35
-=========  ==========  ========  =========  ========  =============  =============
+=========  ==========  =========  =============  ==============  ===============
+Session    Setup (ps)  Hold (ps)  Port register  Partitions      Run trf 11:
+                                  skew (ps)      against port    setup, hold,
+                                                 registers (ps)  partitions
+=========  ==========  =========  =============  ==============  ===============
+func/SS    +22.77      +31.76     32.3           -15.8 to +0.7   -35.52, +39.34,
+                                                                 +42 to +64
+func/FF    +199.96     +10.09     29.1           -7.4 to +3.0    +165.72, +9.51,
+                                                                 +21 to +35
+shift/SS   +7,268.70   +31.76     32.3           -15.8 to +0.7   +7,273.44
+shift/FF   +7,615.67   +10.09     29.1           -7.4 to +3.0    +7,571.87
+=========  ==========  =========  =============  ==============  ===============
 
-At SS the partitions' registers stand at a mean of 509 to 531 ps, and the
-top's port registers at 467 ps. Five partitions (``u_bank_1``, ``3``,
-``5``, ``6`` and ``7``) are over the 50 ps that the plan allows. Because
-the flat session's mean of all registers (497.5 ps) includes the
-partitions' registers, 818 of the top's 3,543 port registers stand more
-than 50 ps from it, and the port budgets, which count from that mean,
-leave the stream inputs 35.5 ps short of setup (``st_ready`` to the store
-port register). Sign-off of the top alone, whose mean holds only the
-top's registers, passes both (run trf 11). The cause is the top's clock
-tree, which reaches the partitions' clock pins later than their views'
-insertion allows for. Hold is met in every session, with +9.51 ps at FF.
-Every net was annotated. Each session took about 30 s with two threads.
-
-The partition alone, timed on its own sign-off run with
-``FLAT_TOP=trf_bank``, ``FLAT_TOP_RUN=build/signoff/trf_bank`` and
-``FLAT_SDC=constraints/trf_bank.sdc``, passes in all four sessions and
-agrees with its sign-off within 0.3 ps.
+At SS the partitions' registers stand at a mean of 475.8 to 492.2 ps and
+the top's port registers at 491.5 ps, from 476.7 to 517.1 ps. No endpoint
+fails in any session, and every net was annotated. The change from run trf
+11 is the top's clock distribution (the top-level flow document, section
+8.1), which lines the partitions' clock pins up with the top's registers
+by the insertion of their corrected views, and again on the routed
+layout. Hold inside the partitions at FF reads +10.09 ps, the same as the
+partition's own sign-off. Each session took about 12 s with two threads.
 
 4.4 Bad cases
 -------------
@@ -444,38 +437,43 @@ are kept in ``build/trf_reports/cell_classes.txt``.
 7.2 Results
 -----------
 
-The counts of the signed-off layouts (run bank 10 and run trf 11) are given
-below. No cell fell in the other class.
+The counts of the signed-off layouts of run bank 10 and run trf 19 are
+given below, with those of run trf 11 beside them. Run trf 19 is the
+clean rebuild of run trf 18's layout. No cell fell in the other class.
 
 =====================  ========  ========  ========  ========  ========  ========
-Class                  trf_bank  trf_bank  trf       trf       all       all
-                       3_place   6_final   3_place   6_final   3_place   6_final
+Class                  trf_bank  trf       trf       trf       all       all
+                       6_final   3_place   6_final   6_final   6_final   6_final
+                                 run 19    run 11    run 19    run 11    run 19
 =====================  ========  ========  ========  ========  ========  ========
-synthesis              11,614    11,541    41,571    41,540    134,483   133,868
-clock tree             0         168       0         1,532     0         2,876
-clock gates            6         6         22        22        70        70
-repair buffers         1,958     2,695     33,253    32,866    48,917    54,426
-repair logic           0         76        327       403       327       1,011
-scan and port drivers  8         8         0         0         64        64
-hold buffers           0         2,418     0         26,144    0         45,488
-ties                   0         0         2         2         2         2
-logic cells            13,586    16,912    75,175    102,509   183,863   237,805
-taps and endcaps       1,417     1,417     12,044    12,044    23,380    23,380
-standard cells         15,003    18,329    87,219    114,553   207,243   261,185
-fill                   0         8,640     0         68,579    0         137,699
-decap                  0         18,878    0         214,929   0         365,953
-with fill and decap    15,003    45,847    87,219    398,061   207,243   764,837
-macros                 3         3         8         8         24        24
+synthesis              11,541    41,261    41,540    41,000    133,868   133,328
+clock tree             168       0         1,532     516       2,876     1,860
+clock gates            6         22        22        1,289     70        1,337
+repair buffers         2,695     33,962    32,866    33,512    54,426    55,072
+repair logic           76        899       403       963       1,011     1,571
+scan and port drivers  8         0         0         0         64        64
+hold buffers           2,418     0         26,144    4,511     45,488    23,855
+ties                   0         2         2         2         2         2
+logic cells            16,912    76,146    102,509   81,793    237,805   217,089
+taps and endcaps       1,417     12,044    12,044    12,044    23,380    23,380
+standard cells         18,329    88,190    114,553   93,837    261,185   240,469
+fill                   8,640     0         68,579    58,258    137,699   127,378
+decap                  18,878    0         214,929   214,429   365,953   365,453
+with fill and decap    45,847    88,190    398,061   366,524   764,837   733,300
+macros                 3         8         8         8         24        24
 =====================  ========  ========  ========  ========  ========  ========
 
-The final layouts of all levels hold 261,185 standard cells without fill
-and decap, 155% of the specification's estimate of about 169,000 placed
-cells. Without taps and endcaps they hold 237,805 (141%), the figure given
-in Majorca-TRF, section 2, and with fill and decap 764,837. At placement
-the count was 207,243 (123%). Of the 53,942 logic cells added after
-placement, 45,488 are hold buffers, 26,144 of them in the top, and 2,876
-are clock tree buffers and inverters. The top's port driver is a tie cell
-and is counted with the ties.
+The final layouts of all levels hold 240,469 standard cells without fill
+and decap, 142% of the specification's estimate of about 169,000 placed
+cells, against 261,185 (155%) in run trf 11. Without taps and endcaps
+they hold 217,089 (128%), and with fill and decap 733,300. The top's hold
+buffers fell from 26,144 to 4,511, since the routed repair stage keeps
+10 ps of hold instead of 30 ps once its timing agrees with sign-off's
+(runs trf 13 to 18). The clock tree's own buffers fell from 1,532 to 516,
+and the 22 clock gates became 1,289 copies beside their registers. The
+partition's counts are unchanged, and each of its eight instances counts
+in the all-level figures. The top's port driver is a tie cell and is
+counted with the ties.
 
 8 Room for the B0 change
 ========================
@@ -555,48 +553,35 @@ run``.
 8.3 Results
 -----------
 
-The report was run with ``make b0-room`` on the final layout of run trf
-11. It fails on the port register skew. The figures are given below, with
-sign-off's SS parasitics and with the flow's own extraction.
+The report was run with ``make b0-room`` and sign-off's SS parasitics on
+the final layout of run trf 19, and it passes. The figures of run trf 11
+are given beside them.
 
-=================================  =====================================  ===========
-Figure                             Sign-off SS parasitics / extraction    Limit
-=================================  =====================================  ===========
-loop slack                         +133.6 ps / +123.1 ps                  120 ps
-the same, from any startpoint      +133.6 ps / +123.1 ps                  none
-any path between loop registers    +103.3 ps / +93.3 ps                   none
-arbiter cells                      24 registers and 239 gates             none
-box, grown by 10 um                (214.69, 209.24) to (280.38, 285.94)   none
-                                   um
-site area                          5,035.1 um2                            none
-placed cells, no fill or decap     1,708.5 um2 (33.9%), 12,549 cells      none
-free room                          3,326.7 um2, 38,027 NAND2x1            184 NAND2x1
-port register skew, clk            47.7 ps / 47.1 ps                      45 ps
-port register skew, aclk           0.6 ps / 0.6 ps                        45 ps
-setup WNS of the whole top         -17.0 ps / -12.6 ps                    none
-=================================  =====================================  ===========
+=================================  ======================  ======================  ===========
+Figure                             Run trf 11              Run trf 19              Limit
+=================================  ======================  ======================  ===========
+loop slack                         +133.6 ps               +170.1 ps               120 ps
+any path between loop registers    +103.3 ps               +170.1 ps               none
+arbiter cells                      24 registers,           24 registers,           none
+                                   239 gates               237 gates
+site area of the box               5,035.1 um2             7,177.0 um2             none
+placed cells, no fill or decap     1,708.5 um2 (33.9%)     2,531.6 um2 (35.3%)     none
+free room                          38,027 NAND2x1          53,102 NAND2x1          184 NAND2x1
+port register skew, clk            47.7 ps                 27.3 ps                 45 ps
+port register skew, aclk           0.6 ps                  1.7 ps                  45 ps
+=================================  ======================  ======================  ===========
 
-The closing line with sign-off's parasitics reads::
+The closing line reads::
 
-    report_b0_room: FAIL, port register skew 47.7 ps over 45 ps (loop slack
-    133.6 ps, room 38027 of 184 gates, skew 47.7 ps)
+    report_b0_room: PASS (loop slack 170.1 ps, room 53102 of 184 gates, skew 27.3 ps)
 
-The worst loop path starts at ``u_control.u_arbiter.g_bank[1].is_full``
-and runs through the full-bank block, the grant and the issue fan-out to
-``u_control.g_stream[2].u_generator.pool_row[3]``, with two hold buffers
-(58 ps) before the endpoint. The worst path between the loop registers is
-the row adder of stream 3 from ``pool_row[1]`` to ``pool_row[8]``, which
-starts with three hold buffers (127 ps). The farthest port register of
-``clk`` is ``u_ld_port.slot_0[230]``, 47.7 ps after a mean of 456.0 ps.
-Sign-off reports the same register at 47.5 ps, from 3,543 port registers
-against 3,465 here, because it takes the paths of every port and the
-report only those of the ports named above. The report passes with
-sign-off's limit of 50 ps (``TRF_B0_SKEW_LIMIT=50``). The whole top's WNS
-differs from sign-off's +8.5 ps on the path from ``st_ready`` to the store
-port register, whose budget counts from a reference register in the saved
-constraints and from the mean arrival in sign-off. Between registers the
-two agree, with 103.3 ps here and 103.4 ps in sign-off at ``pool_row[8]``
-of stream 3.
+The worst loop path of run trf 19 starts at a chase register of stream 1's
+generator and ends at its ``pool_row[7]``. The farthest port register of
+``clk`` is ``u_res_port.slot_1[493]``, 27.3 ps from a mean of 489.7 ps,
+and the port registers lie 476.7 to 517.1 ps at SS. Both figures moved
+with the clock distribution of runs trf 13 to 18, which lines the taps up
+on the routed layout, and not with a change of placement or repair aimed
+at the loop.
 
 8.4 Bad cases
 -------------
@@ -604,17 +589,18 @@ of stream 3.
 ``make b0-room-case`` runs the report on the final layout with each
 setting below, the other limits eased so that only the case's own figure
 can fail. It passes only when each run ends in ``FAIL`` with the expected
-problem. The verdicts last seen are listed below.
+problem. The verdicts last seen, on the layout of run trf 19, are listed
+below.
 
 ==========  ====================================  =============================
 Case        Setting                               Verdict
 ==========  ====================================  =============================
-b0_slack    ``TRF_B0_SLACK_LIMIT=10000``          FAIL, loop slack 133.6 ps
+b0_slack    ``TRF_B0_SLACK_LIMIT=10000``          FAIL, loop slack 170.1 ps
                                                   under 10000 ps
-b0_room     ``TRF_B0_GATES=100000``               FAIL, free room 38027 gates
+b0_room     ``TRF_B0_GATES=100000``               FAIL, free room 53102 gates
                                                   under 100034
 b0_skew     ``TRF_B0_SKEW_LIMIT=1``               FAIL, port register skew
-                                                  47.7 ps over 1 ps
+                                                  27.3 ps over 1 ps
 b0_no_spef  ``TRF_B0_SPEF`` names a missing file  FAIL, cannot run: no
                                                   parasitics
 ==========  ====================================  =============================

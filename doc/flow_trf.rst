@@ -560,36 +560,35 @@ reserved track) and the layers rule on ``tests/cases/trf_wire_above_m7.def``
 =========
 
 The top was taken through every stage to a GDS with the partitions' own
-merged in, and signed off in full as recorded in run trf 11. The figures
-of the final layout are given below. Sign-off's figures are its own
-extraction and timing, one corner a session.
+merged in, rebuilt from a clean checkout and signed off in full by
+``make signoff``, with every check of the project's own passing, as
+recorded in run trf 19. The figures of the final layout are given below.
+Sign-off's figures are its own extraction and timing, one corner a
+session.
 
 =============================  ==========================================
 Figure                         Value
 =============================  ==========================================
-synthesized cells              41,840, of them 14,537 registers
-cells of the final layout      102,509 without taps and fill, of them
-                               26,144 hold buffers
-SLVT share                     2.9% of the top, 2.8% of all levels
-global route overflow          386 tracks, none left after detailed
+synthesized cells              41,827, of them 14,537 registers
+cells of the final layout      81,793 without taps and fill, of them
+                               4,511 hold buffers and 1,289 clock gates
+SLVT share                     3.6% of the top, 3.0% of all levels
+global route overflow          192 tracks, none left after detailed
                                routing
 routed layout                  no router violation after the repair stage
-setup WNS at SS                +8.5 ps (sign-off), st_ready into the
-                               store port register
-hold WNS                       +27.4 ps at FF, +34.8 ps at SS
-                               (sign-off)
-clock slew, own check          103.7 ps at SS and 89.8 ps at TT on the
-                               gated branches' trunk buffers, against the
-                               SDC's 85 ps; 84.3 ps at FF
-port register skew             47.5 ps at SS, 38.7 ps at FF from the
-                               mean, against 50 ps (sign-off)
+setup WNS at SS                +16.4 ps (sign-off)
+hold WNS                       +13.5 ps at FF, +21.3 ps at TT, +33.6 ps
+                               at SS (sign-off)
+clock slew, own check          74.5 ps at SS, 68.4 ps at TT, 66.2 ps at
+                               FF, against the SDC's 85 ps
+port register skew             28.0 ps from the mean (sign-off), against
+                               50 ps
+mean clock latency             492.0 ps at SS (sign-off)
+flat timing of both levels     pass: partitions -15.8 to +0.7 ps from the
+                               port registers at SS
 =============================  ==========================================
 
-The clock slew of 20 trunk pins at SS is over the SDC's limit, and the
-flat timing of both levels (Majorca-TRF project checks, section 4) finds the
-partitions' registers 42 to 64 ps after the top's port registers at SS,
-against the 50 ps that the plan allows. Both are open. The picture shows
-the cell density of the final layout.
+The picture shows the cell density of the final layout.
 
 .. image:: images/trf_final.png
    :width: 600

@@ -2,18 +2,18 @@ name,figure,value
 trf,bench_row_moves_per_cycle,3.403
 trf,bench_window_end_ns,1766
 trf,bench_window_start_ns,449
-trf,cell_area_um2,14364.3
+trf,cell_area_um2,13455.2
 trf,core_area_um2,169912
 trf,die_area_um2,171722
 trf,excepted_endpoints,81
 trf,exceptions,3
-trf,hold_slack_ns,0.027446
+trf,hold_slack_ns,0.013498
 trf,period_ns,1
-trf,power_mw,216.003
-trf,setup_slack_ns,0.008459
-trf,synth_cells,41840
-trf,timed_endpoints,69609
-trf,wire_length_um,2.30068e+06
+trf,power_mw,219.469
+trf,setup_slack_ns,0.016359
+trf,synth_cells,41827
+trf,timed_endpoints,72143
+trf,wire_length_um,2.28479e+06
 trf_bank,bench_row_moves_per_cycle,3.403
 trf_bank,bench_window_end_ns,1766
 trf_bank,bench_window_start_ns,449

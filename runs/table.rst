@@ -58,6 +58,7 @@ trf 15 pin order        final      +23.8     0         +27.5      279       0   
 trf 16 channel spans    final      -7.2      -45.0     +27.0      216       0    --
 trf 17 10 ps kept       final      +4.7      0         +13.9      216       0    --
 trf 18 channel driver   final      +26.5     0         +13.6      192       0    --
+trf 19 clean rebuild    sign-off   +16.4     0         +13.5      192       0    13,455 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -72,4 +73,6 @@ whose cell area leaves out taps. Top run 10's rows are at global route
 unless marked, and its sign-off rows and run 11 are sign-off's own timing
 of the final layouts, with the overflow of their global route. The final
 rows of runs 12 to 18 are the flow's own extraction of the final layout,
-and they are recorded under run trf 12 and runs trf 13 to 18.
+and they are recorded under run trf 12 and runs trf 13 to 18. Run 19 is
+the sign-off of run 18's layout, rebuilt by make signoff from a clean
+checkout.
