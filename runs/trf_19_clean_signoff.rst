@@ -52,6 +52,16 @@ cell area of the top               14,364 um2            13,455 um2
 wire                               2.30 m                2.28 m
 =================================  ====================  ====================
 
+The worst setup paths at SS start at port inputs, whose budgets count
+from the mean arrival, and the worst hold paths at FF lie in the register
+block. The first lines of sign-off's reports, slack in ns::
+
+    func/SS setup  0.0164  st_ready (input port) -> u_control.u_status.busy
+    func/SS setup  0.0207  st_ready (input port) -> u_st_return.head_word[214]
+    func/SS setup  0.0224  tile_rows[1] (input port) -> u_control.u_input.op_stream[2]
+    func/FF hold   0.0135  u_regs.res_taken -> u_regs.bank_wait_count[0]
+    func/FF hold   0.0136  u_regs.opnd_taken -> u_regs.bank_waits[0]
+
 The partition's figures are those of run bank 10: setup +31.8 ps at SS,
 hold +10.1 ps at FF, 20.6 mW.
 
