@@ -62,6 +62,14 @@ block. The first lines of sign-off's reports, slack in ns::
     func/FF hold   0.0135  u_regs.res_taken -> u_regs.bank_wait_count[0]
     func/FF hold   0.0136  u_regs.opnd_taken -> u_regs.bank_waits[0]
 
+Hold agrees with the flow's final report within 0.1 ps (+13.6 ps there),
+but setup on these port inputs reads 5 to 15 ps lower in sign-off than in
+the flow's final report of run trf 18 (+26.5 ps at ``busy``, +35.9 ps at
+``head_word[214]``, +27.6 ps at ``op_stream[2]``). The cause was not
+traced. The port budgets count from a reference register that each picks
+on its own parasitics, which is a likely source; the routed repair
+stage's 10 ps of setup covers part of the difference.
+
 The partition's figures are those of run bank 10: setup +31.8 ps at SS,
 hold +10.1 ps at FF, 20.6 mW.
 
