@@ -82,7 +82,8 @@ test or run that covers it.
      - minor
      - The count rises in every cycle in which the store requests and is
        not granted, and clears only on a grant.
-     - B0 bench test against the reference model (B0 not built yet)
+     - bench run ``test=b0`` (R7 case) on the B0 RTL against the B0
+       model, and the Murphi fault ``fault_b0_losses_only``
    * - R8
      - A CONFIG accepted behind a queued op on the same tile changed that
        op's rows or base, depending on unrelated traffic.

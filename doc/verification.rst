@@ -624,11 +624,22 @@ five, so that both limits are reached.
 7.4 Results
 -----------
 
-The runs were made with the build line of the sign-off bench check, in
-Verilator, at WQ_DEPTH 2. The B0 RTL is not yet written, so no B0 run has
-been made on the B0 design. Built without ``TRF_B0`` and run on the A0
-RTL against the A0 model, the patched bench passed the eleven runs of
-section 3 with the cycle counts of section 5.
+On the B0 RTL (``eco/b0/rtl.patch``) against the B0 model, ``signoff run
+signoff/trf_b0.toml --only lock,design,bench,coverage,mutants`` (``make
+b0-function``, also in CI) passes: 16 of 16 bench items, every run of
+section 3 and test=b0 among them. In test=b0 the R7 case's STORE row is
+requested in cycle 156 and granted in 160, and the held case's in 270 and
+275, with OPERAND row 3 granted in 277. Line and branch coverage is 100%,
+and mutants are killed at 96.7% (90% in control logic) with three
+survivors, in ``trf_interlock.v`` line 200, ``trf_bank.v`` line 66 and a
+constant of the occupancy reset in ``trf_arbiter.v``. The design review's
+cover for finding B1, an assertion that priority comes only with a STORE
+request, is not in the bench, which sees only the ports.
+
+The runs below were made with the build line of the sign-off bench check,
+in Verilator, at WQ_DEPTH 2, before the B0 RTL existed. Built without
+``TRF_B0`` and run on the A0 RTL against the A0 model, the patched bench
+passed the eleven runs of section 3 with the cycle counts of section 5.
 
 The A0 RTL has no store priority, and is the bad case of the B0 runs. The
 results on it are given below, against the B0 model with ``TRF_B0``
