@@ -116,17 +116,19 @@ checks: $(CHECK_CELLS)
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# The partition is built, signed off and written as views before the top.
-# Every step runs to its verdict, and the target fails if one fails.
+# The partition is built, signed off and written as views before the top,
+# and B0 is made by its ECO on A0's final top. Every step runs to its
+# verdict, and the target fails if one fails.
 SIGNOFF_SCAN_BANK = build/trf_bank/results/6_final.odb
 SIGNOFF_SCAN_TRF  = build/trf/results/6_final.odb
 SIGNOFF_STEPS = signoff-bank signoff-trf checks-final flat-timing bank-clock-slew trf-clock-slew \
-                slvt-share floorplan-final
+                slvt-share floorplan-final pin-order-check signoff-b0 b0-checks
 
 .PHONY: signoff signoff-layouts signoff-bank signoff-trf checks-final slvt-share floorplan-final
 signoff-layouts:
 	$(MAKE) --no-print-directory bank-final bank-views
 	$(MAKE) --no-print-directory trf-final
+	$(MAKE) --no-print-directory trf-b0-final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures; a plain run compares against it.

@@ -119,3 +119,56 @@ trf-b0-eco-case: $(TRF_B0_SYNTH)/trf.v | trf-b0-a0
 	    echo "trf-b0-eco-case: FAIL, the ECO ran on a layout that does not match its netlist"; exit 1; \
 	fi
 	@echo "trf-b0-eco-case: PASS, $$(grep -o '[0-9]* registers of the A0 layout differ[^,]*' $(TRF_B0_CASE)/eco.log)"
+
+# ----------------------------------------------------------------------------
+# Sign-off and the project's own checks of B0
+# ----------------------------------------------------------------------------
+# The same checks as A0's, on B0's final layout and its sign-off run. The
+# partition is A0's, so its checks are not repeated.
+TRF_B0_SIGNOFF_RUN ?= build/signoff/trf_b0
+TRF_B0_FLAT_OUT    ?= build/flat_b0
+B0_RESET_RTL        = $(filter-out $(B0_SOURCES)/rtl/trf.v,$(wildcard $(B0_SOURCES)/rtl/*.v))
+
+.PHONY: signoff-b0 b0-reset-rtl b0-reset-synth b0-flat-timing b0-clock-slew b0-slvt-share \
+        b0-floorplan b0-pin-order b0-checks
+
+signoff-b0:
+	signoff run signoff/trf_b0.toml $(SIGNOFF_ARGS)
+
+# The RTL check reads the patched sources, so they are made first.
+b0-reset-rtl: RESET_RTL_DIR = $(B0_SOURCES)/rtl
+b0-reset-rtl: $(CHECK_CELLS) b0-sources
+	$(call reset-check,trf_b0_rtl,trf,$(CHECKS_BUILD)/trf_b0/reset_trf_rtl,$(B0_SOURCES)/rtl/trf.v,$(B0_RESET_RTL))
+
+b0-reset-synth: $(CHECK_CELLS)
+	$(call reset-check,trf_b0_synth,trf,$(CHECKS_BUILD)/trf_b0/reset_trf_synth,$(TRF_B0_SYNTH)/trf.v,$(RESET_BANK_SYNTH))
+
+b0-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(TRF_B0_SIGNOFF_RUN) FLAT_OUT=$(TRF_B0_FLAT_OUT)
+
+b0-clock-slew:
+	$(MAKE) --no-print-directory trf-clock-slew TRF_BUILD=$(TRF_B0_BUILD) TRF_SIGNOFF_RUN=$(TRF_B0_SIGNOFF_RUN)
+
+b0-slvt-share:
+	python3 scripts/slvt_share.py $(TRF_B0_RESULTS)/6_final.def
+	python3 scripts/slvt_share.py $(TRF_B0_RESULTS)/6_final.def $(foreach bank,0 1 2 3 4 5 6 7,build/trf_bank/results/6_final.def)
+
+b0-floorplan:
+	python3 scripts/check_top_floorplan.py --config flow/trf/config.mk --bank-lef $(TRF_BANK_LEF) \
+	    --def $(TRF_B0_RESULTS)/6_final.def --routed
+
+b0-pin-order:
+	$(MAKE) --no-print-directory pin-order-check LAYOUT=$(TRF_B0_RESULTS)/6_final.def
+
+# Every own check of B0, each run to its verdict
+B0_CHECK_TARGETS = trf-b0-scan b0-reset-rtl b0-reset-synth b0-flat-timing b0-clock-slew \
+                   b0-slvt-share b0-floorplan b0-pin-order
+
+b0-checks:
+	@passed=0; failed=0; missed=""; \
+	for target in $(B0_CHECK_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); missed="$$missed $$target"; fi; \
+	done; \
+	echo "b0-checks: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
+	test $$failed -eq 0
