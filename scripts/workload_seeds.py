@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+# ============================================================================
+# workload_seeds.py        dot-product workload figure over many seeds
+# ============================================================================
+"""Files of a design's bench, and the verdict of the workload over seeds.
+
+    workload_seeds.py files DESIGN.json
+    workload_seeds.py verdict --name NAME --target 3.4 LOG [LOG ..]
+
+files prints the simulator's arguments for the design's RTL and bench:
+include folders, defines and files. verdict reads one log a seed, each
+named ..._SEED.log, and judges the mean of the seeds' figures against the
+target. It prints every seed's figure, the lowest, highest and mean, and
+how many seeds reach the target. Exit 0 when the mean reaches it, 1 when
+it does not, 2 when a log is missing, has no figure or did not pass its
+bench.
+"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+FIGURE = re.compile(r"^FIGURE row_moves_per_cycle (\d+\.\d+)$", re.M)
+SEED = re.compile(r"_(\d+)\.log$")
+
+
+def files(design):
+    data = json.loads(Path(design).read_text())
+    bench = data["bench"]
+    words = []
+    for folder in list(data.get("inc", [])) + list(bench.get("inc", [])):
+        words.append(f"+incdir+{folder}")
+    for define in bench.get("defines", []):
+        words.append(f"+define+{define}")
+    words += data["files"] + bench["files"]
+    return " ".join(dict.fromkeys(words))
+
+
+def verdict(name, target, logs):
+    figures = {}
+    for log in logs:
+        seed = SEED.search(log)
+        if not seed:
+            print(f"workload_seeds {name}: FAIL, cannot run: {log} names no seed")
+            return 2
+        path = Path(log)
+        text = path.read_text() if path.is_file() else ""
+        found = FIGURE.findall(text)
+        if not found or "BENCH PASS" not in text:
+            print(f"workload_seeds {name}: FAIL, cannot run: seed {seed.group(1)} gave "
+                  f"{'no figure' if not found else 'no BENCH PASS'} ({log})")
+            return 2
+        figures[int(seed.group(1))] = float(found[-1])
+    if not figures:
+        print(f"workload_seeds {name}: FAIL, cannot run: no log")
+        return 2
+    values = [figures[seed] for seed in sorted(figures)]
+    for seed in sorted(figures):
+        print(f"workload_seeds {name}: seed {seed:3d}  {figures[seed]:.3f}")
+    mean = sum(values) / len(values)
+    reached = sum(1 for value in values if value >= target)
+    summary = (f"{len(values)} seeds, lowest {min(values):.3f}, highest {max(values):.3f}, "
+               f"mean {mean:.3f}, {reached} at {target} or more")
+    if round(mean, 3) >= target:
+        print(f"workload_seeds {name}: PASS, {summary}")
+        return 0
+    print(f"workload_seeds {name}: FAIL, mean {mean:.3f} below {target}: {summary}")
+    return 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    one = sub.add_parser("files")
+    one.add_argument("design")
+    two = sub.add_parser("verdict")
+    two.add_argument("--name", required=True)
+    two.add_argument("--target", type=float, required=True)
+    two.add_argument("logs", nargs="*")
+    args = parser.parse_args()
+    if args.command == "files":
+        print(files(args.design))
+        return 0
+    return verdict(args.name, args.target, args.logs)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
