@@ -243,8 +243,8 @@ workload at seeds 1 to 30. Each finding below gives its failing case.
        gives 3.403.
      - major
      - No change in B0, which stays within 0.001 of A0 at every seed. The
-       plan and the verification document must say at which seeds the
-       target is judged. Open.
+       plan judges the target on the mean over seeds 1 to 30 (design
+       plan, section 7): 3.388 in A0 and B0, a miss that stays open.
      - bench run ``test=workload`` at seeds 1 to 30 on A0 and B0
    * - B5
      - The plan does not describe B0. The count, its reset, its flops in

@@ -592,3 +592,36 @@ The picture shows the cell density of the final layout.
 
 .. image:: images/trf_final.png
    :width: 600
+
+11 Revision B0 by ECO
+=====================
+
+B0 (design plan, section 8) is built on A0's final routed top by a
+scripted stage, ``make trf-b0-eco trf-b0-final`` (scripts in
+``flow/trf_b0``), which writes to ``build/trf_b0`` and leaves A0's build
+alone. It runs again when A0's final database, its constraints, either
+netlist or the scripts change.
+
+1. B0's sources are synthesized with A0's script and settings.
+2. Every register's D function is compared between A0's netlist, A0's
+   layout and B0's netlist, net by net, and each equality that the patch
+   relies on is proved by SAT. The stage stops before any edit if A0's
+   layout does not match A0's netlist (the bad case
+   ``make trf-b0-eco-case``).
+3. Only the cones whose functions differ are brought in: new cells are
+   placed at the centroid of the nets they join, in sites freed by taking
+   out fill and decap within 2 um, and legalized with every A0 cell
+   locked, so that no A0 cell moves.
+4. New flops go on the clock leaf of the register next to them and into
+   the scan chain beside it; the chain report is written again.
+5. The touched nets' wires are destroyed and routed incrementally, fill
+   is placed again, and the layout is extracted. Repair runs only if the
+   patch left setup or hold inside the routed repair stage's margins of
+   10 ps; it did not.
+6. The final report, netlist and GDS merged with the partition's GDS are
+   written as for A0.
+
+Run trf B0 01 (record in ``runs/``): 62 patch cells and 3 flops added, 28
+cells left without a load removed, none of A0's moved or resized, 141 nets
+routed again, setup +19.4 ps at SS and hold +13.6 ps at FF on the ECO's
+own extraction, 388 s.

@@ -418,3 +418,87 @@ its cell estimate, but the dot-product workload moves 3.398 rows a cycle
 there against 3.403 at two, and only two meets the 3.4 target. At one the
 workload moves 2.861 rows a cycle, short of the 3.2 given for that depth.
 The figures are those of the bench's workload run.
+
+The 3.4 target is judged on the mean of the workload's figure over seeds 1
+to 30 (``make workload-seeds``, verification plan, section 4.6), since the
+requirement asks the workload to sustain it, and the seed draws only the
+load source's pauses, the store sink's readiness and the data. Seed 1 is
+the run of the sign-off bench check, and the row-by-row order change
+(design review, case C5) was measured on it; seeds 2 to 30 were first run
+after A0's RTL was frozen. The mean is 3.388 rows a cycle in A0 and in B0,
+with 11 of the 30 seeds at 3.4 or more, so the target is missed by 0.012
+rows a cycle (0.35%) and stays open. Seed 1 gives 3.403.
+
+8 Revision B0
+=============
+
+Revision B0 adds the store priority of the interface definition, section
+4.7, to A0's frozen RTL. The change is a patch to A0's sources
+(``eco/b0/rtl.patch``), applied to a copy by ``make b0-sources``, and
+built into A0's routed top by a scripted ECO. The structure follows the
+design review, finding B1.
+
+8.1 Microarchitecture
+---------------------
+
+``trf_arbiter`` gains one 3-bit count ``st_waits`` for the STORE
+generator's current row. It needs no bank register, since the generator's
+own ``bank_select`` names the row's bank, and at most one bank has a count
+other than zero (interface definition, section 4.7). The count clears on
+the STORE grant, adds one in a cycle in which the STORE row is requested
+and not granted, and holds otherwise. It never exceeds 5, so bit 2 is the
+priority and no compare is built.
+
+With priority, an OPERAND row that shares the STORE row's bank loses its
+grant, and the STORE row does not lose to it. A count of 4 or more comes
+only with a STORE request, so the OPERAND grant takes no term from the
+STORE request, its credit or its row order logic. Each read grant gains
+one input. The full-bank rule, the write grants, the drain and the
+occupancy shadow are those of A0. The pipeline of section 2.2 is
+unchanged: the count is read and written in cycle 2 (g) with the grant.
+
+``trf_regs`` reads ID as 0x54524602 in B0 (0x54524601 in A0). No port,
+register field or partition changes.
+
+8.2 Reset and scan
+------------------
+
+The count's three flops are cleared by ``rst_n`` in the clk domain's reset
+tree, with the other arbiter registers, and ``aresetn`` leaves them
+alone. They are full-scan flops like every other, clocked from the leaf
+net that clocks the arbiter's registers in A0's layout, and stitched into
+the top's scan chain 75, which then holds 902 flops, under the limit of
+1,000. No chain, scan port or clock gate is added.
+
+8.3 Budgets
+-----------
+
+==============================  ======================  ======================
+Item                            Budget                  B0 (run)
+==============================  ======================  ======================
+logic change                    under 150 gates         arbiter alone 188 to
+                                                        204 cells (+13 gates,
+                                                        +3 flops), synthesis
+cells added by the ECO          150 at most             65 (31 arbiter, 31
+                                                        read data, 3 flops),
+                                                        run trf B0 01
+cells moved or resized          3% of A0's top (2,815)  0, run trf B0 01
+arbiter loop slack at SS        room report on A0       +170.1 ps room on A0
+                                                        (run trf 19)
+partitions                      unchanged               A0's GDS, LEF and
+                                                        timing views
+==============================  ======================  ======================
+
+The 31 read data cells of the ECO come from the cones of the two ID bits
+that change, not from the arbiter.
+
+8.4 Layout
+----------
+
+B0 is made on A0's final routed top (run trf 18's layout, rebuilt by run
+trf 19): its netlist is synthesized with A0's script and settings, nets
+are matched by function against A0's database, and only the cones whose
+functions changed are replaced and placed beside their loads. Ports, pins,
+pin order, outline and the partitions are kept, and the sign-off
+configuration of B0 holds them as frozen against A0's final DEF. The
+flow is described in the top-level flow document.

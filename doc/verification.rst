@@ -422,6 +422,33 @@ The requirement is 3.4 row moves per cycle at WQ_DEPTH 2 and 3.2 at
 WQ_DEPTH 1. A build of the same bench with ``+define+TRF_WQ_DEPTH=1``
 prints the figure at depth 1. It is run outside the sign-off bench.
 
+4.6 Seeds
+---------
+
+The seed draws the load source's pauses, the store sink's readiness and the
+beat data, and leaves the op program alone. ``make workload-seeds`` runs
+the workload at seeds 1 to 30 on the RTL of A0 and of B0, each against its
+own model, in the event-driven simulator, and judges the mean figure
+against 3.4 (design plan, section 7). Every run passed its bench. Seed 1,
+the sign-off bench's run, is also the seed on which the design was
+measured while the row-by-row order change was made; seeds 2 to 30 were
+first run after A0's RTL was frozen.
+
+========  ======  =======  =====  ====================
+Revision  Lowest  Highest  Mean   Seeds at 3.4 or more
+========  ======  =======  =====  ====================
+A0        3.318   3.428    3.388  11 of 30
+B0        3.318   3.428    3.388  11 of 30
+========  ======  =======  =====  ====================
+
+The check fails on both: the mean misses 3.4 by 0.012. B0 differs from A0
+by 0.001 at three seeds (10, 15 and 17). Where the low seeds lose their
+cycles has not been traced: the design review, finding B4, located where
+the STORE count reaches 4, which is not the loss itself, and the seeds
+differ only in the source's pauses, the sink's readiness and the data.
+The check was seen to pass at a target of 3.3 and to stop with "cannot
+run" when the simulator gave no figure.
+
 5 Results
 =========
 
