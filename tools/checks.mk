@@ -122,7 +122,7 @@ checks: $(CHECK_CELLS)
 SIGNOFF_SCAN_BANK = build/trf_bank/results/6_final.odb
 SIGNOFF_SCAN_TRF  = build/trf/results/6_final.odb
 SIGNOFF_STEPS = signoff-bank signoff-trf checks-final flat-timing bank-clock-slew trf-clock-slew \
-                slvt-share floorplan-final pin-order-check signoff-b0 b0-checks
+                slvt-share floorplan-final pin-order-check signoff-b0 b0-checks workload-seeds
 
 .PHONY: signoff signoff-layouts signoff-bank signoff-trf checks-final slvt-share floorplan-final
 signoff-layouts:
