@@ -14,6 +14,21 @@ trf,setup_slack_ns,0.016359
 trf,synth_cells,41827
 trf,timed_endpoints,72143
 trf,wire_length_um,2.28479e+06
+trf_b0,bench_row_moves_per_cycle,3.403
+trf_b0,bench_window_end_ns,1766
+trf_b0,bench_window_start_ns,449
+trf_b0,cell_area_um2,13459.1
+trf_b0,core_area_um2,169912
+trf_b0,die_area_um2,171722
+trf_b0,excepted_endpoints,81
+trf_b0,exceptions,3
+trf_b0,hold_slack_ns,0.013503
+trf_b0,period_ns,1
+trf_b0,power_mw,219.481
+trf_b0,setup_slack_ns,0.016338
+trf_b0,synth_cells,41798
+trf_b0,timed_endpoints,72155
+trf_b0,wire_length_um,2.28584e+06
 trf_bank,bench_row_moves_per_cycle,3.403
 trf_bank,bench_window_end_ns,1766
 trf_bank,bench_window_start_ns,449
