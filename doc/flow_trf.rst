@@ -622,6 +622,7 @@ netlist or the scripts change.
    written as for A0.
 
 Run trf B0 01 (record in ``runs/``): 62 patch cells and 3 flops added, 28
-cells left without a load removed, none of A0's moved or resized, 141 nets
-routed again, setup +19.4 ps at SS and hold +13.6 ps at FF on the ECO's
-own extraction, 388 s.
+cells left without a load removed, none of A0's moved or resized, the
+wires of 141 nets destroyed and routed again (sign-off's frozen check
+counts 240 nets whose routing changed), setup +19.4 ps at SS and hold +13.6 ps at FF on the ECO's
+own extraction, 388 s. Its sign-off and own checks are run trf B0 02.

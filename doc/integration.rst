@@ -398,14 +398,40 @@ at most three cycles after its first request in B0, against one cycle in
 A0, and a store bank row at most five cycles after its first request.
 Rows still leave each stream in order.
 
-B0 is specified and its change to the layout is in progress. It changes
-only logic inside the bank arbiter of the top, under 150 gates, and
-leaves the partitions untouched. It keeps every port, pin and constraint
-of A0, so the pin order and the port budgets are the same, and the flow
-places its pins from the same file. Its views will be built by ``make
-handoff HANDOFF_REVISION=B0 HANDOFF_LAYOUT=build/trf_b0`` once its layout
-exists, into ``build/handoff/B0``. B0's clock insertion, timing, power
-and scan figures will be its own, and none of them is written yet.
+B0 was made by a scripted ECO on A0's final routed top (run trf B0 01,
+design plan, section 8): 65 cells added (31 in the arbiter, 31 in the
+read data of ID, 3 flops), 28 removed, none of A0's cells moved or
+resized, the partitions untouched. It keeps every port, pin, pin order
+and the outline of A0, which its sign-off holds as frozen against A0's
+final DEF, and the same constraints, so the port budgets and their
+reference registers' clock are the same. Its three new flops sit on the
+arbiter's clock leaf and in the top's scan chain 75, which holds 902
+flops in B0; the chain count, scan ports and shift mode are A0's. ID reads
+0x54524602 in B0.
+
+B0's views were built by ``make handoff HANDOFF_REVISION=B0
+HANDOFF_LAYOUT=build/trf_b0`` into ``build/handoff/B0``, with the same
+files as A0's (section 2.1). Its figures differ from A0's by less than
+the rounding of most tables here.
+
+=================================  ======================  ======================
+Figure                             A0 (run trf 19)         B0 (run trf B0 02)
+=================================  ======================  ======================
+mean register arrival of clk in    475.3, 343.2, 268.0 ps  475.4, 343.3, 268.0 ps
+the views, SS, TT, FF
+minimum period of clk, SS view     928.6 ps                930.6 ps
+setup WNS, func, SS                +16.4 ps                +16.3 ps
+hold WNS, func, FF                 +13.5 ps                +13.5 ps
+port register skew, sign-off       28.0 ps                 28.0 ps
+static drop, top share             0.45%                   0.45%
+power, workload at SS              219.5 mW                219.5 mW
+placed cells of the top            81,793                  81,830
+flops in the top's chains          14,537                  14,540
+=================================  ======================  ======================
+
+The B0 figures come from run trf B0 02, which also ran the project's own
+checks on B0's layout (scan shift, four-state reset, flat timing, clock
+slew, SLVT share, floorplan rules, pin order), all passing.
 
 11 Sign-off
 ===========
@@ -482,5 +508,5 @@ no antenna rules, so LVS traced the GDS's metal and vias to the cells'
 pins without extracting devices, not inside the partitions, and no
 antenna check was run. The DRC deck ran on 353 of the die's 1,764 windows,
 and 205,027 markers in 11 rules that stock blocks also break were not
-judged. None of the figures above applies to B0, whose own are not yet
-written.
+judged. The same holds for B0, whose sign-off ran the same checks with
+the same notes (run trf B0 02).

@@ -59,6 +59,8 @@ trf 16 channel spans    final      -7.2      -45.0     +27.0      216       0   
 trf 17 10 ps kept       final      +4.7      0         +13.9      216       0    --
 trf 18 channel driver   final      +26.5     0         +13.6      192       0    --
 trf 19 clean rebuild    sign-off   +16.4     0         +13.5      192       0    13,455 cells
+trf B0 01 ECO           final      +19.4     --        +13.6      --        0    --
+trf B0 02 sign-off      sign-off   +16.3     0         +13.5      --        0    13,459 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -75,4 +77,5 @@ of the final layouts, with the overflow of their global route. The final
 rows of runs 12 to 18 are the flow's own extraction of the final layout,
 and they are recorded under run trf 12 and runs trf 13 to 18. Run 19 is
 the sign-off of run 18's layout, rebuilt by make signoff from a clean
-checkout.
+checkout. Run trf B0 01 is B0's ECO on run 18's layout, with the ECO's own
+extraction, and run trf B0 02 its recorded sign-off.
