@@ -185,10 +185,11 @@ test=order              row by row order of a read after a write and  3.2, 3.3, 
                         a write after a read, whole-op order on a     finding R8
                         tile whose rows repeat, unordered readers,
                         RESULT behind OPERAND with another copy of
-                        the entry, CONFIG behind a queued op, pool
-                        rows handed to another tile after the
-                        completions, an uncompleted op on its old
-                        copy, the cases of section 3.1 on order,
+                        the entry, LOAD behind a stalled STORE on a
+                        reconfigured tile, CONFIG behind a queued
+                        op, pool rows handed to another tile after
+                        the completions, an uncompleted op on its
+                        old copy, the cases of section 3.1 on order,
                         overlapping tiles at random
 test=ecc                single and double flips in data, Hamming,     5.2 to 5.4, 7.3,
                         parity and poison bits, indices past the      finding R4
@@ -464,7 +465,7 @@ Run                 Result
 test=workload       pass, 2,123 cycles
 test=streams        pass, 5,255 cycles
 test=tiles          pass, 2,831 cycles
-test=order          pass, 3,272 cycles
+test=order          pass, 3,163 cycles
 test=ecc            pass, 45,809 cycles
 test=resets         pass, 9,341 cycles
 test=registers      pass, 12,089 cycles
@@ -486,9 +487,10 @@ printed by test=review and test=order.
    review R1 same row: gate 1641, RESULT 1642, LOAD 1643, STORE 1643
    review R1 refill: gate 1698, rows 3, 11 and 19 1699 1700 1702, read 1700
    review R3 full bank: RESULT 1764 1765, OPERAND 1765, STORE requested 1766 issued 1767, LOAD 1767
-   order same cycle: OPERAND 1307, LOAD 1307
-   order held chase: first take 1477, RESULT 1479
-   order queued chase: first take 1550, RESULT 1553
+   order LOAD behind reconfigured STORE: STORE done 1026, LOAD done 1043
+   order same cycle: OPERAND 1388, LOAD 1388
+   order held chase: first take 1558, RESULT 1560
+   order queued chase: first take 1631, RESULT 1634
 
 The workload figure at WQ_DEPTH 2 is given below. Builds with
 ``-DTRF_WQ_DEPTH=1`` and ``3`` gave 2.861 and 3.398 (run bench 01), so
@@ -556,6 +558,24 @@ partition's reset                            zeros again after the reset
 occupancy shadow of bank 7 reset to two      the 72 cycles of initialization
                                              drain it before a port opens
 ===========================================  ================================
+
+A third survivor, drawn by the B0 mutant check, inverted bit 3 of one
+term of ``pick_seq`` in ``trf_interlock.v`` (line 200), in the STORE
+stream's stale number. That number matters only when a LOAD or RESULT
+follows a STORE on one tile and a CONFIG changed the tile between them,
+so that the writer must wait for the whole STORE (interface definition,
+sections 3.3 and 4.2). test=order now stalls the store sink under a
+16-row STORE on tile 1, changes the tile's stride by a CONFIG and sends a
+16-row LOAD to it. The LOAD must not complete while the STORE is stalled,
+and must complete 17 cycles after the STORE's done pulse. The STORE is the
+fifth of the run, so its number has bit 3 clear, and the mutant makes the
+LOAD wait for a later STORE. With the mutant applied to a copy of the RTL
+the run failed at cycle 1028 (``ld_ready`` design 0, model 1) on A0 and
+on B0, in both simulators, and a copy of the bench expecting 16 cycles
+failed the check on the RTL. The function checks of the sign-off command
+on the changed bench then killed every mutant drawn in all logic (30 of
+30) and 18 of 20 in control logic on A0 and on B0, with the survivors of
+the table above.
 
 7 Revision B0
 =============
@@ -659,7 +679,9 @@ requested in cycle 156 and granted in 160, and the held case's in 270 and
 275, with OPERAND row 3 granted in 277. Line and branch coverage is 100%,
 and mutants are killed at 96.7% (90% in control logic) with three
 survivors, in ``trf_interlock.v`` line 200, ``trf_bank.v`` line 66 and a
-constant of the occupancy reset in ``trf_arbiter.v``. The design review's
+constant of the occupancy reset in ``trf_arbiter.v``. The first survivor
+now fails test=order (below), and the other two are those of section 6.
+The design review's
 cover for finding B1, an assertion that priority comes only with a STORE
 request, is not in the bench, which sees only the ports.
 

@@ -788,6 +788,30 @@
         end
         settle();
 
+        // LOAD behind a stalled STORE on a tile reconfigured between them.
+        // The STORE must stay among the first eight of the run, so that its
+        // number has bit 3 clear. The LOAD starts in the cycle of the
+        // STORE's done pulse and then issues a row in every cycle.
+        st_percent = 0;
+        stream_push(OP_STORE, 1, 16, 5);
+        config_push(1, 16, 64, 32, 3);
+        stream_push(OP_LOAD, 1, 16, 5);
+        wait_op_accepted(STREAM_LD, 5, op_load);
+        op_store = find_op(STREAM_ST, 5);
+        wait_cycles(40);
+        if (ops[op_load].done_cycle >= 0) begin
+            fail("LOAD with another copy of its entry completed while the STORE ahead of it was stalled");
+        end
+        st_percent = 100;
+        wait_op_done(op_load);
+        $display("order LOAD behind reconfigured STORE: STORE done %0d, LOAD done %0d",
+                 ops[op_store].done_cycle, ops[op_load].done_cycle);
+        if (ops[op_store].done_cycle < 0 || ops[op_load].done_cycle != ops[op_store].done_cycle + 17) begin
+            fail($sformatf("LOAD with another copy of its entry completed in cycle %0d, expected 17 cycles after the STORE's in %0d",
+                           ops[op_load].done_cycle, ops[op_store].done_cycle));
+        end
+        settle();
+
         // CONFIG behind a queued op changes only later ops
         config_push(2, 16, 64, 64, 1);
         config_push(3, 16, 64, 96, 1);
