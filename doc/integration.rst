@@ -436,6 +436,9 @@ slew, SLVT share, floorplan rules, pin order), all passing.
 11 Sign-off
 ===========
 
+The release run of both revisions is run trf 20 (``make signoff`` from a
+clean checkout of commit b5845c3), which rebuilt every layout bit for bit
+and gave SIGNOFF PASS on the partition, A0 and B0 with the figures below.
 ``make signoff`` of run trf 19 rebuilt both levels from a clean checkout,
 ran the sign-off command on the partition and on the top, and then ran
 the project's checks on the final layouts. All eight steps passed. The

@@ -61,6 +61,7 @@ trf 18 channel driver   final      +26.5     0         +13.6      192       0   
 trf 19 clean rebuild    sign-off   +16.4     0         +13.5      192       0    13,455 cells
 trf B0 01 ECO           final      +19.4     --        +13.6      --        0    --
 trf B0 02 sign-off      sign-off   +16.3     0         +13.5      --        0    13,459 cells
+trf 20 release          sign-off   +16.4     0         +13.5      192       0    13,455 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -78,4 +79,7 @@ rows of runs 12 to 18 are the flow's own extraction of the final layout,
 and they are recorded under run trf 12 and runs trf 13 to 18. Run 19 is
 the sign-off of run 18's layout, rebuilt by make signoff from a clean
 checkout. Run trf B0 01 is B0's ECO on run 18's layout, with the ECO's own
-extraction, and run trf B0 02 its recorded sign-off.
+extraction, and run trf B0 02 its recorded sign-off. Run trf 20 is the
+release run, which rebuilt every layout bit for bit from a clean checkout
+and signed off all three levels (the row gives A0's top; B0's figures
+equal run trf B0 02's).
