@@ -395,6 +395,13 @@ module trf_model #(
   logic [511:0] pend_data   [BANKS];
   logic         pend_poison [BANKS];
   flips_t       pend_flips  [BANKS];
+`ifdef TRF_MODEL_FREE_BANKS
+  logic         free_valid  [2];
+  int           free_bank   [2];
+  logic [5:0]   free_entry  [2];
+  logic [511:0] free_data   [2];
+  logic         free_poison [2];
+`endif
   logic         inject_take;
 
   logic         op_error;
@@ -748,6 +755,13 @@ module trf_model #(
       waits = 0;
       for (int s = 0; s < 4; s++) begin
         issue[s]    = request[s] && (zero_row[s] || granted[s]);
+`ifdef TRF_MODEL_FREE_BANKS
+        // Bound of the workload: every bank row is granted at once, and
+        // the writes reach the array at the end of the cycle, so no queue
+        // fills or drains.
+        granted[s]  = request[s] && !zero_row[s];
+        issue[s]    = request[s];
+`endif
         last_row[s] = issue[s] &&
                       op_table[gen_slot[s]].issued + 5'd1 == op_table[gen_slot[s]].count;
         if (request[s] && !zero_row[s] && !granted[s])
@@ -781,6 +795,10 @@ module trf_model #(
       inject_take = 1'b0;
       for (int b = 0; b < BANKS; b++)
         pend_valid[b] = 1'b0;
+`ifdef TRF_MODEL_FREE_BANKS
+      for (int k = 0; k < 2; k++)
+        free_valid[k] = 1'b0;
+`endif
 
       for (int k = 0; k < 2; k++) begin
         stream = (k == 0) ? RESULT : LOAD;
@@ -794,6 +812,13 @@ module trf_model #(
 
           if (!zero_row[stream]) begin
             bank               = int'(row_bank[stream]);
+`ifdef TRF_MODEL_FREE_BANKS
+            free_valid[k]      = 1'b1;
+            free_bank[k]       = bank;
+            free_entry[k]      = row_entry[stream];
+            free_data[k]       = beat_data & byte_mask(op_table[slot].copy.bytes);
+            free_poison[k]     = beat_poison;
+`endif
             pend_valid[bank]   = 1'b1;
             pend_entry[bank]   = row_entry[stream];
             pend_data[bank]    = beat_data & byte_mask(op_table[slot].copy.bytes);
@@ -841,6 +866,7 @@ module trf_model #(
       // ======================================================================
       // Drains, then this cycle's writes join the queues
       // ======================================================================
+`ifndef TRF_MODEL_FREE_BANKS
       for (int b = 0; b < BANKS; b++) begin
         if (drain[b]) begin
           drain_oldest(b);
@@ -854,6 +880,19 @@ module trf_model #(
           wq_count[b]               = wq_count[b] + 1;
         end
       end
+`else
+      for (int k = 0; k < 2; k++) begin
+        if (free_valid[k]) begin
+          bank                 = free_bank[k];
+          wq_entry[bank][0]    = free_entry[k];
+          wq_data[bank][0]     = free_data[k];
+          wq_poison[bank][0]   = free_poison[k];
+          wq_flips[bank][0]    = '0;
+          wq_count[bank]       = 1;
+          drain_oldest(bank);
+        end
+      end
+`endif
 
       // ======================================================================
       // Generators advance

@@ -4,11 +4,14 @@
 # ============================================================================
 """Files of a design's bench, and the verdict of the workload over seeds.
 
-    workload_seeds.py files DESIGN.json
+    workload_seeds.py files DESIGN.json [--sources DIR]
+    workload_seeds.py plusargs DESIGN.json
     workload_seeds.py verdict --name NAME --target 3.4 LOG [LOG ..]
 
 files prints the simulator's arguments for the design's RTL and bench:
-include folders, defines and files. verdict reads one log a seed, each
+include folders, defines and files. With --sources, the rtl, model and tb
+folders are taken from DIR, a patched copy. plusargs prints the bench's
+runs, one a line. verdict reads one log a seed, each
 named ..._SEED.log, and judges the mean of the seeds' figures against the
 target. It prints every seed's figure, the lowest, highest and mean, and
 how many seeds reach the target. Exit 0 when the mean reaches it, 1 when
@@ -26,16 +29,35 @@ FIGURE = re.compile(r"^FIGURE row_moves_per_cycle (\d+\.\d+)$", re.M)
 SEED = re.compile(r"_(\d+)\.log$")
 
 
-def files(design):
+COPIED = ("rtl/", "model/", "tb/")
+B0_COPY = "build/b0/src/"
+
+
+def relocate(path, sources):
+    if not sources:
+        return path
+    if path.startswith(B0_COPY):
+        path = path[len(B0_COPY):]
+    if path.startswith(COPIED) or path in ("rtl", "model", "tb"):
+        return f"{sources}/{path}"
+    return path
+
+
+def files(design, sources=None):
     data = json.loads(Path(design).read_text())
     bench = data["bench"]
     words = []
     for folder in list(data.get("inc", [])) + list(bench.get("inc", [])):
-        words.append(f"+incdir+{folder}")
+        words.append(f"+incdir+{relocate(folder, sources)}")
     for define in bench.get("defines", []):
         words.append(f"+define+{define}")
-    words += data["files"] + bench["files"]
+    words += [relocate(path, sources) for path in data["files"] + bench["files"]]
     return " ".join(dict.fromkeys(words))
+
+
+def plusargs(design):
+    data = json.loads(Path(design).read_text())
+    return "\n".join(data["bench"]["plusargs"])
 
 
 def verdict(name, target, logs):
@@ -75,13 +97,19 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     one = sub.add_parser("files")
     one.add_argument("design")
+    one.add_argument("--sources")
+    runs = sub.add_parser("plusargs")
+    runs.add_argument("design")
     two = sub.add_parser("verdict")
     two.add_argument("--name", required=True)
     two.add_argument("--target", type=float, required=True)
     two.add_argument("logs", nargs="*")
     args = parser.parse_args()
     if args.command == "files":
-        print(files(args.design))
+        print(files(args.design, args.sources))
+        return 0
+    if args.command == "plusargs":
+        print(plusargs(args.design))
         return 0
     return verdict(args.name, args.target, args.logs)
 
