@@ -286,16 +286,17 @@ cycle t+1 unless the next candidate starts in cycle t.
 4.4 Write streams
 -----------------
 
-Each write stream has an input skid of two beats. ``ld_ready`` is high in
-cycle t when the skid holds fewer than two beats in cycle t and the block
-is out of reset and initialization. A handshake in cycle t adds the beat at
-edge t+1. A row issued in cycle t takes the oldest beat at edge t+1. Beats
-are taken in order, so the k-th beat after reset belongs to the k-th row of
-the stream's ops in acceptance order. A beat may arrive before its op.
+Each write stream has an input skid, of three beats for LOAD and two for
+RESULT. ``ld_ready`` is high in cycle t exactly when the load skid holds
+fewer than three beats in cycle t and the block is out of reset and
+initialization. A handshake in cycle t adds the beat at edge t+1. A row
+issued in cycle t takes the oldest beat at edge t+1. Beats are taken in
+order, so the k-th beat after reset belongs to the k-th row of the
+stream's ops in acceptance order. A beat may arrive before its op.
 
 A bank row issued in cycle t with its beat is written to its bank as
 section 5 says. A zero row's beat is discarded. ``res_ready`` behaves
-alike.
+alike, with a skid of two beats.
 
 4.5 Read streams
 ----------------
@@ -539,8 +540,8 @@ Let R be the first edge that samples ``rst_n`` high after a reset. Each bank
 then writes zero rows, with valid check bits, to all 64 of its entries, so
 that a pool row never written since reset reads as zero without error.
 ``tile_ready``, ``ld_ready`` and ``res_ready`` stay low until cycle R+72,
-and may rise from that cycle. Until then no transfer is accepted on any
-clk-domain port.
+and from that cycle follow sections 4.1 and 4.4. Until then no transfer is
+accepted on any clk-domain port.
 
 6.2 aresetn
 -----------

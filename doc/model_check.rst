@@ -272,6 +272,8 @@ Ops past the op register    3         2
 Rows of a paired op         1 to 3    1 to 3
 Rows of any other op        1         1 to 3
 Read credits                1         1
+Load skid beats             3         3
+Result skid beats           2         2
 Engine rows                 0         0
 Store sink rows ahead       1         1
 ==========================  ========  =========
@@ -282,12 +284,13 @@ machine.
 ===========  ===========  =========
 Run          States       Time (s)
 ===========  ===========  =========
-tile_ops     497,408      65
-tile_rows    159,766      20
+tile_ops     518,888      70
+tile_rows    166,214      22
 ===========  ===========  =========
 
-Three rows are the least at which the in-place and the reload pairs
-deadlock under whole-op order, since the skids hold two beats. The earlier
+Under whole-op order the in-place pair deadlocks from three rows, since the
+result skid holds two beats, and the reload pair from four, since the load
+skid holds three. The earlier
 single configuration (three ops, OPERAND and RESULT ops of up to three
 rows whether paired or not) no longer fits. With row by row order between
 every pair it had explored 2.4 million states after 258 s, with more than
@@ -356,8 +359,8 @@ fault_no_row_order         whole-op order for every pair, in-place    deadlock
                            pairs only
 fault_old_rule             row by row order only for RESULT behind    deadlock
                            OPERAND
-fault_old_rule_reload      as fault_old_rule, without load and store  deadlock
-                           pairs
+fault_old_rule_reload      as fault_old_rule, reload pairs alone, of  deadlock
+                           up to four rows
 fault_chase_same           row r allowed once the chased op has       row
                            issued r rows
 fault_chase_queued         a chased op that has not started counts    row
@@ -443,11 +446,14 @@ both ops complete and that the STORE returns the loaded rows.
 
 An OPERAND op of three rows is followed by a LOAD op of three rows on T.
 The bench engine takes an operand row only in the cycle in which it gives
-a load beat for it. Operand rows 0 and 1 fill the load skid. If the LOAD
-waits for the whole OPERAND op, the engine cannot take operand row 2, and
-both ops wait for ever. The test runs this pair and checks that both ops
-complete and that each operand row returns the data that the row held
-before the LOAD op.
+a load beat for it. With the two-beat load skid of the first freeze,
+operand rows 0 and 1 fill the skid, and if the LOAD waits for the whole
+OPERAND op, the engine cannot take operand row 2 and both ops wait for
+ever. The test runs this pair and checks that both ops complete and that
+each operand row returns the data that the row held before the LOAD op.
+With the load skid of three beats the same pair deadlocks under the old
+rule only from four rows, which the tile model's fault run
+``fault_old_rule_reload`` shows. The bench keeps its three-row case.
 
 6.7 Row compare off by one
 --------------------------

@@ -129,10 +129,10 @@ this cycle), ``stream_state`` (13 bits, as STREAM_STATE) and the tile
 table's second read port, ``table_rd_index`` (4 bits, in) to
 ``table_rd_data`` (30 bits, out, combinational, as TILE_n).
 
-``trf_write_port`` holds the two-beat skid and, from edge g+1, the write bus
-register: ``bus_valid`` (a bank row is on the bus in cycle g+1),
-``bus_bank``, ``bus_entry``, ``bus_bytes``, ``bus_data`` (512 bits) and
-``bus_poison``. It drives ``beat_avail`` and the port's ready, and a
+``trf_write_port`` holds the input skid (three beats for LOAD, two for
+RESULT) and, from edge g+1, the write bus register: ``bus_valid`` (a bank
+row is on the bus in cycle g+1), ``bus_bank``, ``bus_entry``,
+``bus_bytes``, ``bus_data`` (512 bits) and ``bus_poison``. It drives ``beat_avail`` and the port's ready, and a
 ``beat_taken`` pulse for the performance counters.
 
 ``trf_bank_steer`` registers, for each bank, the read request from the
@@ -413,21 +413,57 @@ operand latency                 8 cycles          8 cycles                at mos
 IR drop                         1.0% + 1.0%       not measured            each level's limit
 ==============================  ================  ======================  ======================
 
-The write-queue depth is two. At three the partition would come nearest
-its cell estimate, but the dot-product workload moves 3.398 rows a cycle
-there against 3.403 at two, and only two meets the 3.4 target. At one the
-workload moves 2.861 rows a cycle, short of the 3.2 given for that depth.
-The figures are those of the bench's workload run.
+The write-queue depth is two. With the load skid of three beats (section
+7.1) the workload moves 3.439 rows a cycle there in the mean over seeds 1
+to 30. At three the partition would come nearest its cell estimate and the
+workload moves 3.466, for about 1,000 cells more in each of the eight
+partitions, so two meets the target at the lower cost. At one the workload
+moves 3.018 rows a cycle, short of the 3.2 given for that depth. With two
+load beats the bench's run at seed 1 gave 3.403, 3.398 and 2.861 at depths
+2, 3 and 1 (run bench 01).
 
 The 3.4 target is judged on the mean of the workload's figure over seeds 1
 to 30 (``make workload-seeds``, verification plan, section 4.6), since the
 requirement asks the workload to sustain it, and the seed draws only the
 load source's pauses, the store sink's readiness and the data. Seed 1 is
-the run of the sign-off bench check, and the row-by-row order change
-(design review, case C5) was measured on it; seeds 2 to 30 were first run
-after A0's RTL was frozen. The mean is 3.388 rows a cycle in A0 and in B0,
-with 11 of the 30 seeds at 3.4 or more, so the target is missed by 0.012
-rows a cycle (0.35%) and stays open. Seed 1 gives 3.403.
+the run of the sign-off bench check.
+
+7.1 Load skid
+-------------
+
+With input skids of two beats, as A0 was first frozen, the mean over seeds
+1 to 30 was 3.388 rows a cycle, 0.012 short of the target. The lost cycles
+of that design were counted by cause in every seed (verification plan,
+section 4.7). LOAD and OPERAND each move 144 of the 544 rows of a block
+column, and the load source pauses before about 6% of its beats, so LOAD
+sets the length of the workload. LOAD lost 5.0% of the window's cycles to
+its source and 5.2% in the design, 4.8% of them to a RESULT row that took
+its bank. With every bank row granted at once the same program and sources
+give 3.556. A LOAD row that loses its bank keeps its beat, and with two
+beats in the skid the port then refuses the source's next beat, so each
+lost grant costs a cycle at the port.
+
+The load skid therefore holds three beats. A grant lost while the source
+offers is made up in a later cycle in which the source pauses, and the
+workload moves 3.439 rows a cycle over seeds 1 to 30 in A0 and in B0, with
+29 seeds at 3.4 or more. Seeds 31 to 60, run once after the change was
+chosen, give 3.436 in A0 and 3.437 in B0. The third entry is one 513-bit
+register with its clock gate, the slot pointers count to three, and the
+oldest beat passes a three-way select ahead of the write bus register. No
+signal of the arbiter loop changes, since ``ld_beat_avail`` is still the
+skid's occupancy, and ``ld_ready`` still comes from the occupancy register.
+The result skid stays at two beats, because RESULT waits on the engine for
+18% of the window and a third result beat gave no gain. Synthesis of the
+changed top gives 42,949 cells, 15,052 of them registers, against 41,835
+and 14,537 before, within sign-off's bar of 51,000 (1.5 times the 34,000
+planned). The third entry's clock gate stands in 53 copies in the layout,
+one beside each group of its registers (section 4).
+
+Granting the write to LOAD before RESULT gave 3.516 rows a cycle, closer to
+the bound, but it reverses the write order that the design review's case
+R1 is built on, and the bench's case for R1 then no longer arises. Giving
+the write to the stream that lost it in the previous cycle, or to LOAD when
+its skid is full, left the mean at 3.386. The queue depth stays at two.
 
 8 Revision B0
 =============

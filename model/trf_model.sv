@@ -102,7 +102,9 @@ module trf_model #(
   localparam int BANKS         = 8;
   localparam int ENTRIES       = 64;
   localparam int OP_SLOTS      = 32;
-  localparam int SKID_BEATS    = 2;
+  localparam int LOAD_BEATS    = 3;
+  localparam int RESULT_BEATS  = 2;
+  localparam int SKID_BEATS    = 3;
   localparam int QUEUE_OPS     = 2;
   localparam int CREDITS       = 8;
   localparam int RETURN_CYCLES = 6;
@@ -806,8 +808,10 @@ module trf_model #(
           slot        = gen_slot[stream];
           beat_data   = skid_data[stream][0];
           beat_poison = skid_poison[stream][0];
-          skid_data[stream][0]   = skid_data[stream][1];
-          skid_poison[stream][0] = skid_poison[stream][1];
+          for (int j = 1; j < SKID_BEATS; j++) begin
+            skid_data[stream][j-1]   = skid_data[stream][j];
+            skid_poison[stream][j-1] = skid_poison[stream][j];
+          end
           skid_count[stream]     = skid_count[stream] - 1;
 
           if (!zero_row[stream]) begin
@@ -1116,8 +1120,8 @@ module trf_model #(
     port_open = rst_port && since_release >= 32'(OPEN_CYCLE);
 
     tile_ready <= port_open && !opreg_full;
-    ld_ready   <= port_open && skid_count[LOAD] < SKID_BEATS;
-    res_ready  <= port_open && skid_count[RESULT] < SKID_BEATS;
+    ld_ready   <= port_open && skid_count[LOAD] < LOAD_BEATS;
+    res_ready  <= port_open && skid_count[RESULT] < RESULT_BEATS;
 
     st_waiting   = rst_port && ret_count[STORE] != 0 && ret_arrive[STORE][0] <= cycle;
     opnd_waiting = rst_port && ret_count[OPERAND] != 0 && ret_arrive[OPERAND][0] <= cycle;

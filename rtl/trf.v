@@ -274,7 +274,9 @@ module trf (
     // Write streams
     // ------------------------------------------------------------------------
 
-    trf_write_port u_ld_port (
+    trf_write_port #(
+        .BEATS (3)
+    ) u_ld_port (
         .clk            (clk),
         .rst_n          (rst_unit_n),
         .scan_en        (scan_en),

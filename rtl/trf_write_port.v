@@ -2,7 +2,9 @@
 // trf_write_port.v         write stream skid and write bus register
 // ============================================================================
 
-module trf_write_port (
+module trf_write_port #(
+    parameter BEATS = 2
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -34,28 +36,31 @@ module trf_write_port (
     // Skid occupancy
     // ------------------------------------------------------------------------
 
-    reg  [1:0] skid_count;
-    reg        write_slot;
-    reg        read_slot;
+    localparam SLOT_BITS = (BEATS > 2) ? 2 : 1;
+    localparam [SLOT_BITS-1:0] LAST_SLOT = BEATS - 1;
+
+    reg [1:0]           skid_count;
+    reg [SLOT_BITS-1:0] write_slot;
+    reg [SLOT_BITS-1:0] read_slot;
 
     wire skid_push = in_valid && in_ready;
     wire skid_pop  = issue;
 
-    assign in_ready   = port_open && !skid_count[1];
+    assign in_ready   = port_open && (skid_count != BEATS);
     assign beat_avail = skid_count != 2'd0;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             skid_count <= 2'd0;
-            write_slot <= 1'b0;
-            read_slot  <= 1'b0;
+            write_slot <= {SLOT_BITS{1'b0}};
+            read_slot  <= {SLOT_BITS{1'b0}};
         end else begin
             skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
             if (skid_push) begin
-                write_slot <= !write_slot;
+                write_slot <= (write_slot == LAST_SLOT) ? {SLOT_BITS{1'b0}} : write_slot + 1'b1;
             end
             if (skid_pop) begin
-                read_slot <= !read_slot;
+                read_slot <= (read_slot == LAST_SLOT) ? {SLOT_BITS{1'b0}} : read_slot + 1'b1;
             end
         end
     end
@@ -64,37 +69,33 @@ module trf_write_port (
     // Skid entries
     // ------------------------------------------------------------------------
 
-    wire       slot_0_clk;
-    wire       slot_1_clk;
-    reg [512:0] slot_0;
-    reg [512:0] slot_1;
+    wire [512:0] slot_beat [0:BEATS-1];
 
     // The write slot's entry is free while in_ready is high, so it loads on
     // every such cycle and its enable leaves out in_valid, which reaches the
     // early gate too late (run trf 08).
-    trf_clock_gate u_slot_0_gate (
-        .clk         (clk),
-        .enable      (in_ready && !write_slot),
-        .test_enable (scan_en),
-        .gated_clk   (slot_0_clk)
-    );
+    genvar slot;
+    generate
+        for (slot = 0; slot < BEATS; slot = slot + 1) begin : g_slot
+            wire        slot_clk;
+            reg [512:0] beat;
 
-    trf_clock_gate u_slot_1_gate (
-        .clk         (clk),
-        .enable      (in_ready && write_slot),
-        .test_enable (scan_en),
-        .gated_clk   (slot_1_clk)
-    );
+            trf_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (in_ready && (write_slot == slot)),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
 
-    always @(posedge slot_0_clk) begin
-        slot_0 <= {in_poison, in_data};
-    end
+            always @(posedge slot_clk) begin
+                beat <= {in_poison, in_data};
+            end
 
-    always @(posedge slot_1_clk) begin
-        slot_1 <= {in_poison, in_data};
-    end
+            assign slot_beat[slot] = beat;
+        end
+    endgenerate
 
-    wire [512:0] oldest_beat = read_slot ? slot_1 : slot_0;
+    wire [512:0] oldest_beat = slot_beat[read_slot];
 
     // ------------------------------------------------------------------------
     // Write bus register

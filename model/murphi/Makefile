@@ -86,7 +86,7 @@ fault_old_rule_DEADLOCK          := stuttering
 fault_old_rule_EXPECT            := deadlock
 
 fault_old_rule_reload_SOURCE     := trf_tile_order.m
-fault_old_rule_reload_SET        := OLD_RULE=true LOAD_STORE_PAIRS=false
+fault_old_rule_reload_SET        := OLD_RULE=true LOAD_STORE_PAIRS=false IN_PLACE_PAIRS=false MAX_ROWS=4
 fault_old_rule_reload_DEADLOCK   := stuttering
 fault_old_rule_reload_EXPECT     := deadlock
 

@@ -16,6 +16,8 @@ const
   ENGINE_ROWS        : 0;
   SINK_ROWS          : 1;
   LIVE_OPS           : 3;
+  LOAD_BEATS         : 3;
+  RESULT_BEATS       : 2;
   READ_LIST          : CREDITS + QUEUE_DEPTH + 1;
   WRITE_LIST         : QUEUE_DEPTH + 1;
 
@@ -46,7 +48,7 @@ type
   position_t: 0 .. READ_LIST;
   owner_t   : 0 .. READ_LIST + 1;
   index_t   : 0 .. READ_LIST - 1;
-  skid_t    : 0 .. 2;
+  skid_t    : 0 .. LOAD_BEATS;
   kind_t    : enum { NONE, CONFIG, OP_LD, OP_ST, OP_OPND, OP_RES };
   link_t    : enum { UNLINKED, IN_PLACE, LOAD_STORE, OPERAND_LOAD };
 
@@ -235,7 +237,7 @@ end;
 -- Position count stands for the op register, count + 1 for no op.
 function beat_owner(s : stream_t) : owner_t;
 var
-  remaining : 0 .. 2;
+  remaining : skid_t;
   unissued  : rows_t;
 begin
   remaining := skid(s);
@@ -279,7 +281,7 @@ begin
   following := pair_follow;
   if ld_beat then
     p := beat_owner(LD);
-    if ld_skid = 2 | p > list[LD].count then
+    if ld_skid = LOAD_BEATS | p > list[LD].count then
       return MAX_ROWS + 1;
     end;
     if owner_paired(LD, p) then
@@ -310,7 +312,7 @@ begin
   end;
   if res_give then
     p := beat_owner(RES);
-    if res_skid = 2 | p > list[RES].count then
+    if res_skid = RESULT_BEATS | p > list[RES].count then
       return MAX_ROWS + 1;
     end;
     if owner_paired(RES, p) then
