@@ -19,7 +19,8 @@ cell-classes:
 # ----------------------------------------------------------------------------
 # Room for B0 on the top
 # ----------------------------------------------------------------------------
-# An empty TRF_B0_SPEF extracts the layout instead. Limits in ps and gates.
+# An empty TRF_B0_SPEF extracts the layout instead, and 'placement' takes the
+# placement estimates. Limits in ps and gates.
 TRF_B0_STAGE       ?= 6_final
 TRF_B0_SPEF        ?= build/signoff/trf/parasitics/SS.spef
 TRF_B0_SLACK_LIMIT ?= 120
@@ -37,7 +38,7 @@ b0-room:
 	@test -f $(TRF_RESULTS)/$(TRF_B0_STAGE).odb \
 	    || { echo "report_b0_room: FAIL, cannot run: no $(TRF_RESULTS)/$(TRF_B0_STAGE).odb"; exit 2; }
 	@status=0; \
-	TRF_STAGE=$(TRF_B0_STAGE) TRF_SPEF=$(if $(TRF_B0_SPEF),$(abspath $(TRF_B0_SPEF))) \
+	TRF_STAGE=$(TRF_B0_STAGE) TRF_SPEF=$(if $(filter placement,$(TRF_B0_SPEF)),placement,$(if $(TRF_B0_SPEF),$(abspath $(TRF_B0_SPEF)))) \
 	TRF_B0_SLACK_LIMIT=$(TRF_B0_SLACK_LIMIT) TRF_B0_SKEW_LIMIT=$(TRF_B0_SKEW_LIMIT) \
 	TRF_B0_GATES=$(TRF_B0_GATES) TRF_B0_FLOPS=$(TRF_B0_FLOPS) \
 	$(TRF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trf/report_b0_room.tcl RUN_LOG_NAME_STEM=b0_room \

@@ -1,10 +1,12 @@
 # ============================================================================
 # workload.mk              dot-product workload over seeds, by Poppy
 # ============================================================================
-# The bench's workload run at seeds 1 to WORKLOAD_SEEDS on the RTL of A0 and
-# of B0, each against its own model, judged by the mean figure (design
-# plan, section 7). Seed 1 is the run of the sign-off bench check.
+# The bench's workload run at seeds WORKLOAD_FIRST to WORKLOAD_SEEDS (1 to
+# 30) on the RTL of A0 and of B0, each against its own model, judged by the
+# mean figure (design plan, section 7). Seed 1 is the run of the sign-off
+# bench check.
 
+WORKLOAD_FIRST   ?= 1
 WORKLOAD_SEEDS   ?= 30
 WORKLOAD_TARGET  ?= 3.4
 WORKLOAD_JOBS    ?= 4
@@ -15,11 +17,11 @@ WORKLOAD_MODELS   = $(CHECK_CELLS) $(sort $(wildcard sim/fakeram7_*.v))
 define workload-seeds
 	@rm -rf $(WORKLOAD_OUT)/$(1) && mkdir -p $(WORKLOAD_OUT)/$(1)
 	@args="$$(python3 scripts/workload_seeds.py files $(2))"; \
-	seq 1 $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -I{} sh -c \
+	seq $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -I{} sh -c \
 	    "$(POPPY) sim --timescale 1ns/10ps -nospecify --seed 1 --threads 1 $(WORKLOAD_MODELS) $$args \
 	        --top trf_tb +test=workload +seed={} > $(WORKLOAD_OUT)/$(1)/workload_{}.log 2>&1 || true"
 	@python3 scripts/workload_seeds.py verdict --name $(1) --target $(WORKLOAD_TARGET) \
-	    $$(seq -f '$(WORKLOAD_OUT)/$(1)/workload_%g.log' 1 $(WORKLOAD_SEEDS)) | tee $(WORKLOAD_OUT)/$(1).txt
+	    $$(seq -f '$(WORKLOAD_OUT)/$(1)/workload_%g.log' $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS)) | tee $(WORKLOAD_OUT)/$(1).txt
 endef
 
 .PHONY: workload-seeds workload-seeds-a0 workload-seeds-b0
@@ -50,12 +52,12 @@ WORKLOAD_TRACE_ROOT    = perf/trf_workload_trace.sv
 workload-trace: $(CHECK_CELLS)
 	@rm -rf $(WORKLOAD_OUT)/trace && mkdir -p $(WORKLOAD_OUT)/trace
 	@args="$$(python3 scripts/workload_seeds.py files $(WORKLOAD_TRACE_DESIGN))"; \
-	seq 1 $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -I{} sh -c \
+	seq $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -I{} sh -c \
 	    "$(POPPY) sim --timescale 1ns/10ps -nospecify --seed 1 --threads 1 $(WORKLOAD_MODELS) $$args \
 	        $(WORKLOAD_TRACE_ROOT) --top trf_tb --top trf_workload_trace +test=workload +seed={} \
 	        +trace_file=$(WORKLOAD_OUT)/trace/trace_{}.txt > $(WORKLOAD_OUT)/trace/workload_{}.log 2>&1 || true"
 	@python3 scripts/workload_trace.py --table $(WORKLOAD_OUT)/trace.txt \
-	    $$(for seed in $$(seq 1 $(WORKLOAD_SEEDS)); do \
+	    $$(for seed in $$(seq $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS)); do \
 	        echo $(WORKLOAD_OUT)/trace/workload_$$seed.log:$(WORKLOAD_OUT)/trace/trace_$$seed.txt; done) \
 	    > $(WORKLOAD_OUT)/trace.log || { cat $(WORKLOAD_OUT)/trace.log; exit 2; }
 	@sed -n '1,3p' $(WORKLOAD_OUT)/trace.txt
@@ -71,11 +73,11 @@ WORKLOAD_MODEL_FILES = +incdir+rtl +incdir+tb model/trf_model.sv perf/trf_model_
 # $(1) name, $(2) defines
 define workload-model
 	@rm -rf $(WORKLOAD_OUT)/$(1) && mkdir -p $(WORKLOAD_OUT)/$(1)
-	@seq 1 $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -I{} sh -c \
+	@seq $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -I{} sh -c \
 	    "$(POPPY) sim --timescale 1ns/10ps --seed 1 --threads 1 $(2) $(WORKLOAD_MODEL_FILES) \
 	        --top trf_tb +test=workload +seed={} > $(WORKLOAD_OUT)/$(1)/workload_{}.log 2>&1 || true"
 	@status=0; python3 scripts/workload_seeds.py verdict --name $(1) --target $(WORKLOAD_TARGET) \
-	    $$(seq -f '$(WORKLOAD_OUT)/$(1)/workload_%g.log' 1 $(WORKLOAD_SEEDS)) > $(WORKLOAD_OUT)/$(1).txt || status=$$?; \
+	    $$(seq -f '$(WORKLOAD_OUT)/$(1)/workload_%g.log' $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS)) > $(WORKLOAD_OUT)/$(1).txt || status=$$?; \
 	tail -1 $(WORKLOAD_OUT)/$(1).txt; test $$status -le 1
 endef
 
@@ -115,14 +117,14 @@ endef
 # $(1) name, $(2) design file, $(3) sources
 define attempt-run
 	@args="$$(python3 scripts/workload_seeds.py files $(2) --sources $(3))"; \
-	seq 1 $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -I{} sh -c \
+	seq $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS) | xargs -P $(WORKLOAD_JOBS) -I{} sh -c \
 	    "$(POPPY) sim --timescale 1ns/10ps -nospecify --seed 1 --threads 1 $(WORKLOAD_MODELS) $$args \
 	        --top trf_tb +test=workload +seed={} > $(ATTEMPT_OUT)/$(1)_workload_{}.log 2>&1 || true"; \
 	python3 scripts/workload_seeds.py plusargs $(2) | cat -n | xargs -P $(WORKLOAD_JOBS) -L 1 sh -c \
 	    "$(POPPY) sim --timescale 1ns/10ps -nospecify --seed 1 --threads 1 $(WORKLOAD_MODELS) $$args \
 	        --top trf_tb \$$1 \$$2 \$$3 > $(ATTEMPT_OUT)/$(1)_bench_\$$0.log 2>&1 || true"
 	@python3 scripts/workload_seeds.py verdict --name $(ATTEMPT)_$(1) --target $(WORKLOAD_TARGET) \
-	    $$(seq -f '$(ATTEMPT_OUT)/$(1)_workload_%g.log' 1 $(WORKLOAD_SEEDS)) > $(ATTEMPT_OUT)/$(1).txt || true
+	    $$(seq -f '$(ATTEMPT_OUT)/$(1)_workload_%g.log' $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS)) > $(ATTEMPT_OUT)/$(1).txt || true
 	@tail -1 $(ATTEMPT_OUT)/$(1).txt
 	@python3 scripts/workload_seeds.py plusargs $(2) | cat -n | while read number words; do \
 	    log=$(ATTEMPT_OUT)/$(1)_bench_$$number.log; \
