@@ -31,9 +31,17 @@ if {![file exists $::env(RESULTS_DIR)/$stage.odb]} {
 }
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $stage.sdc
-set_propagated_clock [all_clocks]
 
-if {[info exists ::env(TRF_SPEF)] && $::env(TRF_SPEF) ne ""} {
+# Before the tree the clocks stay ideal, and the skew reads zero.
+set estimated 0
+if {[trf_setting TRF_SPEF ""] ne "placement"} {
+    set_propagated_clock [all_clocks]
+}
+if {[trf_setting TRF_SPEF ""] eq "placement"} {
+    estimate_parasitics -placement
+    set parasitics "placement estimates"
+    set estimated 1
+} elseif {[info exists ::env(TRF_SPEF)] && $::env(TRF_SPEF) ne ""} {
     if {![file exists $::env(TRF_SPEF)]} {
         trf_cannot_run "no parasitics $::env(TRF_SPEF)"
     }
@@ -53,14 +61,17 @@ if {[info exists ::env(TRF_SPEF)] && $::env(TRF_SPEF) ne ""} {
 
 # A parasitics file of another layout leaves most drivers bare, and its
 # slack would read optimistic.
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
-    trf_cannot_run "unread parasitics annotation report"
-}
 set block [ord::get_db_block]
-set nets  [llength [$block getNets]]
-if {$bare > 0.01 * $nets} {
-    trf_cannot_run "$bare of $nets nets without parasitics"
+set bare  0
+if {!$estimated} {
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+        trf_cannot_run "unread parasitics annotation report"
+    }
+    set nets [llength [$block getNets]]
+    if {$bare > 0.01 * $nets} {
+        trf_cannot_run "$bare of $nets nets without parasitics"
+    }
 }
 
 puts "report_b0_room: $stage with $parasitics at the slow corner"
