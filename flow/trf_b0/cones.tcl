@@ -580,11 +580,17 @@ proc cones::patch_cells {database new added points} {
             }
         }
     }
+    # A net driven by a register, a macro or a port keeps its function
+    # whatever the patch changes around it, so it stays usable even where a
+    # gate in the patch's fanout also reads it.
     variable alternatives [dict create]
     set kept [dict create]
     set same [dict create]
+    upvar #0 ::${database}::master database_master
     foreach net [lsort [array names database_driver]] {
-        if {![dict exists $moved $net]} {
+        lassign $database_driver($net) inst pin
+        set leaf [expr {$inst eq "port" || [function $database_master($inst) $pin] eq ""}]
+        if {$leaf || ![dict exists $moved $net]} {
             dict lappend same [signature $database $net] $net
         }
     }
