@@ -263,3 +263,104 @@ workload at seeds 1 to 30. Each finding below gives its failing case.
        (edited in section 4.7). The tile model takes every grant as a free
        choice.
      - Murphi tile model; B0 bank model (both wait bounds)
+
+3 Workload changes
+==================
+
+Two changes of A0 aimed at the workload target were reviewed, each by a
+reviewer who saw only the requirements, the plan and the interface
+definition with that change written in, and who worked cases through them
+by hand. The first, a load skid of three beats (design plan, section 7.1),
+was taken into A0. The second, the write granted to LOAD before RESULT, was
+not taken, because the bench's case for finding R1 no longer arises under
+it (run bench 02). The tables give the findings with their fixes.
+
+3.1 Load skid of three beats
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - The plan still froze A0 at commit 4666eff and built B0 on the
+       layout of runs trf 18 and 19, which has two load beats. After
+       ``rst_n``, with ``ld_valid`` held high and no op, the interface
+       definition takes beats at R+72, R+73 and R+74 and lowers
+       ``ld_ready`` at R+75, while that layout lowers it at R+74. B0's
+       chain lengths, move budget and loop room came from the old top.
+     - major
+     - A0's RTL freeze moves to commit 8d61217 with the workload verdict
+       as its reason (design plan, section 1). A0's top is rebuilt by the
+       flow and signed off, and B0 is made again by its ECO on the new
+       layout, with its figures measured again (section 8).
+     - sign-off of A0 and B0 with ``--record``; ``make signoff`` from a
+       clean checkout; ``make workload-seeds``
+   * - W2
+     - The third entry's cells were not counted against the top's size,
+       and its clock gate is copied beside each group of its registers,
+       not placed once.
+     - minor
+     - Synthesis gives 42,949 cells (1,114 more), within sign-off's bar
+       of 51,000, and the layout holds 53 copies of the new gate
+       (design plan, section 7.1).
+     - sign-off ``size`` check; top floorplan check
+   * - W3
+     - The queue depth was still argued from single two-beat runs at
+       seed 1, while the target is judged on the mean over seeds 1 to 30.
+     - minor
+     - With three load beats the means over seeds 1 to 30 are 3.018,
+       3.439 and 3.466 at depths 1, 2 and 3, and the depth stays two for
+       its cost (design plan, section 7).
+     - ``make workload-seeds`` with ``TRF_WQ_DEPTH`` 1 and 3 (run bench
+       02)
+   * - W4
+     - ``ld_ready`` was given as high "when" the skid has room, and
+       section 6.1 let the readies "rise" from R+72, so a design that
+       first raised ``ld_ready`` at R+73 met both sentences.
+     - minor
+     - Section 4.4 says "exactly when", and section 6.1 says that the
+       readies follow sections 4.1 and 4.4 from R+72.
+     - bench comparison with the model at every port in every cycle,
+       ``test=resets``
+
+3.2 Write granted to LOAD before RESULT
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - L1
+     - As in W1, the plan named no revision or layout that carries the
+       change.
+     - major
+     - None needed, since the change was not taken. Had it been, A0's
+       freeze would have moved as for W1.
+     - none
+   * - L2
+     - Tiles 0 and 1 of 16 rows with stride 8 and bases 0 and 128 put
+       every row on bank 0. With LOAD ops on tile 1 requesting bank 0 in
+       every cycle, RESULT row 0 of tile 0 is never granted while they
+       last, and a STORE op that follows it row by row is never
+       requested, so B0's store priority never acts for it.
+     - major
+     - The change was not taken. The same unbounded wait holds in A0 for
+       a LOAD row behind RESULT rows, and the interface definition
+       (section 4.6) bounds neither write stream.
+     - none
+   * - L3
+     - Section 7 still gave the RESULT-first figures beside the new ones.
+     - minor
+     - None needed, since the change was not taken.
+     - none

@@ -16,13 +16,16 @@ block has two levels. The bank partition ``trf_bank`` is hardened once and
 placed eight times as ``u_bank_0`` to ``u_bank_7``, where ``u_bank_b``
 holds bank b. The top level ``trf`` holds the control and steering logic.
 
-The RTL of revision A0 is frozen at commit 4666eff. The last changes
-before the freeze each had a reason from a report or a failing check. The
-clock-gate enables of the read FIFO, port and skid registers no longer
-take a stream port (the top's first clock tree, run trf 08), and the AXI
-responses are gated by their valids (the four-state reset check). Any
-later change of the RTL needs a reason from a report, a review or a
-failing test, and is made as an ECO.
+The RTL of revision A0 is frozen at commit 8d61217. It was first frozen
+at commit 4666eff, after changes that each had a reason from a report or a
+failing check. The clock-gate enables of the read FIFO, port and skid
+registers no longer take a stream port (the top's first clock tree, run
+trf 08), and the AXI responses are gated by their valids (the four-state
+reset check). The freeze moved once, for the load skid of three beats
+(section 7.1), because the workload's mean over seeds 1 to 30 was 3.388
+rows a cycle against the required 3.4 on the first frozen RTL. Release
+1.0 was built from the first freeze. Any later change of the RTL needs a
+reason from a report, a review or a failing test, and is made as an ECO.
 
 2 Microarchitecture
 ===================

@@ -430,25 +430,77 @@ The seed draws the load source's pauses, the store sink's readiness and the
 beat data, and leaves the op program alone. ``make workload-seeds`` runs
 the workload at seeds 1 to 30 on the RTL of A0 and of B0, each against its
 own model, in the event-driven simulator, and judges the mean figure
-against 3.4 (design plan, section 7). Every run passed its bench. Seed 1,
-the sign-off bench's run, is also the seed on which the design was
-measured while the row-by-row order change was made; seeds 2 to 30 were
-first run after A0's RTL was frozen.
+against 3.4 (design plan, section 7). Every run passed its bench. Seed 1 is
+the sign-off bench's run. The load skid of three beats was chosen on seeds
+1 to 30 (section 4.7), and seeds 31 to 60 were run once afterwards, with
+``WORKLOAD_FIRST=31 WORKLOAD_SEEDS=60``.
 
-========  ======  =======  =====  ====================
-Revision  Lowest  Highest  Mean   Seeds at 3.4 or more
-========  ======  =======  =====  ====================
-A0        3.318   3.428    3.388  11 of 30
-B0        3.318   3.428    3.388  11 of 30
-========  ======  =======  =====  ====================
+===================  ========  ======  =======  =====  ====================
+Design               Seeds     Lowest  Highest  Mean   Seeds at 3.4 or more
+===================  ========  ======  =======  =====  ====================
+A0, two load beats   1 to 30   3.318   3.428    3.388  11 of 30
+A0                   1 to 30   3.381   3.467    3.439  29 of 30
+B0                   1 to 30   3.381   3.472    3.439  29 of 30
+A0                   31 to 60  3.407   3.466    3.436  30 of 30
+B0                   31 to 60  3.402   3.466    3.437  30 of 30
+===================  ========  ======  =======  =====  ====================
 
-The check fails on both: the mean misses 3.4 by 0.012. B0 differs from A0
-by 0.001 at three seeds (10, 15 and 17). Where the low seeds lose their
-cycles has not been traced: the design review, finding B4, located where
-the STORE count reaches 4, which is not the loss itself, and the seeds
-differ only in the source's pauses, the sink's readiness and the data.
-The check was seen to pass at a target of 3.3 and to stop with "cannot
-run" when the simulator gave no figure.
+The first row is the design as first frozen, with skids of two beats. The
+check was seen to pass at a target of 3.3 and to stop with "cannot run"
+when the simulator gave no figure.
+
+4.7 Lost cycles and bound
+-------------------------
+
+``make workload-trace`` runs the workload at seeds 1 to 30 with a second
+root beside the bench, ``perf/trf_workload_trace.sv``, which reads the
+design's generators, op queues, arbiter and ports by hierarchical names and
+writes the cause of each stream's cycle. ``scripts/workload_trace.py``
+counts the cycles of the bench's window by cause, the first that holds of:
+issued, op starting in an idle generator, op waiting on an earlier op, no
+op in the queue, no beat or credit, row waiting on another stream's row,
+bank full, bank given to the other stream of its kind. It refuses a run
+whose causes do not add up to the window or whose moves differ from the
+bench's count, and was seen to refuse each of three damaged traces.
+
+The table gives LOAD's share of the window by cause, for the five lowest
+and five highest seeds and all 30, on the design with two load beats and
+on the released one with three (run bench 02 gives every stream).
+
+======================  ==================  ==================
+LOAD                    Two beats           Three beats
+                        low / high / all    all
+======================  ==================  ==================
+moved                   88.4 / 90.6 / 89.8  91.2
+no beat (source pause)  6.0 / 4.2 / 5.0     2.8
+bank to RESULT          5.3 / 4.7 / 4.8     5.4
+bank full               0.3 / 0.5 / 0.4     0.7
+======================  ==================  ==================
+
+LOAD and OPERAND move 144 of the 544 rows of a block column, and LOAD
+sets the window's length. The other streams' idle cycles (STORE without an
+op in 10.4% of the window, RESULT without an engine result in 18.1%) come
+from their smaller share of the rows. Of all lost stream cycles, 60.9% are
+on the design's side, but only LOAD's 5.2% lies on the stream that sets
+the figure. The seeds differ in the load source's pauses, not in the
+design's losses.
+
+``make workload-bound`` runs the bench with the reference model behind the
+design's ports (``perf/trf_model_top.sv``) in its ``TRF_MODEL_FREE_BANKS``
+mode, which grants every requested bank row in that cycle. The bench's
+sources, sinks and op program follow its handshakes as they follow the
+design's. The bound's mean is 3.556 over seeds 1 to 30 (3.507 to 3.593),
+0.168 above the design with two load beats. Without the define the model
+behind the ports gives the design's figure on all 30 seeds (``make
+workload-model-same``), and with it that comparison fails.
+
+Each attempt on the figure is a patch in ``perf/`` that ``make
+workload-attempt ATTEMPT=NAME`` applies to copies of A0 and B0 and measures
+with every run of each bench. ``ld_first``, the write granted to LOAD
+before RESULT, gave 3.516 and 3.509, and failed the bench's review case R1,
+which is built on RESULT winning the write. ``ld_skid``, three load beats,
+gave 3.439 on both with every bench run passing, and was taken into A0
+(design plan, section 7.1).
 
 5 Results
 =========
