@@ -514,44 +514,46 @@ Every run passed, and each took under 0.5 s.
 ==================  ======================================================
 Run                 Result
 ==================  ======================================================
-test=workload       pass, 2,123 cycles
-test=streams        pass, 5,255 cycles
-test=tiles          pass, 2,831 cycles
-test=order          pass, 3,163 cycles
-test=ecc            pass, 45,809 cycles
-test=resets         pass, 9,341 cycles
+test=workload       pass, 2,111 cycles
+test=streams        pass, 5,223 cycles
+test=tiles          pass, 2,835 cycles
+test=order          pass, 3,040 cycles
+test=ecc            pass, 45,797 cycles
+test=resets         pass, 9,325 cycles
 test=registers      pass, 12,089 cycles
-test=review         pass, 1,796 cycles
+test=review         pass, 1,805 cycles
 test=handshake      pass, 27,533 cycles
-test=random seed 1  pass, 4,911 cycles
-test=random seed 7  pass, 4,533 cycles
+test=random seed 1  pass, 4,935 cycles
+test=random seed 7  pass, 5,033 cycles
 ==================  ======================================================
 
-The event-driven simulator of ``tools/README.rst`` ran test=review and
-test=order. Both passed, with the same issue cycles for every case of
-section 3.1. The other runs were not repeated in it for this revision.
+The event-driven simulator of ``tools/README.rst`` ran every run of the
+bench on A0 and on B0 with three load beats (``make workload-attempt``,
+run bench 02), and all passed. Its issue cycles for the cases of section
+3.1 were not compared with the lines below for this revision.
 
 The cases of section 3.1 met their target cycles. The lines below are
 printed by test=review and test=order.
 
 ::
 
-   review R1 same row: gate 1641, RESULT 1642, LOAD 1643, STORE 1643
-   review R1 refill: gate 1698, rows 3, 11 and 19 1699 1700 1702, read 1700
-   review R3 full bank: RESULT 1764 1765, OPERAND 1765, STORE requested 1766 issued 1767, LOAD 1767
-   order LOAD behind reconfigured STORE: STORE done 1026, LOAD done 1043
-   order same cycle: OPERAND 1388, LOAD 1388
-   order held chase: first take 1558, RESULT 1560
-   order queued chase: first take 1631, RESULT 1634
+   review R1 same row: gate 1650, RESULT 1651, LOAD 1652, STORE 1652
+   review R1 refill: gate 1707, rows 3, 11 and 19 1708 1709 1711, read 1709
+   review R3 full bank: RESULT 1773 1774, OPERAND 1774, STORE requested 1775 issued 1776, LOAD 1776
+   order LOAD behind reconfigured STORE: STORE done 989, LOAD done 1006
+   order same cycle: OPERAND 1354, LOAD 1354
+   order held chase: first take 1524, RESULT 1526
+   order queued chase: first take 1597, RESULT 1600
 
-The workload figure at WQ_DEPTH 2 is given below. Builds with
-``-DTRF_WQ_DEPTH=1`` and ``3`` gave 2.861 and 3.398 (run bench 01), so
-only depth two meets the requirement, and depth one misses its 3.2.
+The workload figure at WQ_DEPTH 2 is given below. With three load beats,
+builds with ``-DTRF_WQ_DEPTH=1`` and ``3`` gave 3.013 and 3.444 at this
+seed, and 3.018 and 3.466 in the mean over seeds 1 to 30 (run bench 02),
+so depth one misses its 3.2.
 
 =========  ======  ===========  ================================
 WQ_DEPTH   Figure  Requirement  Rows in window (ld, st, opnd, res)
 =========  ======  ===========  ================================
-2          3.403   3.4          1186, 1061, 1190, 1045
+2          3.430   3.4          1187, 1057, 1190, 1046
 =========  ======  ===========  ================================
 
 Each check of section 2 was seen to fail once on a bad input. A scratch
@@ -609,7 +611,19 @@ of reset                                     ``rd_valid``, which is reset
 partition's reset                            zeros again after the reset
 occupancy shadow of bank 7 reset to two      the 72 cycles of initialization
                                              drain it before a port opens
+``change`` of tile 8 left out of the STORE   the STORE op also stays stale,
+stream's current op (``~change`` stuck at    and a writer that follows a
+1 in ``current_valid``)                      stale op waits for its whole
+                                             op, which covers the row chase
+                                             that the kept current flag adds
 ===========================================  ================================
+
+The last survivor was drawn on the RTL with three load beats (sign-off
+runs of run trf 21), whose draw differs from the earlier one because the
+sources changed. Both flags of the STORE op clear at the same completion,
+and a writer that chases a completed op finds every row issued, so no
+port shows the mutant. This rests on reasoning, not on a proof, and no
+test was added for it, since the bench is locked.
 
 A third survivor, drawn by the B0 mutant check, inverted bit 3 of one
 term of ``pick_seq`` in ``trf_interlock.v`` (line 200), in the STORE

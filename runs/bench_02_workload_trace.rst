@@ -167,6 +167,22 @@ arbiter loop through grant     +146.3 ps     +120.3 ps
 any path between loop regs.    +136.0 ps     +120.3 ps
 =============================  ============  ==============
 
+The paths that the change touches were timed on the same placements, with
+a scratch script in the flow's settings (worst setup slack at SS).
+
+=============================  ============  ==============
+Endpoints in the load port     release 1.0   ld_skid
+=============================  ============  ==============
+skid entries                   +111.2 ps     +156.3 ps
+write bus register             +109.6 ps     +122.7 ps
+slot pointers and occupancy    +58.4 ps      +62.1 ps
+skid clock gate enables        +597.9 ps     +624.1 ps
+``ld_ready`` output            +51.3 ps      +35.0 ps
+=============================  ============  ==============
+
+``ld_ready`` now decodes an occupancy of three rather than taking one bit
+of it, and keeps 35.0 ps of its budget at placement.
+
 No logic of the loop changed. The worst loop path of ``ld_skid`` runs from
 RESULT's chase flag through LOAD's write grant into LOAD's pool row, the
 write side of the arbiter that B0 leaves alone, and it keeps the 120 ps
