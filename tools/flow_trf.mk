@@ -5,7 +5,9 @@
 # each keeps a sum of its inputs, which is rewritten only when it differs.
 
 FLOW_HOME   ?= /opt/orfs/flow
-TRF_THREADS ?= 4
+# The layout repeats exactly only at one thread count. The signed-off top
+# (run trf 21) was built at 8.
+TRF_THREADS ?= 8
 TRF_ROUTE_THREADS ?= 8
 TRF_BUILD   ?= build/trf
 
