@@ -17,13 +17,15 @@ views described here. Its ports, registers and cycle behaviour are those
 of the interface definition, and its floorplan and clocking are those of
 the design plan.
 
-Revision A0 is the block as frozen. Its final layout is that of run
-trf 18, which ``make signoff`` rebuilt from a clean checkout as run trf 19
-with an identical ``6_final.def`` (same MD5 sum), and signed off in full
-(section 11). The views of section 2 were written from run trf 18's build,
-and the sign-off and check figures come from run trf 19. Revision B0
-changes the bank arbitration for the store stream (section 10) and nothing
-that the core wires to.
+Revision A0 is the block as frozen at commit 8d61217, with the load skid
+of three beats (design plan, section 7.1). Its final layout is that of
+run trf 21, which was signed off in full with its figures recorded
+(section 11). The views of section 2 were written from run trf 21's build,
+and the sign-off and check figures come from run trf 21. Release 1.0 (run
+trf 20, commit b5845c3) held the first frozen A0, with a load skid of two
+beats, and its figures are in that run's record. Revision B0 changes the
+bank arbitration for the store stream (section 10) and nothing that the
+core wires to.
 
 2 Views
 =======
@@ -35,20 +37,20 @@ The views of a revision are built by ``make handoff`` from its routed top
 into ``build/handoff/REVISION``. ``HANDOFF_REVISION`` names the revision
 (A0 by default) and ``HANDOFF_LAYOUT`` the folder of its routed top
 (``build/trf`` by default). A0's views were built with ``make handoff
-HANDOFF_REVISION=A0`` from the final layout of run trf 18. Their files and
+HANDOFF_REVISION=A0`` from the final layout of run trf 21. Their files and
 sizes, as listed in ``summary.txt``, are given below.
 
 ==================  ========  ==================================================
 File                Size      Content
 ==================  ========  ==================================================
-``trf.gds``         214.6 MB  layout with the partitions' own merged in, the
+``trf.gds``         216.1 MB  layout with the partitions' own merged in, the
                               SRAMs as empty stubs
 ``trf.lef``         477.0 kB  abstract: pins, supply wires, M1 to M6 blocked,
                               M7 blocked but for the reserved tracks
-``trf.v``           9.7 MB    gate netlist, partitions as black boxes
+``trf.v``           9.9 MB    gate netlist, partitions as black boxes
 ``trf_bank.v``      1.8 MB    gate netlist of the signed-off partition
 ``trf_SS.lib``      6.0 MB    timing model at SS, and likewise at TT and FF
-``trf_SS.spef``     288.6 MB  extracted wires of the top, and likewise at TT
+``trf_SS.spef``     288.2 MB  extracted wires of the top, and likewise at TT
                               and FF
 ``trf_func.sdc``    1.0 MB    constraints of the functional mode
 ``trf_shift.sdc``   1.0 MB    constraints of the scan shift mode
@@ -136,9 +138,10 @@ each tap line its registers up with the mean arrival of the top's ``clk``
 registers, and the partitions' taps are lined up through the clock
 insertion of their views (top-level flow, section 8.1).
 
-The project's clock slew check found at most 74.5 ps at SS, 68.4 ps at TT
-and 66.2 ps at FF on any clock-tree pin of the top, against the 85 ps
-limit (run trf 19), with the worst pin on a repeater of a channel run.
+The project's clock slew check found at most 76.1 ps at SS, 63.5 ps at TT
+and 59.3 ps at FF on any clock-tree pin of the top, against the 85 ps
+limit (run trf 21), with the worst pin on a leaf buffer of the spine's
+first band.
 
 3.3 Insertion
 -------------
@@ -149,20 +152,20 @@ register clock pin, the partitions' internal insertion included. The mean
 arrival at the top's own registers is the arrival from which the port
 budgets count, and is taken with no driver on the clock port. The
 insertion at input slews of 0, 25 and 50 ps and the mean arrival in the A0
-views (run trf 18's layout) are given below, in ps.
+views (run trf 21's layout) are given below, in ps.
 
 ======  ======  ================  ================  ================  ============
 Corner  Clock   Insertion, 0 ps   Insertion, 25 ps  Insertion, 50 ps  Mean arrival
 ======  ======  ================  ================  ================  ============
-SS      clk     429.9 to 507.0    439.1 to 516.2    447.4 to 524.5    475.3
-SS      aclk    466.3 to 490.2    475.4 to 499.4    483.7 to 507.7    478.8
-TT      clk     309.9 to 371.5    318.3 to 379.8    324.9 to 386.3    343.2
-TT      aclk    334.2 to 351.7    342.6 to 360.0    349.2 to 366.6    343.1
-FF      clk     241.4 to 293.5    248.4 to 300.5    252.9 to 305.0    268.0
-FF      aclk    258.1 to 271.4    265.1 to 278.4    269.7 to 282.9    265.0
+SS      clk     425.8 to 506.5    434.9 to 515.7    443.3 to 524.0    463.6
+SS      aclk    453.2 to 474.6    462.4 to 483.8    470.7 to 492.1    464.0
+TT      clk     306.9 to 367.0    315.2 to 375.3    321.8 to 381.8    333.7
+TT      aclk    330.1 to 347.4    338.5 to 355.8    345.1 to 362.4    338.1
+FF      clk     238.8 to 288.8    245.8 to 295.8    250.3 to 300.3    259.8
+FF      aclk    259.7 to 273.3    266.7 to 280.2    271.3 to 284.8    265.9
 ======  ======  ================  ================  ================  ============
 
-The mean arrivals of ``aclk`` stand within 3.5 ps of those of ``clk`` at
+The mean arrivals of ``aclk`` stand within 6.1 ps of those of ``clk`` at
 every corner.
 
 3.4 Clock arrival in the core
@@ -174,7 +177,7 @@ tree must therefore reach the block's ``clk`` and ``aclk`` ports earlier
 than those registers by the block's insertion, at every corner, which a
 tree builder does when it balances the block's clock pins with the clock
 tree path arcs of the models. The mean arrival of ``clk`` falls from
-475.3 ps at SS to 268.0 ps at FF, so a balance made with fixed delay at
+463.6 ps at SS to 259.8 ps at FF, so a balance made with fixed delay at
 one corner leaves the difference as skew at the others.
 
 4 Port budgets
@@ -184,8 +187,8 @@ Each budget is the time outside the block, counted from the clock arrival
 at a reference register of the block. The reference is the top's own
 register nearest the mean arrival of its clock (section 3.3), and the
 written constraints name it. In the A0 views it is
-``u_opnd_return.g_entry[3].entry_word[28]$_DFF_P_`` for ``clk`` and
-``u_axi.write_failed$_SDFF_PP0_`` for ``aclk``, in both modes. For an input
+``u_opnd_return.g_entry[1].entry_word[366]$_DFF_P_`` for ``clk`` and
+``u_axi.read_addr[0]$_DFFE_PP_`` for ``aclk``, in both modes. For an input
 the budget is the latest arrival at the port after that clock edge, and
 for an output the time that the core's path from the port to its register
 may take, its setup included. The minimum delay is 0 ps on every port. An
@@ -211,25 +214,25 @@ Ports                                             Clock   Budget (ps)
 In the shift mode every port has 2,000 ps outside the block. The block was
 timed with each input driven by ``BUFx4_ASAP7_75t_R`` and each output
 loaded with 5 fF, so the core's drivers must be no weaker and its loads
-no heavier. Within these budgets, sign-off of run trf 19 left +16.4 ps
-of setup at SS on the block's worst path, from ``st_ready`` into
-``u_control.u_status.busy``, and +83.9 ps on its worst output
-(``st_data[377]``).
+no heavier. Within these budgets, sign-off of run trf 21 left +6.3 ps of
+setup at SS on the block's worst path, from ``st_ready`` into the store
+port register ``u_st_return.head_word[498]``, and +79.8 ps on its worst
+output (``st_data[177]``).
 
 The design plan holds the registers on port paths within 50 ps of their
 clock's mean arrival. The figures of sign-off and of the flat timing
-check of run trf 19 are given below.
+check of run trf 21 are given below.
 
 =======================  ==================================================
-Measure                  Result (run trf 19)
+Measure                  Result (run trf 21)
 =======================  ==================================================
-sign-off, ``clk``        3,544 port registers within 27.2 ps of the top's
-                         mean at SS, 26.9 ps at TT, 28.0 ps at FF
-sign-off, ``aclk``       90 port registers within 2.0 ps of the mean at
+sign-off, ``clk``        4,058 port registers within 30.6 ps of the top's
+                         mean at SS, 29.3 ps at TT, 25.5 ps at FF
+sign-off, ``aclk``       90 port registers within 1.0 ps of the mean at
                          every corner
-flat timing, ``clk``     port registers within 32.3 ps of the mean of all
-                         registers at SS and 29.1 ps at FF, and each
-                         partition's registers -15.8 to +0.7 ps from the
+flat timing, ``clk``     port registers within 27.9 ps of the mean of all
+                         registers at SS and 21.5 ps at FF, and each
+                         partition's registers -5.2 to +16.7 ps from the
                          port registers' mean at SS
 =======================  ==================================================
 
@@ -241,7 +244,7 @@ flat timing, ``clk``     port registers within 32.3 ps of the mean of all
 
 Every signal pin lies on the edge that the interface definition gives its
 interface. The pins of each edge are counted below from the pin order,
-which the final layout of run trf 19 follows.
+which the final layout of run trf 21 follows.
 
 =====  ==============================================  ======  ===========
 Edge   Ports                                           Pins    Layers
@@ -256,7 +259,7 @@ south  ``clk``, ``aclk``, ``rst_n``, ``aresetn``,      167     M5
 =====  ==============================================  ======  ===========
 
 A pin is 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6 and 0.024 x
-0.084 um on M5, at the die edge (run trf 19). The north and south pins
+0.084 um on M5, at the die edge (run trf 21). The north and south pins
 lie between x = 161.772 um and x = 326.700 um, level with the spine. The
 west and east pins spread over the whole edge in five slices, one for
 each passage between the partitions, with the handshake and poison pins
@@ -287,7 +290,7 @@ Since run trf 15 the top-level flow places every pin from this file once
 the partitions are placed (top-level flow, section 2.3), so every layout
 of the top follows it. ``make pin-order-check LAYOUT=FILE.def`` compares a
 layout's pins with the file and fails on any pin whose direction, edge,
-layer or order differs. The final layout of run trf 19 passes with all
+layer or order differs. The final layout of run trf 21 passes with all
 2,398 pins in place and no offset moved, and ``make handoff`` copies the
 file into the views only after the layout has passed that check. ``make
 pin-order-case`` swaps ``ld_valid`` and ``st_valid`` in a copy of the pins
@@ -299,8 +302,8 @@ and passes only when the check refuses it.
 The block uses M1 to M7 and has no shape above M7. M7 runs north and south
 on tracks at x = 0.016 + 0.064 n um, and every third track from the first
 (x = 0.016 + 0.192 k um, k = 0 to 2,544) is left to the core's own buses
-over the whole die height, 2,545 tracks in all. The block's 44,397 M7
-wires in the final layout of run trf 19 are all of minimum width and lie
+over the whole die height, 2,545 tracks in all. The block's 43,686 M7
+wires in the final layout of run trf 21 are all of minimum width and lie
 on the other tracks. The floorplan check's layer and M7 rules pass on that
 layout (top-level flow, section 9), and sign-off found no net above M7.
 
@@ -328,17 +331,18 @@ VSS     91     x = 1.104 + 5.376 k um, k = 0 to 90
 The block's static IR-drop limit is 2% of each rail, shared as 1.0% in
 the partitions and 1.0% in the top, counted at SS with ideal supplies on
 the M7 pins (design plan, section 6). The drop in the core's grid up to
-the pins is outside that limit. The figures of run trf 19's sign-off are
+the pins is outside that limit. The figures of run trf 21's sign-off are
 given below.
 
 =============================  ============================================
-Figure                         Value (run trf 19)
+Figure                         Value (run trf 21)
 =============================  ============================================
-drop in the top                0.43% on VDD (2.73 mV, at ``u_bank_0``),
-                               0.45% on VSS (2.86 mV, at ``u_bank_4``)
-drop in the partition          0.55% on VDD, 0.52% on VSS
-power of the workload at SS    219.5 mW, of it 164.7 mW in the partitions
-                               (20.59 mW each)
+drop in the top                0.44% on VDD (2.75 mV), 0.48% on VSS
+                               (3.04 mV), both at a clock buffer of the
+                               spine's first band
+drop in the partition          0.55% on VDD, 0.52% on VSS (run bank 09)
+power of the workload at SS    218.4 mW, of it 164.8 mW in the partitions
+                               (20.60 mW each)
 =============================  ============================================
 
 8 Resets and start-up
@@ -353,7 +357,8 @@ section 6).
 Reset          Held low at least    Ports
 =============  ===================  ===============================================
 ``rst_n``      4 ``clk`` cycles     ``tile_ready``, ``ld_ready`` and ``res_ready``
-                                    low until cycle R+72, and may rise from it
+                                    low until cycle R+72, and from it as the
+                                    interface definition's section 4 gives
 ``aresetn``    2 ``aclk`` cycles    AWREADY, WREADY, ARREADY, BVALID and RVALID
                                     low while it is low and for the first
                                     ``aclk`` cycle after it
@@ -377,12 +382,12 @@ shift mode ``scan_en`` is high and both clocks run at 100 MHz, and in the
 functional mode ``scan_en`` must be low. ICG clock gates take ``scan_en``
 as their test enable, and the SRAMs are not scanned.
 
-The scan shift check passed on the final layout of run trf 19 with 40,729
-flops in 81 chains and a longest chain of 899 (project checks,
-section 2.3). The floorplan check counts 14,537 flops in the top's chains
-64 to 80, of 103 to 899 each, and its chain rule passes on that layout.
-``scan_en`` reaches some 14,000 scan enables, so its setup arc to ``clk``
-(1,330.0 ps at SS with both slews at 0 ps in the A0 views) is met only at
+The scan shift check passed on the final layout of run trf 21 with 41,244
+flops in 81 chains and a longest chain of 931 (project checks,
+section 2.3). The floorplan check counts 15,052 flops in the top's chains
+64 to 80, of 103 to 931 each, and its chain rule passes on that layout.
+``scan_en`` reaches some 15,000 scan enables, so its setup arc to ``clk``
+(1,843.4 ps at SS with both slews at 0 ps in the A0 views) is met only at
 the shift period.
 
 10 Revisions A0 and B0
@@ -398,65 +403,61 @@ at most three cycles after its first request in B0, against one cycle in
 A0, and a store bank row at most five cycles after its first request.
 Rows still leave each stream in order.
 
-B0 was made by a scripted ECO on A0's final routed top (run trf B0 01,
-design plan, section 8): 65 cells added (31 in the arbiter, 31 in the
-read data of ID, 3 flops), 28 removed, none of A0's cells moved or
-resized, the partitions untouched. It keeps every port, pin, pin order
-and the outline of A0, which its sign-off holds as frozen against A0's
-final DEF, and the same constraints, so the port budgets and their
-reference registers' clock are the same. Its three new flops sit on the
-arbiter's clock leaf and in the top's scan chain 75, which holds 902
+B0 was made by a scripted ECO on A0's final routed top (run trf B0 03,
+design plan, section 8): 81 cells added, 30 removed, none of A0's cells
+moved and one resized, the partitions untouched. It keeps every port, pin,
+pin order and the outline of A0, which its sign-off holds as frozen
+against A0's final DEF, and the same constraints, so the port budgets and
+their reference registers' clock are the same. Its three new flops sit on
+the arbiter's clock leaf and in the top's scan chain 74, which holds 934
 flops in B0; the chain count, scan ports and shift mode are A0's. ID reads
 0x54524602 in B0.
 
 B0's views were built by ``make handoff HANDOFF_REVISION=B0
 HANDOFF_LAYOUT=build/trf_b0`` into ``build/handoff/B0``, with the same
-files as A0's (section 2.1). Its figures differ from A0's by less than
-the rounding of most tables here.
+files as A0's (section 2.1). Its figures are given below beside A0's.
 
 =================================  ======================  ======================
-Figure                             A0 (run trf 19)         B0 (run trf B0 02)
+Figure                             A0 (run trf 21)         B0 (run trf B0 03)
 =================================  ======================  ======================
-mean register arrival of clk in    475.3, 343.2, 268.0 ps  475.4, 343.3, 268.0 ps
+mean register arrival of clk in    463.6, 333.7, 259.8 ps  463.6, 333.8, 259.8 ps
 the views, SS, TT, FF
-minimum period of clk, SS view     928.6 ps                930.6 ps
-setup WNS, func, SS                +16.4 ps                +16.3 ps
-hold WNS, func, FF                 +13.5 ps                +13.5 ps
-port register skew, sign-off       28.0 ps                 28.0 ps
-static drop, top share             0.45%                   0.45%
-power, workload at SS              219.5 mW                219.5 mW
-placed cells of the top            81,793                  81,830
-flops in the top's chains          14,537                  14,540
+minimum period of clk, SS view     965.3 ps                986.7 ps
+setup WNS, func, SS                +6.3 ps                 +4.1 ps
+hold WNS, func, FF                 +13.9 ps                +12.4 ps
+port register skew, sign-off       30.6 ps                 30.6 ps
+static drop, top share             0.48%                   0.48%
+power, workload at SS              218.4 mW                218.4 mW
+placed cells of the top            82,374                  82,425
+flops in the top's chains          15,052                  15,055
 =================================  ======================  ======================
 
-The B0 figures come from run trf B0 02, which also ran the project's own
-checks on B0's layout (scan shift, four-state reset, flat timing, clock
-slew, SLVT share, floorplan rules, pin order), all passing.
+The figures come from runs trf 21 and trf B0 03, which also ran the
+project's own checks on each layout (scan shift, four-state reset, flat
+timing, clock slew, SLVT share, floorplan rules, pin order), all passing.
 
 11 Sign-off
 ===========
 
-The release run of both revisions is run trf 20 (``make signoff`` from a
-clean checkout of commit b5845c3), which rebuilt every layout bit for bit
-and gave SIGNOFF PASS on the partition, A0 and B0 with the figures below.
-``make signoff`` of run trf 19 rebuilt both levels from a clean checkout,
-ran the sign-off command on the partition and on the top, and then ran
-the project's checks on the final layouts. All eight steps passed. The
-sign-off results of the top are given below.
+Release 1.1 holds A0 with the load skid of three beats and B0 made on it.
+Each level was signed off with its figures recorded in
+``runs/signoff.csv``: the partition again, since its bench runs the top's
+RTL (28 checks passed), A0's top in run trf 21 (29 passed) and B0's top in
+run trf B0 03 (30 passed). The sign-off results of A0's top are given
+below.
 
 =============================  ============================================
-Figure                         Value (run trf 19)
+Figure                         Value (run trf 21)
 =============================  ============================================
-verdict, top                   PASS, 28 checks passed, not applicable:
-                               lock, frozen, antenna, rebuilt, faults,
-                               record
-verdict, partition             PASS, 27 checks passed
-setup WNS, func                +16.4 ps at SS, +135.1 ps at TT,
-                               +198.9 ps at FF
-hold WNS, func                 +33.6 ps at SS, +21.3 ps at TT, +13.5 ps
+verdict, top                   PASS, 29 checks passed, not applicable:
+                               frozen, antenna, rebuilt, faults, record
+verdict, partition             PASS, 28 checks passed
+setup WNS, func                +6.3 ps at SS, +125.3 ps at TT,
+                               +190.6 ps at FF
+hold WNS, func                 +28.6 ps at SS, +22.3 ps at TT, +13.9 ps
                                at FF
-setup WNS, shift               +7,262.7 ps at SS
-clock pin slew at TT           38.3 ps (limit 60 ps)
+setup WNS, shift               +7,308.4 ps at SS
+clock pin slew at TT           38.4 ps (limit 60 ps)
 routing                        0 opens, 0 shorts, 0 router violations,
                                2.28 m of wire on M2 to M7
 DRC, LVS                       pass, with the limits of section 12
@@ -465,12 +466,12 @@ DRC, LVS                       pass, with the limits of section 12
 The project's own checks on the same layouts are given below.
 
 =============================  ============================================
-Check                          Result (run trf 19)
+Check                          Result (run trf 21)
 =============================  ============================================
 scan shift, both levels        pass (section 9)
 four-state reset, both         pass on the RTL and the synthesized netlist
 levels                         of each level
-flat timing                    pass, setup +22.77 ps at SS, hold +10.09 ps
+flat timing                    pass, setup +2.73 ps at SS, hold +10.09 ps
                                at FF (clock figures in section 4)
 clock slew                     pass, top as in section 3.2, partition
                                73.8 ps at SS
@@ -478,6 +479,10 @@ SLVT share                     3.6% of the top, 3.0% of all levels (limit
                                32%)
 floorplan rules                pass on both final layouts
 =============================  ============================================
+
+Release 1.0 (run trf 20, commit b5845c3) signed off the first frozen A0,
+with two load beats, and B0 on it, and its figures are in that run's
+record.
 
 12 Limits
 =========
@@ -490,9 +495,9 @@ FF. The IR drop counts 4 mW for each 64x256 SRAM and 0.6 mW for each
 64x21, which are estimates too. The power comes from a simulation without
 cell delays, so glitch power is left out.
 
-Sign-off of run trf 19 puts the mean arrival of the top's ``clk``
-registers at 489.8 ps at SS, 354.3 ps at TT and 277.1 ps at FF, 9.1 to
-14.5 ps later than the A0 views (section 3.3). Sign-off drives the clock
+Sign-off of run trf 21 puts the mean arrival of the top's ``clk``
+registers at 476.6 ps at SS, 344.0 ps at TT and 268.4 ps at FF, 8.6 to
+13.0 ps later than the A0 views (section 3.3). Sign-off drives the clock
 ports through the constraints' BUFx4 driver, which the views leave out so
 that the core's own driver is not counted twice, and the difference has
 not been broken down further. Any part of it that the driver does not

@@ -619,11 +619,25 @@ stream's current op (``~change`` stuck at    and a writer that follows a
 ===========================================  ================================
 
 The last survivor was drawn on the RTL with three load beats (sign-off
-runs of run trf 21), whose draw differs from the earlier one because the
-sources changed. Both flags of the STORE op clear at the same completion,
+runs of run trf 21 and trf B0 03), whose draw differs from the earlier one
+because the sources changed. Both flags of the STORE op clear at the same completion,
 and a writer that chases a completed op finds every row issued, so no
 port shows the mutant. This rests on reasoning, not on a proof, and no
 test was added for it, since the bench is locked.
+
+B0's mutant check of run trf B0 03 drew two further survivors in the same
+records, which the bench misses and which stay open until a bench of its
+own, beside the locked one, covers them. The first keeps the stale number
+of the STORE stream's tile 10 from taking the current op's number when a
+CONFIG changes the tile, so that a LOAD or RESULT accepted after the
+change waits for an older number than the live STORE's. The second
+inverts the CONFIG term of the OPERAND stream's current flag on tile 2, so
+that the flag of an uncompleted OPERAND op clears in the cycle after it
+enters. A writer on that tile then need not follow it. Each needs a case
+in which a LOAD follows a stalled read op on that tile, once with a
+CONFIG change between them and once without, with the expected issue
+cycles checked against the reference model. The check still passed, with
+15 of 20 control mutants caught (at least 14).
 
 A third survivor, drawn by the B0 mutant check, inverted bit 3 of one
 term of ``pick_seq`` in ``trf_interlock.v`` (line 200), in the STORE

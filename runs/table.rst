@@ -62,6 +62,12 @@ trf 19 clean rebuild    sign-off   +16.4     0         +13.5      192       0   
 trf B0 01 ECO           final      +19.4     --        +13.6      --        0    --
 trf B0 02 sign-off      sign-off   +16.3     0         +13.5      --        0    13,459 cells
 trf 20 release          sign-off   +16.4     0         +13.5      192       0    13,455 cells
+bench 02 load skid      placed     +19.3     --        --         --        --   --
+trf 21 load skid        grt        -32.5     -5,175    +10.6      287       --   --
+trf 21 load skid        final      +12.9     --        +14.0      287       0    --
+trf 21 load skid        sign-off   +6.3      0         +13.9      287       0    13,484 cells
+trf B0 03 ECO           final      +12.9     --        +12.3      --        0    --
+trf B0 03 sign-off      sign-off   +4.1      0         +12.4      --        0    13,489 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -82,4 +88,8 @@ checkout. Run trf B0 01 is B0's ECO on run 18's layout, with the ECO's own
 extraction, and run trf B0 02 its recorded sign-off. Run trf 20 is the
 release run, which rebuilt every layout bit for bit from a clean checkout
 and signed off all three levels (the row gives A0's top; B0's figures
-equal run trf B0 02's).
+equal run trf B0 02's). Run bench 02's row is the placed top with the load skid
+of three beats, on placement estimates. Run trf 21 is A0's top rebuilt on
+that RTL, with its global route, the flow's final extraction and its
+recorded sign-off, and run trf B0 03 is B0's ECO on it and its recorded
+sign-off.
