@@ -21,9 +21,10 @@ floorplan, pin, power grid, M7 reservation and scan scripts under
 
 The stages and their saved results are given below. Every stage writes an
 ``.odb`` and a ``.def`` to ``build/trf/results`` and reruns only when the
-content of one of its inputs has changed. Layout runs on 4 threads
-(``TRF_THREADS``) and detailed routing on 8 (``TRF_ROUTE_THREADS``), so
-that a run repeats exactly.
+content of one of its inputs has changed. Layout and detailed routing run
+on 8 threads (``TRF_THREADS``, ``TRF_ROUTE_THREADS``), so that a run
+repeats exactly. Release 1.0's top was built with ``TRF_THREADS`` at 4,
+and run trf 21's at 8.
 
 =========================  =============================================
 Stage                      Work
@@ -608,16 +609,19 @@ netlist or the scripts change.
    relies on is proved by SAT. The stage stops before any edit if A0's
    layout does not match A0's netlist (the bad case
    ``make trf-b0-eco-case``).
-3. Only the cones whose functions differ are brought in: new cells are
-   placed at the centroid of the nets they join, in sites freed by taking
-   out fill and decap within 2 um, and legalized with every A0 cell
-   locked, so that no A0 cell moves.
+3. Only the cones whose functions differ are brought in. A new cell's
+   input joins an A0 net of the same function, leaving aside the nets of
+   gates in the changed cones' fanout unless a register, a macro or a
+   port drives them. New cells are placed at the centroid of the nets
+   they join, in sites freed by taking out fill and decap within 2 um, and
+   legalized with every A0 cell locked, so that no A0 cell moves.
 4. New flops go on the clock leaf of the register next to them and into
    the scan chain beside it; the chain report is written again.
 5. The touched nets' wires are destroyed and routed incrementally, fill
    is placed again, and the layout is extracted. Repair runs only if the
    patch left setup or hold inside the routed repair stage's margins of
-   10 ps; it did not.
+   10 ps. On release 1.0's A0 it did not; on run trf 21's it resized one
+   cell.
 6. The final report, netlist and GDS merged with the partition's GDS are
    written as for A0.
 
@@ -626,3 +630,7 @@ cells left without a load removed, none of A0's moved or resized, the
 wires of 141 nets destroyed and routed again (sign-off's frozen check
 counts 240 nets whose routing changed), setup +19.4 ps at SS and hold +13.6 ps at FF on the ECO's
 own extraction, 388 s. Its sign-off and own checks are run trf B0 02.
+Run trf B0 03 made the ECO again on run trf 21's top: 77 patch cells, 2
+inverters and 3 flops, 30 cells removed, none of A0's moved (one resized
+by repair), setup +12.9 ps at SS and hold +12.3 ps at FF on its own
+extraction, 359 s, with its sign-off recorded.
