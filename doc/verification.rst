@@ -639,6 +639,22 @@ CONFIG change between them and once without, with the expected issue
 cycles checked against the reference model. The check still passed, with
 15 of 20 control mutants caught (at least 14).
 
+These cases stand in a bench of their own, since the bench is locked.
+``tb_extra/trf_tb_extra.sv`` is a copy of the bench's top that adds the
+run ``test=readers``, built with the bench's own files. On every tile it
+stalls the store sink under a 16-row STORE, changes the tile by a CONFIG
+and sends a 16-row LOAD, which must complete 17 cycles after the STORE's
+done pulse, and then stalls the operand sink under a 16-row OPERAND
+followed by a 16-row LOAD on the same entry, which must not complete while
+the OPERAND waits. ``make bench-extra`` runs it on A0 and on B0 (both
+pass), and ``make bench-extra-mutants`` on copies of A0's RTL with each of
+the three interlock mutants applied to its one instance
+(``scripts/interlock_mutants.py``): the STORE stale number of tile 10
+fails at cycle 1607 and the OPERAND current flag of tile 2 at cycle 2221,
+both on ``ld_ready`` against the model, and the STORE current flag of tile
+8 passes, as reasoned above. Both run in CI. The sign-off command's mutant
+check does not run this bench, so it still counts the two as survivors.
+
 A third survivor, drawn by the B0 mutant check, inverted bit 3 of one
 term of ``pick_seq`` in ``trf_interlock.v`` (line 200), in the STORE
 stream's stale number. That number matters only when a LOAD or RESULT
