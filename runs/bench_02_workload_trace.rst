@@ -2,9 +2,9 @@
 .. bench_02_workload_trace.rst  lost cycles of the workload, and the load skid
 .. ==========================================================================
 
-==========================================================
+===========================================================
 Run bench 02: lost cycles of the workload and the load skid
-==========================================================
+===========================================================
 
 Release 1.0 (commit b5845c3) moved 3.388 rows a cycle in the mean over
 seeds 1 to 30, against the 3.4 of the specification. This run counted
@@ -81,22 +81,44 @@ handshakes as they follow the design's. Without the define the model
 behind the ports gives the design's figure on every one of the 30 seeds
 (``make workload-model-same``), and with it that comparison fails.
 
-=======  ======  ======  ===============  ===================
-Seed     Figure  Bound   Design share of  LOAD's design-side
-                         lost cycles      loss of the window
-=======  ======  ======  ===============  ===================
-9        3.318   3.536   60.7%            5.7%
-15       3.326   3.507   61.4%            5.6%
-3        3.343   3.524   62.0%            5.6%
-30       3.348   3.575   62.8%            6.0%
-19       3.359   3.564   60.4%            5.0%
-26       3.416   3.558   60.8%            5.6%
-11       3.420   3.584   60.3%            4.9%
-25       3.420   3.568   61.2%            5.3%
-22       3.422   3.593   61.7%            5.6%
-24       3.428   3.533   59.9%            4.7%
-mean     3.388   3.556   60.9%            5.2%
-=======  ======  ======  ===============  ===================
+=====  ======  ======  ===============  ===================  ===========
+Seed   Figure  Bound   Design share of  LOAD's design-side   Three load
+                       lost cycles      loss of the window   beats
+=====  ======  ======  ===============  ===================  ===========
+1      3.403   3.548   61.1%            5.8%                 3.430
+2      3.394   3.535   61.0%            5.5%                 3.422
+3      3.343   3.524   62.0%            5.6%                 3.457
+4      3.409   3.587   60.7%            5.1%                 3.456
+5      3.409   3.549   59.1%            4.9%                 3.430
+6      3.409   3.579   59.4%            5.3%                 3.464
+7      3.367   3.542   61.6%            5.2%                 3.428
+8      3.398   3.560   60.9%            4.6%                 3.467
+9      3.318   3.536   60.7%            5.7%                 3.434
+10     3.386   3.593   60.6%            5.0%                 3.452
+11     3.420   3.584   60.3%            4.9%                 3.445
+12     3.395   3.563   61.2%            5.0%                 3.413
+13     3.412   3.528   60.5%            5.4%                 3.430
+14     3.389   3.578   61.1%            4.9%                 3.421
+15     3.326   3.507   61.4%            5.6%                 3.381
+16     3.390   3.562   62.6%            5.7%                 3.428
+17     3.410   3.568   60.4%            5.6%                 3.451
+18     3.387   3.578   60.7%            5.1%                 3.463
+19     3.359   3.564   60.4%            5.0%                 3.415
+20     3.387   3.540   62.1%            5.3%                 3.459
+21     3.384   3.560   60.9%            5.4%                 3.424
+22     3.422   3.593   61.7%            5.6%                 3.459
+23     3.392   3.569   60.7%            4.8%                 3.420
+24     3.428   3.533   59.9%            4.7%                 3.446
+25     3.420   3.568   61.2%            5.3%                 3.464
+26     3.416   3.558   60.8%            5.6%                 3.445
+27     3.389   3.552   59.0%            4.5%                 3.445
+28     3.367   3.531   60.0%            5.1%                 3.444
+29     3.371   3.518   61.0%            5.4%                 3.458
+30     3.348   3.575   62.8%            6.0%                 3.412
+=====  ======  ======  ===============  ===================  ===========
+
+The means are 3.388, 3.556, 60.9%, 5.2% and 3.439. The last column is the
+figure of the design as released in 1.1 (section 2), on the same seed.
 
 The bound's mean is 3.556 (lowest 3.507, highest 3.593), which confirms
 the rough count of 544 / (144 x 1 / 0.94) = 3.55 from the load source's

@@ -2,9 +2,9 @@
 .. trf_21_load_skid.rst    A0's top rebuilt with three load beats
 .. ==========================================================================
 
-==================================================
+======================================================
 Run trf 21: A0's top with the load skid of three beats
-==================================================
+======================================================
 
 The load skid of three beats (commit 8d61217, run bench 02) changed only
 the top's RTL, so the partition's layout and views stayed those of run
@@ -34,16 +34,16 @@ The top's cells grew by the third skid entry. Global routing ended with
 free tracks (192 on 189 edges in release 1.0), and detailed routing with no
 violation. The flow's own extraction gave these figures.
 
-=================================  ===================  ===================
+=================================  ====================  ===================
 Figure                             Release 1.0 (trf 20)  Run trf 21
-=================================  ===================  ===================
-synthesized cells, registers       41,835, 14,537       42,949, 15,052
-global route WNS, TNS              +13.7 ps, 0          -32.5 ps, -5,175 ps
-global route clock slew            96.8 ps, 2 pins      87.2 ps, 3 pins
-routed repair stage, before        +22.9 ps, +1.4 ps    -0.2 ps, +2.7 ps
-routed repair stage, after         +19.4 ps, +13.6 ps   +12.9 ps, +14.0 ps
-longest scan chain of the top      899                  931
-=================================  ===================  ===================
+=================================  ====================  ===================
+synthesized cells, registers       41,835, 14,537        42,949, 15,052
+global route WNS, TNS              +13.7 ps, 0           -32.5 ps, -5,175 ps
+global route clock slew            96.8 ps, 2 pins       87.2 ps, 3 pins
+routed repair stage, before        +22.9 ps, +1.4 ps     -0.2 ps, +2.7 ps
+routed repair stage, after         +19.4 ps, +13.6 ps    +12.9 ps, +14.0 ps
+longest scan chain of the top      899                   931
+=================================  ====================  ===================
 
 The routed repair stage (``flow/trf/eco.tcl``) added or resized 1,894
 cells. Global route's clock slew over 85 ps, on the new entry's gate among

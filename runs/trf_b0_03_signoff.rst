@@ -2,9 +2,9 @@
 .. trf_b0_03_signoff.rst  B0's ECO on the rebuilt A0 and its sign-off
 .. ==========================================================================
 
-=====================================================
+======================================================
 Run trf B0 03: B0's ECO on run trf 21 and its sign-off
-=====================================================
+======================================================
 
 B0's sources (A0's with ``eco/b0``'s patches, which apply unchanged to the
 RTL with three load beats) were synthesized with A0's script, and ``make
