@@ -778,8 +778,14 @@ survivors, in ``trf_interlock.v`` line 200, ``trf_bank.v`` line 66 and a
 constant of the occupancy reset in ``trf_arbiter.v``. The first survivor
 now fails test=order (below), and the other two are those of section 6.
 The design review's
-cover for finding B1, an assertion that priority comes only with a STORE
-request, is not in the bench, which sees only the ports.
+cover for finding B1, that priority comes only with a STORE request,
+stands beside the bench, which sees only the ports. The root
+``tb_extra/trf_b0_priority_check.sv`` reads the arbiter's count and the
+STORE bank request by hierarchical names in every cycle of every run of
+B0's bench (``make b0-priority-check``): over the 12 runs 836 cycles have
+priority, none of them without a STORE bank request. A copy of B0's RTL
+whose count rises in every cycle, requested or not, is refused (``make
+b0-priority-check-case``). Both run in CI.
 
 The runs below were made with the build line of the sign-off bench check,
 in Verilator, at WQ_DEPTH 2, before the B0 RTL existed. Built without
