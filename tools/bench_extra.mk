@@ -36,3 +36,51 @@ bench-extra-mutants: $(CHECK_CELLS)
 	@! grep -q '^BENCH PASS' $(EXTRA_OUT)/m98.log || { echo "bench_extra: m98 not caught"; exit 1; }
 	@! grep -q '^BENCH PASS' $(EXTRA_OUT)/m106.log || { echo "bench_extra: m106 not caught"; exit 1; }
 	@echo "bench_extra: m98 and m106 caught, m110 $$(grep -q '^BENCH PASS' $(EXTRA_OUT)/m110.log && echo 'not caught, as expected' || echo 'caught')"
+
+# ----------------------------------------------------------------------------
+# B0's store priority only with a STORE request
+# ----------------------------------------------------------------------------
+# Every run of B0's bench with the root tb_extra/trf_b0_priority_check.sv.
+# The bad case counts the wait in every cycle, requested or not, and must
+# be refused.
+PRIORITY_ROOT = tb_extra/trf_b0_priority_check.sv
+
+# $(1) name, $(2) sources
+define priority-runs
+	@rm -rf $(EXTRA_OUT)/$(1) && mkdir -p $(EXTRA_OUT)/$(1)
+	@args="$$(python3 scripts/workload_seeds.py files designs/trf_b0.json --sources $(2))"; \
+	python3 scripts/workload_seeds.py plusargs designs/trf_b0.json | cat -n | xargs -P $(WORKLOAD_JOBS) -L 1 sh -c \
+	    "$(POPPY) sim --timescale 1ns/10ps -nospecify --seed 1 --threads 1 $(WORKLOAD_MODELS) $$args \
+	        $(PRIORITY_ROOT) --top trf_tb --top trf_b0_priority_check \$$1 \$$2 \$$3 \
+	        > $(EXTRA_OUT)/$(1)/run_\$$0.log 2>&1 || true"
+	@held=0; bad=0; runs=0; for log in $(EXTRA_OUT)/$(1)/run_*.log; do \
+	    runs=$$((runs + 1)); \
+	    line=$$(grep '^b0_priority:' $$log); \
+	    if [ -z "$$line" ] || ! grep -q '^BENCH PASS' $$log; then bad=$$((bad + 1)); fi; \
+	    held=$$((held + $$(echo "$$line" | awk '{print $$2 + 0}'))); \
+	    bad=$$((bad + $$(echo "$$line" | awk '{print $$8 + 0}'))); \
+	done; \
+	echo "b0_priority $(1): $$runs runs, $$held cycles with priority, $$bad runs or cycles failing"; \
+	test $$bad -eq 0 && test $$held -gt 0
+endef
+
+.PHONY: b0-priority-check b0-priority-check-case
+b0-priority-check: $(CHECK_CELLS) b0-sources
+	$(call priority-runs,priority,$(B0_SOURCES))
+
+b0-priority-check-case: $(CHECK_CELLS) b0-sources
+	@rm -rf $(EXTRA_OUT)/priority_case_src && mkdir -p $(EXTRA_OUT)/priority_case_src
+	@cp -r $(B0_SOURCES)/rtl $(B0_SOURCES)/model $(B0_SOURCES)/tb $(EXTRA_OUT)/priority_case_src/
+	@sed -i 's/^        else if (bank_request\[ST\])$$/        else/' $(EXTRA_OUT)/priority_case_src/rtl/trf_arbiter.v
+	@! cmp -s $(B0_SOURCES)/rtl/trf_arbiter.v $(EXTRA_OUT)/priority_case_src/rtl/trf_arbiter.v \
+	    || { echo "b0_priority case: FAIL, the count's increment was not found"; exit 1; }
+	@if $(MAKE) --no-print-directory b0-priority-runs-case > $(EXTRA_OUT)/priority_case.log 2>&1; then \
+	    cat $(EXTRA_OUT)/priority_case.log; echo "b0_priority case: FAIL, a count without requests was not refused"; exit 1; \
+	fi
+	@grep -q 'without a STORE bank request' $(EXTRA_OUT)/priority_case/run_*.log \
+	    || { echo "b0_priority case: FAIL, refused for another reason"; exit 1; }
+	@echo "b0_priority case: PASS, a count without requests was refused"
+
+.PHONY: b0-priority-runs-case
+b0-priority-runs-case:
+	$(call priority-runs,priority_case,$(EXTRA_OUT)/priority_case_src)
