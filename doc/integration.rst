@@ -480,9 +480,13 @@ SLVT share                     3.6% of the top, 3.0% of all levels (limit
 floorplan rules                pass on both final layouts
 =============================  ============================================
 
-Release 1.0 (run trf 20, commit b5845c3) signed off the first frozen A0,
-with two load beats, and B0 on it, and its figures are in that run's
-record.
+The release run of release 1.1 is run trf 22 (``make signoff`` from a
+clean checkout of commit 7d100d0 beside the locked limits), which rebuilt
+every layout bit for bit and gave SIGNOFF PASS on the partition, A0 and
+B0, each with its figures compared with the records, and passed every own
+check and the workload over seeds. Release 1.0 (run trf 20, commit
+b5845c3) signed off the first frozen A0, with two load beats, and B0 on
+it, and its figures are in that run's record.
 
 12 Limits
 =========

@@ -68,6 +68,7 @@ trf 21 load skid        final      +12.9     --        +14.0      287       0   
 trf 21 load skid        sign-off   +6.3      0         +13.9      287       0    13,484 cells
 trf B0 03 ECO           final      +12.9     --        +12.3      --        0    --
 trf B0 03 sign-off      sign-off   +4.1      0         +12.4      --        0    13,489 cells
+trf 22 release          sign-off   +6.3      0         +13.9      287       0    13,484 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -92,4 +93,6 @@ equal run trf B0 02's). Run bench 02's row is the placed top with the load skid
 of three beats, on placement estimates. Run trf 21 is A0's top rebuilt on
 that RTL, with its global route, the flow's final extraction and its
 recorded sign-off, and run trf B0 03 is B0's ECO on it and its recorded
-sign-off.
+sign-off. Run trf 22 is release 1.1's run, which rebuilt every layout
+bit for bit from a clean checkout beside the locked limits (the row gives
+A0's top; B0's figures equal run trf B0 03's).
