@@ -16,15 +16,20 @@ block has two levels. The bank partition ``trf_bank`` is hardened once and
 placed eight times as ``u_bank_0`` to ``u_bank_7``, where ``u_bank_b``
 holds bank b. The top level ``trf`` holds the control and steering logic.
 
-The RTL of revision A0 is frozen at commit 8d61217. It was first frozen
+The RTL of revision A0 is frozen at the commit that gates the SRAMs' clock
+(release 1.2), and before it at commit 8d61217. It was first frozen
 at commit 4666eff, after changes that each had a reason from a report or a
 failing check. The clock-gate enables of the read FIFO, port and skid
 registers no longer take a stream port (the top's first clock tree, run
 trf 08), and the AXI responses are gated by their valids (the four-state
-reset check). The freeze moved once, for the load skid of three beats
-(section 7.1), because the workload's mean over seeds 1 to 30 was 3.388
-rows a cycle against the required 3.4 on the first frozen RTL. Release
-1.0 was built from the first freeze. Any later change of the RTL needs a
+reset check). The freeze moved twice. The load skid of three beats
+(section 7.1) came in because the workload's mean over seeds 1 to 30 was
+3.388 rows a cycle against the required 3.4 on the first frozen RTL.
+The clock gate of the partition's SRAMs (section 4) came in because the
+SRAMs' clock pins drew 64.6 mW of the 218.4 mW of release 1.1, charged on
+every edge while the SRAMs were enabled in 43% of the cycles (run trf 23).
+Neither changes the function at any port. Release 1.0 was built from the
+first freeze and release 1.1 from commit 8d61217. Any later change of the RTL needs a
 reason from a report, a review or a failing test, and is made as an ECO.
 
 2 Microarchitecture
@@ -360,8 +365,9 @@ aligned. Each such path has one full ``clk`` period.
 
 Clock gates are ICG cells behind ``trf_clock_gate``, used on queue entries,
 FIFO and skid entries, the write bus registers, valid-qualified wide
-pipeline stages and the partition's output register. Their test enable is
-``scan_en``.
+pipeline stages, the partition's output register and the partition's three
+SRAMs, which are clocked only in cycles with an access. Their test enable
+is ``scan_en``.
 
 Scan is full, with SDFH flops (QN only, so chains invert) and no
 asynchronous reset anywhere. Chains hold at most 1,000 flops and never mix

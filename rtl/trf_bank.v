@@ -203,9 +203,19 @@ module trf_bank #(
     wire [255:0] sram_low_data;
     wire [255:0] sram_high_data;
     wire [20:0]  sram_check_data;
+    wire         sram_clk;
+
+    // A macro's clock pin draws its power on every edge, enabled or not, so
+    // the SRAMs are clocked only in cycles with an access.
+    trf_clock_gate u_gate_sram (
+        .clk         (clk),
+        .enable      (sram_enable),
+        .test_enable (scan_en),
+        .gated_clk   (sram_clk)
+    );
 
     trf_sram_64x256 u_sram_low (
-        .clk        (clk),
+        .clk        (sram_clk),
         .enable     (sram_enable),
         .write      (sram_write),
         .address    (sram_address),
@@ -214,7 +224,7 @@ module trf_bank #(
     );
 
     trf_sram_64x256 u_sram_high (
-        .clk        (clk),
+        .clk        (sram_clk),
         .enable     (sram_enable),
         .write      (sram_write),
         .address    (sram_address),
@@ -223,7 +233,7 @@ module trf_bank #(
     );
 
     trf_sram_64x21 u_sram_check (
-        .clk        (clk),
+        .clk        (sram_clk),
         .enable     (sram_enable),
         .write      (sram_write),
         .address    (sram_address),
