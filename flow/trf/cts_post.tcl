@@ -5,6 +5,14 @@
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Scan chains by clock leaf
+set scan_reorder_ports {}
+for {set k 0} {$k < $::env(TRF_SCAN_CLK_CHAINS)} {incr k} {
+    lappend scan_reorder_ports [expr {$::env(TRF_SCAN_CLK_FIRST) + $k}]
+}
+lappend scan_reorder_ports $::env(TRF_SCAN_ACLK_PORT)
+source [file join [file dirname [info script]] .. scan_reorder.tcl]
+
 # Port budgets count from the mean arrival at the top's registers, which
 # exists only once the tree and its delays stand and the wires are
 # estimated, so the source SDC is read again here.
