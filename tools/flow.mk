@@ -128,7 +128,7 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_5_place_dp.odb
 	cp $(BANK_RESULTS)/3_5_place_dp.def $(BANK_RESULTS)/3_place.def
 	cp $(BANK_RESULTS)/2_floorplan.sdc $(BANK_RESULTS)/3_place.sdc
 
-$(eval $(call bank-stage,4_1_cts,$(BANK_RESULTS)/3_place.odb,flow/cts_post.tcl))
+$(eval $(call bank-stage,4_1_cts,$(BANK_RESULTS)/3_place.odb,flow/cts_post.tcl flow/scan_reorder.tcl))
 
 $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/4_1_cts.odb
 	cp $(BANK_RESULTS)/4_1_cts.odb $@

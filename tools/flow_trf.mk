@@ -164,7 +164,7 @@ trf-place-timing: $(TRF_REPORTS)/place_timing.txt
 # Clock tree and global route
 # ----------------------------------------------------------------------------
 $(eval $(call trf-stage,4_1_cts,$(TRF_RESULTS)/3_place.odb,flow/trf/cts_pre.tcl flow/trf/cts_post.tcl \
-    flow/trf/clock_trunk.tcl flow/trf/clock_balance.tcl flow/trf/clock_arrivals.tcl))
+    flow/trf/clock_trunk.tcl flow/trf/clock_balance.tcl flow/trf/clock_arrivals.tcl flow/scan_reorder.tcl))
 
 $(TRF_RESULTS)/4_cts.odb: $(TRF_RESULTS)/4_1_cts.odb
 	cp $(TRF_RESULTS)/4_1_cts.odb $@
