@@ -92,9 +92,12 @@ if {$mode eq "shift"} {
     # each partition and up to 175 um of buffered spine wire. Outside: 60 ps
     # clock to output, 30 ps select, 230 ps of wire and repeaters and 80 ps
     # of skew and spread between the levels, 400 ps in all. The input
-    # register here keeps the remaining 570 ps after uncertainty.
+    # register here keeps the remaining 570 ps after uncertainty. At FF
+    # the earliest request reached a partition pin 20.5 ps after the
+    # partition's mean register arrival (top of run trf 21, sign-off
+    # parasitics), so 15 ps is the least outside, and flat timing checks it.
     set_input_delay  {*}$outside -max 400.0 $request
-    set_input_delay  {*}$outside -min   0.0 $request
+    set_input_delay  {*}$outside -min  15.0 $request
 
     # The returned row leaves the output register in cycle g+5 for the read
     # bus, the top's 8:1 select and the FIFO bypass into the port register.

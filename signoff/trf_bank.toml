@@ -14,7 +14,7 @@ gds   = "build/trf_bank/results/6_final.gds"
 [[timing.port]]
 name      = ["req_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
+input_ns  = [0.015, 0.400]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
