@@ -78,6 +78,8 @@ set outside [at_mean_arrival clk]
 set scan_inputs  [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set request      [get_ports {rst_n req_*}]
+set write_request [get_ports {req_wr_*}]
+set read_request  [get_ports {rst_n req_rd_*}]
 set read_return  [get_ports {rd_*}]
 
 if {$mode eq "shift"} {
@@ -92,12 +94,17 @@ if {$mode eq "shift"} {
     # each partition and up to 175 um of buffered spine wire. Outside: 60 ps
     # clock to output, 30 ps select, 230 ps of wire and repeaters and 80 ps
     # of skew and spread between the levels, 400 ps in all. The input
-    # register here keeps the remaining 570 ps after uncertainty. At FF
-    # the earliest request reached a partition pin 20.5 ps after the
-    # partition's mean register arrival (top of run trf 21, sign-off
-    # parasitics), so 15 ps is the least outside, and flat timing checks it.
+    # register here keeps the remaining 570 ps after uncertainty.
     set_input_delay  {*}$outside -max 400.0 $request
-    set_input_delay  {*}$outside -min  15.0 $request
+
+    # The write row always passes the write select and the spine's
+    # repeaters. At FF its earliest bit reached a partition pin 29.3 ps
+    # after the partition's mean register arrival in release 1.1's top
+    # (early derate in, uncertainty and pessimism removal out), so 15 ps is
+    # the least outside. The read request and the reset copy come straight
+    # from a register of the top, which may stand at the pin.
+    set_input_delay  {*}$outside -min  15.0 $write_request
+    set_input_delay  {*}$outside -min   0.0 $read_request
 
     # The returned row leaves the output register in cycle g+5 for the read
     # bus, the top's 8:1 select and the FIFO bypass into the port register.

@@ -364,3 +364,104 @@ it (run bench 02). The tables give the findings with their fixes.
      - minor
      - None needed, since the change was not taken.
      - none
+
+4 Power and cell recovery
+=========================
+
+Two changes of release 1.2 alter budgets across the partition's boundary:
+the write request's minimum input delay of 15 ps in place of 0 ps (the
+partition's flow document, section 2.2) and the clock gate of the
+partition's SRAMs (design plan, sections 1 and 4). One reviewer, who saw
+only the requirements and the changed plan, worked cases through both by
+hand. The first draft applied 15 ps to every request and to the reset
+copy; finding P1 split it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The read request and the reset copy come from one register of the
+       top for each bank, which may stand beside the pin on a tap that
+       is 12 ps early, so they can reach the partition well under 15 ps
+       after its mean register arrival.
+     - major
+     - Only ``req_wr_*`` takes the 15 ps minimum. ``req_rd_*`` and
+       ``rst_n`` keep 0 ps.
+     - sign-off of the partition with the split budgets; flat timing
+       at FF
+   * - P2
+     - The 20.5 ps of the first draft was measured on release 1.1's top,
+       which the new partition makes out of date, and B0 was still
+       planned on the old layout.
+     - major
+     - The top is rebuilt on the new partition's views and B0 is made
+       again by its ECO on the new top. The minimum is measured again on
+       the new top (run trf 24).
+     - runs trf 24 and trf B0 04; flat timing of A0 and B0
+   * - P3
+     - The figure did not say whether derates, uncertainty and pessimism
+       removal were in it, and the 5% early derate alone is about 6 ps.
+     - major
+     - The figure is the earliest arrival with sign-off's early derate,
+       without uncertainty or pessimism removal, less the partition's
+       mean register arrival at FF: 29.3 ps for the write request in
+       release 1.1's top. 15 ps leaves 14.3 ps of it.
+     - run trf 23, partition pins at FF
+   * - P4
+     - A partition sign-off alone shows hold only against its assumed
+       minimum, and the plan did not say where the top's side is checked.
+     - major
+     - The partition's FF view carries hold arcs on its inputs, so the
+       top's flow and sign-off see the minimum. Flat timing of both
+       levels at SS and FF runs for A0 and B0 in ``make signoff``.
+     - flat timing of A0 and B0; sign-off of the top
+   * - P5
+     - ``rst_n`` gained the minimum with no basis and no benefit.
+     - minor
+     - As P1.
+     - as P1
+   * - P6
+     - The views hand the minimum on to any user of the partition without
+       saying so.
+     - minor
+     - The integration notes give the minimum with the views.
+     - integration notes, section 4
+   * - P7
+     - A partition RTL change after A0's freeze, with no revision named,
+       would break B0's rule that partitions stay untouched.
+     - critical
+     - The gate is a late change of A0, with the power trace as its
+       reason and the freeze moved in the plan (section 1). B0 is made
+       again on the new A0 and leaves the partition untouched.
+     - sign-off of B0 with its frozen check; the locked bench on the new
+       RTL
+   * - P8
+     - A gate with its own branch could clock the SRAMs 30 to 50 ps after
+       the registers, costing setup after the SRAMs and hold at their
+       inputs.
+     - major
+     - The tree builder hangs the gate on a leaf of the ungated tree. At
+       SS the SRAMs' mean arrival is 3.2 ps after the registers' mean
+       (run bank 11), and their inputs take 153 hold buffers.
+     - sign-off of the partition at SS and FF; clock slew check
+   * - P9
+     - The gate's enable must be set up at the gate's own clock pin,
+       which is earlier than the SRAMs'.
+     - minor
+     - The enable is the SRAM enable net itself, from registers of cycle
+       g+2, and sign-off times the gate's setup and hold.
+     - sign-off slack check, clock gating
+   * - P10
+     - An enable built from the read and drain valids alone would drop
+       the 64 writes of initialization.
+     - minor
+     - The enable is exactly the SRAMs' chip enable, which includes the
+       initialization writes.
+     - the locked bench (test=resets stores the pool after each reset
+       and expects no error flags)

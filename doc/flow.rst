@@ -107,16 +107,20 @@ The partition keeps 570 ps after uncertainty for an input to reach its
 input register and 440 ps for a row to leave its output register. Both
 registers stand at the spine edge.
 
-The minimum delay of the requests and the reset copy is 15 ps, and every
-other minimum delay is 0 ps. Each request is launched by a top register and
-passes the 2:1 write select and the spine's repeaters, so it cannot reach
-the partition as early as the mean register arrival. In the top of run
-trf 21 the earliest request reached a partition pin at FF 20.5 ps after
-that partition's mean register arrival (sign-off's parasitics), and 15 ps
-keeps 5.5 ps of that for a later layout. With a minimum of 0 ps the input
-registers, which stand behind their clock gate, took about 1,000 hold
-buffers in each partition (run trf 23). Flat timing of both levels at FF
-carries the check that the top keeps the minimum.
+The write request (``req_wr_*``) has a minimum delay of 15 ps, and every
+other minimum delay is 0 ps. The write row is launched by a top register
+and always passes the 2:1 write select and the spine's repeaters, so it
+cannot reach the partition as early as the mean register arrival. At FF
+its earliest bit reached a partition pin 29.3 ps after that partition's
+mean register arrival in the top of release 1.1, with sign-off's
+parasitics and early derate and without uncertainty or pessimism removal
+(run trf 23). The read request and the reset copy come straight from a
+register of the top that may stand at the pin, and keep 0 ps. With a
+minimum of 0 ps the write input registers, which stand behind their clock
+gate, took 1,078 hold buffers in each partition. The minimum is a
+requirement on the top: the partition's FF view carries the hold arcs of
+its inputs, and flat timing of both levels at SS and FF checks it for A0
+and B0.
 
 3 Floorplan
 ===========

@@ -12,9 +12,16 @@ gds   = "build/trf_bank/results/6_final.gds"
 
 # Port budgets, derived from the top's pipeline in the flow document
 [[timing.port]]
-name      = ["req_*", "rst_n"]
+name      = ["req_wr_*"]
 modes     = ["func"]
 input_ns  = [0.015, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["req_rd_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 
