@@ -83,9 +83,12 @@ set read_request  [get_ports {rst_n req_rd_*}]
 set read_return  [get_ports {rd_*}]
 
 if {$mode eq "shift"} {
-    # Shift: 2000 ps of the period lies outside on every port.
+    # Shift: 2000 ps of the period lies outside on every port. The write
+    # request keeps its functional minimum, since the same registers and
+    # tree launch it, and scan_en does not stop its hold check at D.
     set_input_delay  {*}$outside -max 2000.0 [concat $request $scan_inputs]
-    set_input_delay  {*}$outside -min    0.0 [concat $request $scan_inputs]
+    set_input_delay  {*}$outside -min    0.0 [concat $read_request $scan_inputs]
+    set_input_delay  {*}$outside -min   15.0 $write_request
     set_output_delay {*}$outside -max 2000.0 [concat $read_return $scan_outputs]
     set_output_delay {*}$outside -min    0.0 [concat $read_return $scan_outputs]
 } else {

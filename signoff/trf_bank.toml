@@ -41,6 +41,13 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
 
 [[timing.port]]
+name      = ["req_wr_*"]
+modes     = ["shift"]
+input_ns  = [0.015, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
