@@ -447,8 +447,9 @@ copy; finding P1 split it.
        inputs.
      - major
      - The tree builder hangs the gate on a leaf of the ungated tree. At
-       SS the SRAMs' mean arrival is 3.2 ps after the registers' mean
-       (run bank 11), and their inputs take 153 hold buffers.
+       SS the SRAMs are clocked within 0.6 ps of the registers' mean
+       arrival (run bank 11), setup after the SRAMs keeps +62.0 ps and
+       their inputs take 237 hold buffers.
      - sign-off of the partition at SS and FF; clock slew check
    * - P9
      - The gate's enable must be set up at the gate's own clock pin,
