@@ -594,84 +594,193 @@ of a row forwarded from the second queue slot (the ecc run now reads rows
 while they are queued, from each slot in turn), and the flip decode of
 particular bit positions (the ecc run now sweeps every stored bit through
 both injection fields, as single errors in each half and as double errors
-in one half). Each run draws its own sample of mutants. The survivors
-seen in any run, and why no port shows them, are given below. The runs
-on the frozen RTL drew two of them (``init_write`` and the occupancy
-shadow) and caught the rest of their draw: 30 of 30 and 18 of 20 control
-mutants, the top's sign-off run of the final layout included.
+in one half). Each run draws its own sample of mutants. The runs on the
+frozen RTL drew two survivors (``init_write`` and the occupancy shadow)
+and caught the rest of their draw: 30 of 30 and 18 of 20 control mutants,
+the top's sign-off run of the final layout included. The runs on the RTL
+with three load beats (sign-off runs of run trf 21 and trf B0 03) drew
+the ``change`` survivor, and B0's run drew two more in the interlock. B0's
+check still passed, with 15 of 20 control mutants caught (at least 14).
 
-===========================================  ================================
-Survivor                                     Reason
-===========================================  ================================
-``in_range`` of the low half's correction    needs three flipped bits in one
-stuck at 1                                   half, and injection flips two
-``rd_corrected`` of the partition left out   ``rd_corrected`` counts only with
-of reset                                     ``rd_valid``, which is reset
-``init_write`` enabled during the            the entries are written with
-partition's reset                            zeros again after the reset
-occupancy shadow of bank 7 reset to two      the 72 cycles of initialization
-                                             drain it before a port opens
-``change`` of tile 8 left out of the STORE   the STORE op also stays stale,
-stream's current op (``~change`` stuck at    and a writer that follows a
-1 in ``current_valid``)                      stale op waits for its whole
-                                             op, which covers the row chase
-                                             that the kept current flag adds
-===========================================  ================================
+6.1 Survivors
+-------------
 
-The last survivor was drawn on the RTL with three load beats (sign-off
-runs of run trf 21 and trf B0 03), whose draw differs from the earlier one
-because the sources changed. Both flags of the STORE op clear at the same completion,
-and a writer that chases a completed op finds every row issued, so no
-port shows the mutant. This rests on reasoning, not on a proof, and no
-test was added for it, since the bench is locked.
+Every survivor seen in any run is listed in the table below with its
+answer: a run that catches it, a proof that no port of the top shows it
+(section 6.3), or the reasoning where no proof was reached.
 
-B0's mutant check of run trf B0 03 drew two further survivors in the same
-records, which the bench misses and which stay open until a bench of its
-own, beside the locked one, covers them. The first keeps the stale number
-of the STORE stream's tile 10 from taking the current op's number when a
-CONFIG changes the tile, so that a LOAD or RESULT accepted after the
-change waits for an older number than the live STORE's. The second
-inverts the CONFIG term of the OPERAND stream's current flag on tile 2, so
-that the flag of an uncompleted OPERAND op clears in the cycle after it
-enters. A writer on that tile then need not follow it. Each needs a case
-in which a LOAD follows a stalled read op on that tile, once with a
-CONFIG change between them and once without, with the expected issue
-cycles checked against the reference model. The check still passed, with
-15 of 20 control mutants caught (at least 14).
+==============================================  ===========  =====================================
+Survivor                                        Level        Answer
+==============================================  ===========  =====================================
+``in_range`` of the low half's correction       partition    proved for every word that the write
+stuck at 1                                                   port can store; the SRAM returning
+                                                             only such words is reasoned
+``rd_corrected`` of the partition left out      partition    proved
+of reset
+``init_write`` enabled during the               A0, B0 top   proved, in two parts
+partition's reset (bank 6)
+occupancy shadow of bank 7 reset to two         A0, B0 top   proved
+``change`` of tile 8 left out of the STORE      A0, B0 top   reasoned, not proved; the readers
+stream's current op (``~change`` stuck at 1                  run passes with it
+in ``current_valid``)
+stale number of the STORE stream's tile 10      B0 top       caught by ``test=readers`` at cycle
+not taken on a CONFIG change                                 1607 (``ld_ready`` design 0, model 1)
+CONFIG term of the OPERAND stream's current     B0 top       caught by ``test=readers`` at cycle
+flag of tile 2 inverted                                      2221 (``ld_ready`` design 1, model 0)
+==============================================  ===========  =====================================
 
-These cases stand in a bench of their own, since the bench is locked.
+The ``init_write`` mutant writes the entry under ``init_entry`` while the
+partition's reset is held (entry 0, or in the first cycle of a reset
+during initialization the entry reached), and in that first cycle it can
+also turn a read into a write, which leaves the SRAM's read register
+different. After the reset the initialization writes every entry again, at
+edges R+3 to R+66, and no op is accepted before cycle R+72 (Majorca-TRF
+interface definition, section 6.1). The check stage takes the read
+register only in the cycle after a read, and the reset clears the read
+pipeline, so the register is loaded again before it is used. Section 6.3
+proves this in two parts.
+
+Both flags of the STORE op clear at the same completion, so the ``change``
+survivor keeps a current flag only on an op that is also stale. A writer
+behind it then waits for the whole op through the stale number, and the
+row chase that the kept flag adds is satisfied by then, because every row
+of an op has issued before it completes. The readers run passes with the
+mutant applied (``make bench-extra-mutants``), and the proof tried in
+section 6.3 found no answer.
+
+6.2 Bench beside the locked bench
+---------------------------------
+
+The B0 survivors need a case in which a LOAD follows a stalled read op on
+one tile, once with a CONFIG change between them and once without, with
+the issue cycles checked against the reference model. Since the bench is
+locked, these cases stand in a bench of their own.
 ``tb_extra/trf_tb_extra.sv`` is a copy of the bench's top that adds the
 run ``test=readers``, built with the bench's own files. On every tile it
 stalls the store sink under a 16-row STORE, changes the tile by a CONFIG
 and sends a 16-row LOAD, which must complete 17 cycles after the STORE's
 done pulse, and then stalls the operand sink under a 16-row OPERAND
-followed by a 16-row LOAD on the same entry, which must not complete while
-the OPERAND waits. ``make bench-extra`` runs it on A0 and on B0 (both
-pass), and ``make bench-extra-mutants`` on copies of A0's RTL with each of
-the three interlock mutants applied to its one instance
-(``scripts/interlock_mutants.py``): the STORE stale number of tile 10
-fails at cycle 1607 and the OPERAND current flag of tile 2 at cycle 2221,
-both on ``ld_ready`` against the model, and the STORE current flag of tile
-8 passes, as reasoned above. Both run in CI. The sign-off command's mutant
-check does not run this bench, so it still counts the two as survivors.
+followed by a 16-row LOAD on the same entry, which must not complete
+while the OPERAND waits.
 
-A third survivor, drawn by the B0 mutant check, inverted bit 3 of one
-term of ``pick_seq`` in ``trf_interlock.v`` (line 200), in the STORE
-stream's stale number. That number matters only when a LOAD or RESULT
-follows a STORE on one tile and a CONFIG changed the tile between them,
-so that the writer must wait for the whole STORE (interface definition,
-sections 3.3 and 4.2). test=order now stalls the store sink under a
-16-row STORE on tile 1, changes the tile's stride by a CONFIG and sends a
-16-row LOAD to it. The LOAD must not complete while the STORE is stalled,
-and must complete 17 cycles after the STORE's done pulse. The STORE is the
-fifth of the run, so its number has bit 3 clear, and the mutant makes the
-LOAD wait for a later STORE. With the mutant applied to a copy of the RTL
-the run failed at cycle 1028 (``ld_ready`` design 0, model 1) on A0 and
-on B0, in both simulators, and a copy of the bench expecting 16 cycles
-failed the check on the RTL. The function checks of the sign-off command
-on the changed bench then killed every mutant drawn in all logic (30 of
-30) and 18 of 20 in control logic on A0 and on B0, with the survivors of
-the table above.
+Every sign-off configuration (top, partition and B0) lists this bench as
+an ``[[extra_bench]]`` with the run ``+test=readers``. B0's entry takes
+the patched model and bench files from ``build/b0/src`` and the define
+``TRF_B0``, and the partition's entry adds the top's RTL around the
+partition, as its own bench does. The sign-off command counts an extra
+bench in its coverage and mutant checks, and leaves it out at a release
+(``--release``), where the locked bench alone binds. Its bench check runs
+the locked bench alone, and on the top a bench-only run passed 15 of 15
+items without the readers run. Coverage-only runs of the top and of the
+partition built the readers run as a second bench, which passed, and
+reported 100% of lines and branches by the locked bench alone.
+
+The test ``test=order`` of the locked bench answers a third B0 survivor,
+which inverted bit 3 of one term of ``pick_seq`` in ``trf_interlock.v``
+(line 200), in the STORE stream's stale number. That number matters only
+when a LOAD or RESULT follows a STORE on one tile and a CONFIG changed the
+tile between them, so that the writer must wait for the whole STORE
+(interface definition, sections 3.3 and 4.2). The run stalls the store
+sink under a 16-row STORE on tile 1, changes the tile's stride by a
+CONFIG and sends a 16-row LOAD to it, which must complete 17 cycles after
+the STORE's done pulse. The STORE is the fifth of the run, so its number
+has bit 3 clear, and the mutant makes the LOAD wait for a later STORE.
+With the mutant applied to a copy of the RTL the run failed at cycle 1028
+(``ld_ready`` design 0, model 1) on A0 and on B0, in both simulators.
+
+6.3 Proofs
+----------
+
+Each proof runs on a copy of the RTL in which the mutant's register
+stands beside the original's, fed by the original's signals, with an
+assertion that the two agree wherever a port can see them. Where the
+assertion holds in every cycle, the top with the mutant runs exactly as
+the original. The assertion is judged from any starting state, after the
+mutated register's reset has acted once. Registers behind clock gates,
+the SRAM macros, the AXI4-Lite slave (on ``aclk``) and the partitions not
+under proof are cut, so that their outputs take any value in every
+cycle. This covers all that they can do, so a proof on the cut design
+holds on the whole one. The proofs run in SymbiYosys, and each has a bad
+case, a mutant that a port does show, on which the same proof must fail.
+
+The proofs and their results are listed in the table below.
+
+=================  ============================  =================  ==========================
+Survivor           Property                      Engine, result     Bad case
+=================  ============================  =================  ==========================
+``rd_corrected``   with ``rd_valid`` high, the   k-induction,       flag loaded in reset
+                   mutant's flag equals the      depth 2: pass on   alone: fails at step 5
+                   partition's                   A0 and B0
+occupancy          bank 7's full flag of the     PDR: pass on A0    full flag set by reset:
+                   mutant equals the top's in    (43 s) and B0      fails at step 1
+                   every cycle                   (23 s)
+``init_write``,    after a reset, bank 6 gets    PDR: pass on A0    bank 6 never read at all:
+top                no read and holds no queued   (374 and 596 s)    fails at step 79
+                   write while it initializes    and B0 (398 s)
+``init_write``,    with the top's condition      PDR: pass on A0    entry 5 left out of the
+partition          assumed, the check stage      and B0 (9 s)       initialization: fails at
+                   never takes a read that the                      step 68
+                   mutant's SRAM pins leave
+                   different
+=================  ============================  =================  ==========================
+
+The top reads ``rd_corrected`` of a partition only as ``bank_rd_valid &
+bank_rd_corrected`` in the register block, so the first proof covers the
+top's ports.
+
+For ``init_write`` the partition's proof marks an entry where one of the
+two designs writes it and the other does not, and marks the read register
+where the two read apart or read a marked entry. Both parts start to
+judge once the bank's ``rst_n`` has been low after the first edge, which
+puts the top's units into reset in the same cycle, and ``bank_rst_n`` has
+followed. The top's part holds bank 6 in its place with its initialization
+and cuts the other seven partitions.
+
+A proof of the ``change`` survivor that compares two whole tops (gated
+registers taken as enabled registers, from a start of zeros) found no
+answer in 10 minutes.
+
+The ``in_range`` survivor was proved in two steps, because a direct proof
+over the partition did not finish in ten minutes. The encoder and the
+syndrome check are sums over GF(2), so the syndrome of a stored word is
+the syndrome of its flip pattern once every code word has a zero
+syndrome, and that holds when it holds for the 257 unit data words. The
+run ``trf_ecc_words`` checks the unit words and then classifies all
+35,779 flip patterns of none, one or two bits in the 267 bits of the low
+half. None has the parity bit set with a position above 266, the last
+data position, so the stuck ``in_range`` changes no class. On the mutant
+copy the run gives the design's classes exactly (digest 0x18f0f672, 267
+corrected and 35,511 uncorrectable), and on a bad copy with ``in_range``
+stuck at 0 every single error reads as uncorrectable. That the SRAM
+returns only words that the write port stored rests on the
+initialization of section 6.1, with no request to a bank before it ends,
+which the top's part of the ``init_write`` proof shows for bank 6.
+
+6.4 Targets
+-----------
+
+The targets below apply each survivor by script
+(``scripts/interlock_mutants.py``, ``scripts/survivor_mutants.py``) to a
+copy of the RTL and show its answer.
+
+================================  ==============================================
+Target                            Shows
+================================  ==============================================
+``make bench-extra``              the readers run passes on A0 and on B0
+``make bench-extra-mutants``      the readers run fails on the B0 survivors,
+                                  at cycles 1607 and 2221, and passes with the
+                                  ``change`` survivor
+``make bench-extra-survivors``    the readers run passes on copies with
+                                  ``in_range``, ``rd_corrected``,
+                                  ``init_write`` and the occupancy shadow, as
+                                  no port shows them
+``make survivor-ecc-words``       the classes of the ``in_range`` copy equal
+                                  the design's, and the bad copy's differ
+``make survivor-proofs``          the proofs of section 6.3 on A0, in 7 to 11
+                                  minutes
+``make survivor-proofs-b0``       the same proofs on B0
+``make survivor-proofs-bad``      the bad cases, each of which must fail
+================================  ==============================================
 
 7 Revision B0
 =============

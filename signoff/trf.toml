@@ -73,3 +73,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after placement"
+
+# Reader cases beside the locked bench
+[[extra_bench]]
+top      = "trf_tb"
+files    = ["model/trf_model.sv", "tb_extra/trf_tb_extra.sv"]
+inc      = ["rtl", "tb", "tb_extra"]
+plusargs = ["+test=readers"]

@@ -84,6 +84,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after placement"
 
+# Reader cases beside the locked bench, on the patched model and bench files
+[[extra_bench]]
+top      = "trf_tb"
+files    = ["build/b0/src/model/trf_model.sv", "tb_extra/trf_tb_extra.sv"]
+inc      = ["build/b0/src/rtl", "build/b0/src/tb", "tb_extra"]
+defines  = ["TRF_B0"]
+plusargs = ["+test=readers"]
+
 # ECO goals. A0's top holds 93,845 placed instances, fill and decap aside,
 # of which 3% may move, and the patch adds fewer than 150 cells.
 [[goal]]
