@@ -84,3 +84,67 @@ b0-priority-check-case: $(CHECK_CELLS) b0-sources
 .PHONY: b0-priority-runs-case
 b0-priority-runs-case:
 	$(call priority-runs,priority_case,$(EXTRA_OUT)/priority_case_src)
+
+# ----------------------------------------------------------------------------
+# Survivors of the mutant check
+# ----------------------------------------------------------------------------
+# scripts/survivor_mutants.py writes a copy of the RTL with each survivor.
+# No port shows them, so the reader cases must still pass on every copy.
+# The proofs and their bad cases use SymbiYosys.
+SURVIVOR_OUT      ?= build/extra_h
+SURVIVOR_SECONDS  ?= 1200
+SURVIVORS          = in_range rd_corrected init_write occupancy
+
+.PHONY: bench-extra-survivors survivor-ecc-words survivor-proofs survivor-proofs-b0 survivor-proofs-bad
+bench-extra-survivors: $(CHECK_CELLS)
+	@mkdir -p $(SURVIVOR_OUT)
+	@python3 scripts/survivor_mutants.py copies $(SURVIVOR_OUT)/mutants > /dev/null
+	$(foreach name,$(SURVIVORS),$(call extra-run-survivor,$(name)))
+	@for name in $(SURVIVORS); do grep -q '^BENCH PASS' $(SURVIVOR_OUT)/$$name.log \
+	    || { echo "bench_extra: $$name now caught, update the verification plan"; exit 1; }; done
+
+define extra-run-survivor
+	$(call extra-run,$(1),designs/trf.json,$(SURVIVOR_OUT)/mutants/$(1))
+
+endef
+
+bench-extra-survivors: EXTRA_OUT = $(SURVIVOR_OUT)
+
+survivor-proofs:
+	@mkdir -p $(SURVIVOR_OUT)
+	timeout $$(($(SURVIVOR_SECONDS) * 4)) python3 scripts/survivor_mutants.py prove $(SURVIVOR_OUT)/proofs \
+	    --seconds $(SURVIVOR_SECONDS)
+
+survivor-proofs-b0: b0-sources
+	@mkdir -p $(SURVIVOR_OUT)
+	timeout $$(($(SURVIVOR_SECONDS) * 4)) python3 scripts/survivor_mutants.py prove $(SURVIVOR_OUT)/proofs_b0 \
+	    --sources $(B0_SOURCES) --seconds $(SURVIVOR_SECONDS)
+
+survivor-proofs-bad:
+	@mkdir -p $(SURVIVOR_OUT)
+	timeout $$(($(SURVIVOR_SECONDS) * 4)) python3 scripts/survivor_mutants.py prove $(SURVIVOR_OUT)/proofs \
+	    --seconds $(SURVIVOR_SECONDS) --bad
+
+# The low half's classes of every word that the write port can store, on
+# the design, on the in_range survivor (equal) and on a bad copy (unequal)
+ECC_WORDS = trf_bank_ecc_encode.v trf_bank_ecc_check.v trf_bank_ecc_correct.v
+
+# $(1) name, $(2) sources
+define ecc-words-run
+	@timeout 300 $(POPPY) sim --timescale 1ns/10ps --seed 1 --threads 1 +incdir+$(2)/rtl \
+	    $(addprefix $(2)/rtl/,$(ECC_WORDS)) tb_extra/trf_ecc_words.sv --top trf_ecc_words \
+	    > $(SURVIVOR_OUT)/ecc_words_$(1).log 2>&1 || true
+	@grep '^ecc_words' $(SURVIVOR_OUT)/ecc_words_$(1).log | sed 's/^/$(1): /'
+	@grep -q '^BENCH PASS' $(SURVIVOR_OUT)/ecc_words_$(1).log || { echo "ecc_words $(1): FAIL"; exit 1; }
+endef
+
+survivor-ecc-words:
+	@mkdir -p $(SURVIVOR_OUT)
+	@python3 scripts/survivor_mutants.py copies $(SURVIVOR_OUT)/mutants > /dev/null
+	$(call ecc-words-run,design,.)
+	$(call ecc-words-run,in_range,$(SURVIVOR_OUT)/mutants/in_range)
+	$(call ecc-words-run,bad_in_range,$(SURVIVOR_OUT)/mutants/bad_in_range)
+	@digest() { grep '^ecc_words: digest' $(SURVIVOR_OUT)/ecc_words_$$1.log; }; \
+	test "$$(digest design)" = "$$(digest in_range)" || { echo "ecc_words: in_range changes a class"; exit 1; }; \
+	test "$$(digest design)" != "$$(digest bad_in_range)" || { echo "ecc_words: bad case not told apart"; exit 1; }; \
+	echo "ecc_words: in_range leaves every class unchanged, the bad case changes them"
