@@ -2,19 +2,6 @@
 # ============================================================================
 # bank_insertion.py        partition view insertion against its sign-off
 # ============================================================================
-"""Sets the clock insertion of the partition's timing views beside the mean
-clock arrival of its sign-off run, one table a corner.
-
-    bank_insertion.py [--views build/trf_bank/views]
-                      [--signoff build/signoff/trf_bank] [--slews 25,50]
-
-The views' min_clock_tree_path and max_clock_tree_path arcs of clk (rising
-edge) are read at their first slew index and interpolated at each of
---slews. The sign-off figure is clock_arrival_clk_func_CORNER_ns of
-report.json, and the register arrivals of timing/func/CORNER/sta.tsv are
-summed up where that file exists. Exit 0 when every table is printed, 2 when
-an input is missing or cannot be parsed.
-"""
 
 import argparse
 import json
@@ -138,7 +125,7 @@ def read_sinks(path):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/trf_bank/views")
     parser.add_argument("--signoff", default="build/signoff/trf_bank")
     parser.add_argument("--slews", default="25,50", help="input slews in ps besides the first index")

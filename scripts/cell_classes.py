@@ -2,12 +2,6 @@
 # ============================================================================
 # cell_classes.py          placed cells of both levels by class
 # ============================================================================
-"""Counts the placed cells of the top's and the partition's DEFs by class.
-
-    cell_classes.py --top DIR --partition DIR [--stage 3_place ..]
-
-Exit 0 when every DEF was read and every component counted, 2 otherwise.
-"""
 
 import argparse
 import fnmatch

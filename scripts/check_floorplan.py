@@ -2,17 +2,6 @@
 # ============================================================================
 # check_floorplan.py       floorplan and scan targets of a placed level
 # ============================================================================
-"""Holds a placed DEF and the flow settings to the floorplan and scan targets.
-
-    check_floorplan.py --level trf_bank --def build/trf_bank/results/3_place.def
-                       --config flow/config.mk [--lef-dir DIR] [--global]
-
-With --global the cells are not legalized yet, so the keep-outs are judged
-on the rows alone, and the utilization is judged as it will be once routed,
-with the growth of the cell area that the tree and repair were seen to add.
-
-Exit 0 when every rule holds, 1 when one fails, 2 when the check cannot run.
-"""
 
 import argparse
 import os
@@ -435,7 +424,7 @@ def check_reservation(design, failures, notes):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=sorted(ROUTING), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)

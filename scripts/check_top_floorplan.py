@@ -2,14 +2,6 @@
 # ============================================================================
 # check_top_floorplan.py   floorplan, M7 and scan targets of the top
 # ============================================================================
-"""Holds a DEF of the top level and its flow settings to the floorplan targets.
-
-    check_top_floorplan.py --def build/trf/results/3_place.def
-                           --config flow/trf/config.mk [--bank-lef LEF]
-                           [--only partitions,pins,layers,m7,chains]
-
-Exit 0 when every rule holds, 1 when one fails, 2 when the check cannot run.
-"""
 
 import argparse
 import os
@@ -421,7 +413,7 @@ def check_chains(design, clk_chains, aclk_chain, failures, notes):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--bank-lef", help="the partition's abstract, needed by the partitions rule")

@@ -2,18 +2,6 @@
 # ============================================================================
 # handoff_summary.py       files, times and clock figures of the views
 # ============================================================================
-"""Lists a revision's hand-off views with their sizes, the time of each
-session, and the clock figures of each corner's timing view.
-
-    handoff_summary.py --dir build/handoff/A0 [--revision A0]
-                       [--layout build/trf] [--slews 0,25,50]
-
-The clock insertion is the rising min_clock_tree_path and
-max_clock_tree_path arcs of clk and aclk, read at each of --slews (ps of
-input slew at the clock port). The mean arrival is the one that the port
-budgets count from, as the corner's session printed it. Exit 0 when every
-view is present and read, 2 when one is missing or cannot be parsed.
-"""
 
 import argparse
 import os
@@ -124,7 +112,7 @@ def size(path):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--revision", default="")
     parser.add_argument("--layout", default="")

@@ -2,20 +2,6 @@
 # ============================================================================
 # interlock_mutants.py     copies of the RTL with one interlock mutant each
 # ============================================================================
-"""Writes copies of rtl/, model/ and tb/ into OUT/NAME, each with one of the
-interlock mutants that the sign-off command's draws left alive, applied to
-its one generate instance only.
-
-    interlock_mutants.py OUT
-
-m98   the STORE stream's stale number of tile 10 never takes the current
-      op's number on a CONFIG change
-m106  the CONFIG term of the OPERAND stream's current flag of tile 2 is
-      inverted
-m110  the STORE stream's current flag of tile 8 ignores a CONFIG change
-
-Exit 1 when a line to be changed is not found exactly once.
-"""
 
 import shutil
 import sys
@@ -37,7 +23,7 @@ MUTANTS = {
 
 def main():
     if len(sys.argv) != 2:
-        print(__doc__)
+        print("interlock_mutants: usage: interlock_mutants.py OUT")
         return 2
     out = Path(sys.argv[1])
     source = Path(FILE).read_text()

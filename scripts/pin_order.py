@@ -2,20 +2,6 @@
 # ============================================================================
 # pin_order.py             pin order file of the top, written and checked
 # ============================================================================
-"""Writes the top's pin order from the placed pins of a layout DEF, or holds
-a layout's pins to that file.
-
-    pin_order.py write --def LAYOUT.def --pins constraints/trf_pins.csv
-                       [--source "final layout of run trf 12"]
-    pin_order.py check --def LAYOUT.def --pins constraints/trf_pins.csv
-
-Each signal pin has its edge, layer and place along the edge. Order counts
-from 0 at the south end of the west and east edges and at the west end of
-the north and south edges, and the offset is the pin's centre in um from
-that end. The check compares direction, edge, layer and order, and prints
-the largest offset shift. Exit 0 when every pin matches, 1 when one
-differs, 2 when the check cannot run.
-"""
 
 import argparse
 import os
@@ -187,7 +173,7 @@ def compare(wanted, layout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=("write", "check"))
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--pins", required=True)

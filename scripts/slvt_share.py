@@ -2,15 +2,6 @@
 # ============================================================================
 # slvt_share.py            SLVT share of the cells of a level
 # ============================================================================
-"""Counts the ASAP7 cells of a DEF or a gate netlist by threshold flavour.
-
-    slvt_share.py [--max 32] FILE [FILE ..]
-
-Taps, fill and decap are left out, as in the placed cell count. Several
-files count together, so the levels of a hierarchy can be summed. Exit 0
-when the SLVT share is at most --max percent, 1 when it is over, 2 when a
-file cannot be read or holds no cell.
-"""
 
 import argparse
 import re
@@ -34,7 +25,7 @@ def masters_of_verilog(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--max", type=float, default=32.0, help="largest SLVT share in percent")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()

@@ -2,31 +2,6 @@
 # ============================================================================
 # survivor_mutants.py      survivor mutants, their copies and proofs
 # ============================================================================
-"""Writes copies of rtl/, model/ and tb/ with one survivor of the mutant
-check each, and runs the proofs that no port of the top shows them.
-
-    survivor_mutants.py copies OUT [--sources DIR]
-    survivor_mutants.py prove OUT [--sources DIR] [--bad] [--only NAME..]
-
-in_range      the low half's correction takes every position as in range
-rd_corrected  the partition's rd_corrected is left out of reset
-init_write    bank 6 initializes during its reset too
-occupancy     the occupancy shadow of bank 7 resets to two
-
-copies writes OUT/NAME for each, and OUT/bad_in_range with a low-half
-correction that a port does show. prove writes a copy of the RTL with the
-mutant's register beside the original's and an assertion that the two
-agree wherever a port can see them, and runs it in SymbiYosys. init_write
-is proved in two parts: init_quiet, that the top sends bank 6 nothing
-while it initializes, and init_write, that the partition under that
-condition never takes a read that the mutant changes. m110 (the STORE
-stream's current flag of tile 8, as two whole tops) runs only when named,
-since it finds no answer within its time. --bad runs each proof on a
-mutant that a port does show, and then passes only when the proof fails.
-
-Exit 1 when a line to be changed is not found exactly once, or when a
-verdict is not the one expected.
-"""
 
 import argparse
 import re
@@ -460,7 +435,7 @@ def run_job(folder, job, seconds):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="survivor mutants, their copies and proofs")
     parser.add_argument("action", choices=["copies", "prove"])
     parser.add_argument("out")
     parser.add_argument("--sources", default=".")

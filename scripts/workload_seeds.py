@@ -2,22 +2,6 @@
 # ============================================================================
 # workload_seeds.py        dot-product workload figure over many seeds
 # ============================================================================
-"""Files of a design's bench, and the verdict of the workload over seeds.
-
-    workload_seeds.py files DESIGN.json [--sources DIR]
-    workload_seeds.py plusargs DESIGN.json
-    workload_seeds.py verdict --name NAME --target 3.4 LOG [LOG ..]
-
-files prints the simulator's arguments for the design's RTL and bench:
-include folders, defines and files. With --sources, the rtl, model and tb
-folders are taken from DIR, a patched copy. plusargs prints the bench's
-runs, one a line. verdict reads one log a seed, each
-named ..._SEED.log, and judges the mean of the seeds' figures against the
-target. It prints every seed's figure, the lowest, highest and mean, and
-how many seeds reach the target. Exit 0 when the mean reaches it, 1 when
-it does not, 2 when a log is missing, has no figure or did not pass its
-bench.
-"""
 
 import argparse
 import json

@@ -2,18 +2,6 @@
 # ============================================================================
 # workload_trace.py        lost cycles of the workload run by cause
 # ============================================================================
-"""Counts each stream's cycles in the workload's window by cause.
-
-    workload_trace.py LOG:TRACE [LOG:TRACE ..] [--table FILE]
-
-Each LOG is a workload run of the bench (its name ends in _SEED.log), and
-TRACE the per-cycle file that the trace root wrote in that run. The
-window is the bench's own (the cycles after its start cycle, up to and
-including its end cycle). Every cycle of every stream must fall under
-one cause, and the issued rows and port moves must agree with the bench's
-count within the skid and credit depths; otherwise the run is refused.
-Exit 0 when every run was counted, 2 when one could not be.
-"""
 
 import argparse
 import re
