@@ -394,6 +394,16 @@ first request can reach a partition (cycle R+75 at the earliest).
 6 Power
 =======
 
+A macro's clock pin draws its energy on every edge, enabled or not, and
+the SRAMs are enabled in 43% of the workload's cycles. Each partition
+therefore clocks its three SRAMs through one clock gate whose enable is
+the SRAM enable (initialization writes, reads and queue drains), with
+``scan_en`` as its test enable. It took the partition's power at SS on
+the workload from 20.60 to 15.97 mW and the block's from 218.4 to about
+181 mW (runs trf 23, bank 11 and trf 24). Of the rest, the partitions'
+SRAMs keep 8.6 mW of fixed power each, and the largest part of the top's
+own power is the switching of the long spine nets and their repeaters.
+
 The static IR-drop limit of 2% per rail is shared as 1.0% in the partition,
 fed at its M6 supply pins, and 1.0% in the top, fed at its M7 supply wires.
 Drop is counted at SS with 4 mW for each 64x256 SRAM and 0.6 mW for each

@@ -2,18 +2,18 @@ name,figure,value
 trf,bench_row_moves_per_cycle,3.43
 trf,bench_window_end_ns,1758
 trf,bench_window_start_ns,452
-trf,cell_area_um2,13484.1
+trf,cell_area_um2,13517.1
 trf,core_area_um2,169912
 trf,die_area_um2,171722
 trf,excepted_endpoints,81
 trf,exceptions,3
-trf,hold_slack_ns,0.013857
+trf,hold_slack_ns,0.013369
 trf,period_ns,1
-trf,power_mw,218.397
-trf,setup_slack_ns,0.006344
-trf,synth_cells,42941
-trf,timed_endpoints,74189
-trf,wire_length_um,2.2807e+06
+trf,power_mw,181.674
+trf,setup_slack_ns,0.014609
+trf,synth_cells,42906
+trf,timed_endpoints,74243
+trf,wire_length_um,2.29047e+06
 trf_b0,bench_row_moves_per_cycle,3.43
 trf_b0,bench_window_end_ns,1758
 trf_b0,bench_window_start_ns,452
@@ -32,15 +32,15 @@ trf_b0,wire_length_um,2.28197e+06
 trf_bank,bench_row_moves_per_cycle,3.43
 trf_bank,bench_window_end_ns,1758
 trf_bank,bench_window_start_ns,452
-trf_bank,cell_area_um2,2648.25
+trf_bank,cell_area_um2,2617.43
 trf_bank,core_area_um2,11187.1
 trf_bank,die_area_um2,11676.4
 trf_bank,excepted_endpoints,0
 trf_bank,exceptions,2
-trf_bank,hold_slack_ns,0.010059
+trf_bank,hold_slack_ns,0.014461
 trf_bank,period_ns,1
-trf_bank,power_mw,20.6049
-trf_bank,setup_slack_ns,0.03176
-trf_bank,synth_cells,11645
-trf_bank,timed_endpoints,15322
-trf_bank,wire_length_um,266715
+trf_bank,power_mw,15.9707
+trf_bank,setup_slack_ns,0.062023
+trf_bank,synth_cells,11647
+trf_bank,timed_endpoints,15324
+trf_bank,wire_length_um,266351
