@@ -523,7 +523,7 @@ tree, with the other arbiter registers, and ``aresetn`` leaves them
 alone. They are full-scan flops like every other, clocked from the leaf
 net that clocks the arbiter's registers in A0's layout, and stitched into
 the top's scan chain 74, which then holds 934 flops, under the limit of
-1,000 (run trf B0 03). No chain, scan port or clock gate is added.
+1,000 (run trf B0 04). No chain, scan port or clock gate is added.
 
 8.3 Budgets
 -----------
@@ -534,25 +534,26 @@ Item                            Budget                  B0 (run)
 logic change                    under 150 gates         arbiter alone 188 to
                                                         204 cells (+13 gates,
                                                         +3 flops), synthesis
-cells added by the ECO          150 at most             81 by sign-off's
-                                                        count, run trf B0 03
-cells moved or resized          3% of A0's top (2,815)  0 moved, 1 resized,
-                                                        run trf B0 03
-arbiter loop slack at SS        room report on A0       +151.0 ps room on A0
-                                                        (run trf 21)
+cells added by the ECO          150 at most             70 by sign-off's
+                                                        count, run trf B0 04
+cells moved or resized          3% of A0's top (2,815)  0 moved, 2 resized,
+                                                        run trf B0 04
+arbiter loop slack at SS        room report on A0       +120.6 ps room on A0
+                                                        (run trf 24)
 partitions                      unchanged               A0's GDS, LEF and
                                                         timing views
 ==============================  ======================  ======================
 
-The ECO reports 77 patch cells (43 for the two grant nets and the count,
-34 for the read data of the two ID bits that change), 2 inverters and 3
-flops, against sign-off's count of 81 added and 1 resized. On release 1.0's A0 (runs trf 19 and
-trf B0 01) the ECO added 65 cells, and the room report gave +170.1 ps.
+The ECO reports 66 patch cells, 2 inverters and 3 flops on release 1.2's
+A0 (run trf B0 04), against sign-off's count of 70 added and 2 resized. On
+release 1.1's A0 (run trf B0 03) it added 81 cells with a room of
++151.0 ps, and on release 1.0's (runs trf 19 and trf B0 01) 65 cells with
++170.1 ps.
 
 8.4 Layout
 ----------
 
-B0 is made on A0's final routed top (run trf 21's layout): its netlist is synthesized with A0's script and settings, nets
+B0 is made on A0's final routed top (run trf 24's layout): its netlist is synthesized with A0's script and settings, nets
 are matched by function against A0's database, and only the cones whose
 functions changed are replaced and placed beside their loads. Ports, pins,
 pin order, outline and the partitions are kept, and the sign-off

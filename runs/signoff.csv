@@ -17,18 +17,18 @@ trf,wire_length_um,2.29047e+06
 trf_b0,bench_row_moves_per_cycle,3.43
 trf_b0,bench_window_end_ns,1758
 trf_b0,bench_window_start_ns,452
-trf_b0,cell_area_um2,13488.8
+trf_b0,cell_area_um2,13521.3
 trf_b0,core_area_um2,169912
 trf_b0,die_area_um2,171722
 trf_b0,excepted_endpoints,81
 trf_b0,exceptions,3
-trf_b0,hold_slack_ns,0.012371
+trf_b0,hold_slack_ns,0.013411
 trf_b0,period_ns,1
-trf_b0,power_mw,218.416
-trf_b0,setup_slack_ns,0.004062
-trf_b0,synth_cells,42836
-trf_b0,timed_endpoints,74201
-trf_b0,wire_length_um,2.28197e+06
+trf_b0,power_mw,181.693
+trf_b0,setup_slack_ns,0.017561
+trf_b0,synth_cells,42867
+trf_b0,timed_endpoints,74255
+trf_b0,wire_length_um,2.29162e+06
 trf_bank,bench_row_moves_per_cycle,3.43
 trf_bank,bench_window_end_ns,1758
 trf_bank,bench_window_start_ns,452

@@ -30,6 +30,8 @@ bank 08 149.58 um core  final      +37.6     0         +6.4       --        0   
 bank 08 sign-off        final      +50.4     0         +6.8       --        0    2,598 cells
 bank 09 hold 15 ps      final      +17.9     0         +10.3      --        0    2,690 cells
 bank 09 sign-off        final      +31.8     0         +10.1      --        0    2,648 cells
+bank 11 recovery        final      +46.2     0         +10.9      --        0    --
+bank 11 recovery        sign-off   +62.0     0         +14.5      --        0    2,617 cells
 trf 01 scan enable      placed     -331.3    -72,296   +6.6       --        --   --
 trf 02 place repair     placed     +12.7     0         +6.8       --        --   --
 trf 03 bank budgets     placed     -5.3      -6.1      +6.4       --        --   9,892 cells
@@ -69,6 +71,10 @@ trf 21 load skid        sign-off   +6.3      0         +13.9      287       0   
 trf B0 03 ECO           final      +12.9     --        +12.3      --        0    --
 trf B0 03 sign-off      sign-off   +4.1      0         +12.4      --        0    13,489 cells
 trf 22 release          sign-off   +6.3      0         +13.9      287       0    13,484 cells
+trf 24 recovery         final      +10.2     --        +13.6      --        0    --
+trf 24 recovery         sign-off   +14.6     0         +13.4      --        0    13,517 cells
+trf B0 04 ECO           final      +10.3     --        +13.6      --        0    --
+trf B0 04 sign-off      sign-off   +17.6     0         +13.4      --        0    13,521 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -95,4 +101,10 @@ that RTL, with its global route, the flow's final extraction and its
 recorded sign-off, and run trf B0 03 is B0's ECO on it and its recorded
 sign-off. Run trf 22 is release 1.1's run, which rebuilt every layout
 bit for bit from a clean checkout beside the locked limits (the row gives
-A0's top; B0's figures equal run trf B0 03's).
+A0's top; B0's figures equal run trf B0 03's). Run trf 23 traced
+release 1.1's power, buffers and hold cells and has no row. Run bank 11
+is the partition with its SRAMs' clock gated, its chains reordered by
+leaf and the write request's new minimum, with the flow's final report
+and its recorded sign-off. Run trf 24 is A0's top on it, with the routed
+repair stage's extraction and its recorded sign-off, and run trf B0 04 is
+B0's ECO on run trf 24 and its recorded sign-off.
