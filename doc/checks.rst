@@ -437,43 +437,42 @@ are kept in ``build/trf_reports/cell_classes.txt``.
 7.2 Results
 -----------
 
-The counts of the signed-off layouts of run bank 10 and run trf 19 are
-given below, with those of run trf 11 beside them. Run trf 19 is the
-clean rebuild of run trf 18's layout. No cell fell in the other class.
+The counts of the signed-off layouts of release 1.1 (runs bank 10 and trf
+21) and of the recovered layouts (runs bank 11 and trf 24) are given
+below. No cell fell in the other class.
 
 =====================  ========  ========  ========  ========  ========  ========
-Class                  trf_bank  trf       trf       trf       all       all
-                       6_final   3_place   6_final   6_final   6_final   6_final
-                                 run 19    run 11    run 19    run 11    run 19
+Class                  trf_bank  trf_bank  trf       trf       all       all
+                       bank 10   bank 11   trf 21    trf 24    trf 21    trf 24
 =====================  ========  ========  ========  ========  ========  ========
-synthesis              11,541    41,261    41,540    41,000    133,868   133,328
-clock tree             168       0         1,532     516       2,876     1,860
-clock gates            6         22        22        1,289     70        1,337
-repair buffers         2,695     33,962    32,866    33,512    54,426    55,072
-repair logic           76        899       403       963       1,011     1,571
-scan and port drivers  8         0         0         0         64        64
-hold buffers           2,418     0         26,144    4,511     45,488    23,855
-ties                   0         2         2         2         2         2
-logic cells            16,912    76,146    102,509   81,793    237,805   217,089
-taps and endcaps       1,417     12,044    12,044    12,044    23,380    23,380
-standard cells         18,329    88,190    114,553   93,837    261,185   240,469
-fill                   8,640     0         68,579    58,258    137,699   127,378
-decap                  18,878    0         214,929   214,429   365,953   365,453
-with fill and decap    45,847    88,190    398,061   366,524   764,837   733,300
-macros                 3         8         8         8         24        24
+synthesis              11,541    11,612    42,568    42,066    134,896   134,962
+clock tree             168       176       451       611       1,795     2,019
+clock gates            6         7         1,282     1,309     1,330     1,365
+repair buffers         2,695     2,656     33,799    35,385    55,359    56,633
+repair logic           76        0         418       1,196     1,026     1,196
+scan and port drivers  8         8         0         0         64        64
+hold buffers           2,418     1,872     3,854     2,026     23,198    17,002
+ties                   0         0         2         2         2         2
+logic cells            16,912    16,331    82,374    82,595    217,670   213,243
+taps and endcaps       1,417     1,417     12,044    12,044    23,380    23,380
+standard cells         18,329    17,748    94,418    94,639    241,050   236,623
+fill                   8,640     8,313     59,469    59,104    128,589   125,608
+decap                  18,878    18,933    214,830   214,655   365,854   366,119
+with fill and decap    45,847    44,994    368,717   368,398   735,493   728,350
+macros                 3         3         8         8         24        24
 =====================  ========  ========  ========  ========  ========  ========
 
-The final layouts of all levels hold 240,469 standard cells without fill
-and decap, 142% of the specification's estimate of about 169,000 placed
-cells, against 261,185 (155%) in run trf 11. Without taps and endcaps
-they hold 217,089 (128%), and with fill and decap 733,300. The top's hold
-buffers fell from 26,144 to 4,511, since the routed repair stage keeps
-10 ps of hold instead of 30 ps once its timing agrees with sign-off's
-(runs trf 13 to 18). The clock tree's own buffers fell from 1,532 to 516,
-and the 22 clock gates became 1,289 copies beside their registers. The
-partition's counts are unchanged, and each of its eight instances counts
-in the all-level figures. The top's port driver is a tie cell and is
-counted with the ties.
+The recovered layouts hold 213,243 logic cells over all levels, 126% of
+the specification's estimate of about 169,000 placed cells, against
+217,670 (129%) in release 1.1 and the target of 195,000 (missed, see the
+run record of run trf 24). The hold buffers fell from 23,198 to 17,002,
+since the scan chains visit their clock leaves in turn and the write
+request's minimum is that of the top's launch (runs bank 11 and trf 24),
+while the top's repair buffers, which its placement puts in on the
+placement estimate, rose by 1,586. Each of the partition's eight
+instances counts in the all-level figures. The top's port driver is a
+tie cell and is counted with the ties. Release 1.0's counts (run trf 19)
+were 217,089 logic cells over all levels.
 
 8 Room for the B0 change
 ========================

@@ -56,3 +56,22 @@ The control mutants that survive are those of the verification plan's
 section 6: ``init_write`` of bank 6 and the occupancy reset of bank 7
 (both proved to change no port) and the STORE current flag of tile 8
 (reasoned).
+
+Own checks
+==========
+
+Flat timing of both levels, with eight copies of the partition and each
+level's sign-off parasitics, reads the figures below in ps. Every level's
+register mean stands within 50 ps of the port registers' mean (-17.7 to
++9.5 ps at SS).
+
+========  ==================  ==================  ==================
+Session   A0 setup / hold     B0 setup / hold     Release 1.1, A0
+========  ==================  ==================  ==================
+func/SS   +18.25 / +21.48     +13.93 / +20.98     +2.73 / --
+func/FF   +196.76 / +13.37    +197.19 / +13.41    -- / +10.09
+========  ==================  ==================  ==================
+
+The shift mode reads the same hold. Clock slew on B0's top is at most
+69.6 ps at SS, and its SLVT share, floorplan rules, pin order and scan
+shift (81 chains, longest 934) pass.
