@@ -416,7 +416,7 @@ Trunk cells and nets are kept from the tree builder and the repairs. The
 tree builder gets the nets of the band, channel and ``aclk`` taps
 (``-clk_nets``), builds to 40 ps of slew and leaves the gate copies' own
 nets alone, since each drives at most 12 registers within 20 um. The
-picture shows the clock wires of the final layout of run trf 19, without
+picture shows the clock wires of the final layout of run trf 24, without
 the signal nets (``make trf-clock-picture``).
 
 .. image:: images/trf_clock.png
@@ -589,7 +589,7 @@ flat timing of both levels     pass: partitions -15.8 to +0.7 ps from the
                                port registers at SS
 =============================  ==========================================
 
-The picture shows the cell density of the final layout.
+The picture shows the cell density of the final layout of run trf 24.
 
 .. image:: images/trf_final.png
    :width: 600
