@@ -279,6 +279,15 @@ end on one.
 The chains at WQ_DEPTH 2 hold 404 to 410 flops each, 3,274 in all,
 against the limit of 1,000 (472 to 478 at WQ_DEPTH 3).
 
+Once the tree is built, ``flow/scan_reorder.tcl`` reorders each chain by
+clock leaf, ahead of the tree stage's repair. A chain keeps its flops, its
+first net and its last flop, and visits its leaves one after another in
+the order in which it first reached them, so that most shift paths share
+their clock up to the leaf and keep its pessimism removal. Stitched by
+place alone, chain neighbours under different clock gates took about
+1,000 hold buffers on scan inputs (run trf 23), and after the reorder 169
+(run bank 11).
+
 6 Clock tree and routing
 ========================
 

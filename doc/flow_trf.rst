@@ -336,7 +336,13 @@ Within each 20 um step of a strip, the flops of one clock net (a clock
 gate's or the ungated clock's) follow one another, because the tree
 clusters its leaves within about 20 um on each net. Ordered by place
 alone, neighbours sat on different gated branches, and 8,405 of 9,274
-hold buffers went to scan inputs (run trf 10).
+hold buffers went to scan inputs (run trf 10). Still, neighbours on
+different leaves of one branch kept 2,965 hold buffers (run trf 23), so
+once the tree is built the clock tree hook reorders each chain by clock
+leaf with the partition's script (``flow/scan_reorder.tcl``): a chain
+keeps its flops, its first net and its last flop, and visits its leaves in
+the order in which it first reached them. The top's scan-input hold
+buffers fell to about 1,000 (run trf 24).
 
 Both ends of every chain lie near the scan pins on the south edge. A flop
 whose D comes from a flop of the other clock is the first stage of a
