@@ -347,9 +347,10 @@ taps.
 
 The top's registers are lined up with the partitions' internal registers.
 Each partition counts with the clock insertion of its timing view at SS
-(about 205 ps), and each tap gets delay cells until the mean arrival of
-its registers lies within half a cell (about 12 ps) of its target, once
-on placement estimates and again on the routed layout's extraction.
+(about 225 ps with the SRAMs' clock gate, 205 ps before), and each tap
+gets delay cells until the mean arrival of its registers lies within half
+a cell (about 12 ps) of its target, once on placement estimates and again
+on the routed layout's extraction.
 Registers on port paths are held within 50 ps of their clock's mean
 arrival, the partitions' registers within 50 ps of the top's port
 registers, and clock slew at register pins within 60 ps at TT. The SDC
