@@ -431,7 +431,7 @@ copy; finding P1 split it.
        saying so.
      - minor
      - The integration notes give the minimum with the views.
-     - integration notes, section 4
+     - integration notes, section 2.1
    * - P7
      - A partition RTL change after A0's freeze, with no revision named,
        would break B0's rule that partitions stay untouched.

@@ -17,15 +17,24 @@ views described here. Its ports, registers and cycle behaviour are those
 of the interface definition, and its floorplan and clocking are those of
 the design plan.
 
-Revision A0 is the block as frozen at commit 8d61217, with the load skid
-of three beats (design plan, section 7.1). Its final layout is that of
-run trf 21, which was signed off in full with its figures recorded
-(section 11). The views of section 2 were written from run trf 21's build,
-and the sign-off and check figures come from run trf 21. Release 1.0 (run
-trf 20, commit b5845c3) held the first frozen A0, with a load skid of two
-beats, and its figures are in that run's record. Revision B0 changes the
-bank arbitration for the store stream (section 10) and nothing that the
-core wires to.
+Revision A0 is the block as frozen at commit a7e247d, with the load skid
+of three beats (design plan, section 7.1) and each partition's three SRAMs
+clocked through a clock gate (section 7), which changes no function at any
+port. Release 1.2 also reorders the scan chains of both levels by clock
+leaf (section 9) and gives the partition's write request a minimum input
+delay of 15 ps (section 2.1). A0's final layout is that of run trf 24, on
+the partition of run bank 11, and both were signed off in full with their
+figures recorded (section 11). The views of section 2 were written from
+run trf 24's build, and the sign-off and check figures come from runs
+bank 11, trf 24 and trf B0 04.
+
+Release 1.1 (run trf 22, commit 7d100d0) held A0 as frozen at commit
+8d61217, with the layout of run trf 21, and its figures are given beside
+the new ones where the core needs the comparison. Release 1.0 (run trf 20,
+commit b5845c3) held the first frozen A0, with a load skid of two beats,
+and its figures are in that run's record. Revision B0 changes the bank
+arbitration for the store stream (section 10) and nothing that the core
+wires to.
 
 2 Views
 =======
@@ -37,27 +46,36 @@ The views of a revision are built by ``make handoff`` from its routed top
 into ``build/handoff/REVISION``. ``HANDOFF_REVISION`` names the revision
 (A0 by default) and ``HANDOFF_LAYOUT`` the folder of its routed top
 (``build/trf`` by default). A0's views were built with ``make handoff
-HANDOFF_REVISION=A0`` from the final layout of run trf 21. Their files and
+HANDOFF_REVISION=A0`` from the final layout of run trf 24. Their files and
 sizes, as listed in ``summary.txt``, are given below.
 
 ==================  ========  ==================================================
 File                Size      Content
 ==================  ========  ==================================================
-``trf.gds``         216.1 MB  layout with the partitions' own merged in, the
+``trf.gds``         216.2 MB  layout with the partitions' own merged in, the
                               SRAMs as empty stubs
 ``trf.lef``         477.0 kB  abstract: pins, supply wires, M1 to M6 blocked,
                               M7 blocked but for the reserved tracks
 ``trf.v``           9.9 MB    gate netlist, partitions as black boxes
-``trf_bank.v``      1.8 MB    gate netlist of the signed-off partition
-``trf_SS.lib``      6.0 MB    timing model at SS, and likewise at TT and FF
+``trf_bank.v``      1.7 MB    gate netlist of the signed-off partition
+``trf_SS.lib``      6.0 MB    timing model at SS, and likewise at TT
+                              (5.9 MB) and FF (6.1 MB)
 ``trf_SS.spef``     288.2 MB  extracted wires of the top, and likewise at TT
                               and FF
-``trf_func.sdc``    1.0 MB    constraints of the functional mode
-``trf_shift.sdc``   1.0 MB    constraints of the scan shift mode
+``trf_func.sdc``    997.7 kB  constraints of the functional mode
+``trf_shift.sdc``   997.0 kB  constraints of the scan shift mode
 ``trf_pins.csv``    93.6 kB   pin edges, layers and order (section 5)
 ``summary.txt``               sizes, session times, clock figures, pin
                               counts and reference registers
 ==================  ========  ==================================================
+
+The partition was built and signed off with a minimum input delay of
+15 ps on its write request inputs (``req_wr_*``), counted from its mean
+register clock arrival, and 0 ps on ``req_rd_*`` and ``rst_n``, and its
+FF view carries hold arcs on its inputs. Whoever uses ``trf_bank.v`` or
+the partition's views outside this block must deliver the write request
+no earlier than 15 ps after that arrival, which the block's top meets and
+its flat timing checks (bank partition flow, section 2.2).
 
 The corners are those of the kit's libraries, given below.
 
@@ -84,12 +102,12 @@ drivers, which the model would otherwise count into every arc, and time
 setup from ``scan_en`` and ``scan_in`` as well, which the flow mode leaves
 out. The model writer sets the derates aside, so the models' arcs carry
 no derate, and the core's own derates apply to them. Times are in ps
-and loads in fF. For A0 a corner's session took 34 s at SS, 42 s at TT
-and 38 s at FF on two threads.
+and loads in fF. For A0 a corner's session took 35 s at SS, 40 s at TT
+and 35 s at FF.
 
 One set of extraction rules serves every corner, so the three SPEF files
-of A0 agree but for 15 to 18 values, none of which differs by more than
-0.4%. The SDC of each mode is written from a session at SS with its
+of A0 agree but for 9 to 11 values, none of which differs by more than
+0.3%. The SDC of each mode is written from a session at SS with its
 extraction read, so that the port budgets name their reference register
 (section 4). The abstract, the netlist and the constraints are written
 from the same layout database as the models. Every model and the pin order
@@ -131,6 +149,12 @@ runs of repeaters. Every clock gate is copied beside each group of at
 most 12 of its registers, so that no gated branch runs a trunk of its
 own.
 
+Inside each partition the three SRAMs are clocked through one clock gate,
+enabled by the SRAM enable with ``scan_en`` as its test enable, which is
+hung on a leaf of the partition's ungated tree. At SS the SRAMs are
+clocked within 0.6 ps of the partition registers' mean arrival (run
+bank 11).
+
 The 103 ``aclk`` registers stand in the register block at the spine's
 north end. Their single tap stands at the centre of those registers and is
 fed from the south ``aclk`` pin by a run of repeaters. Delay cells ahead of
@@ -138,10 +162,14 @@ each tap line its registers up with the mean arrival of the top's ``clk``
 registers, and the partitions' taps are lined up through the clock
 insertion of their views (top-level flow, section 8.1).
 
-The project's clock slew check found at most 76.1 ps at SS, 63.5 ps at TT
-and 59.3 ps at FF on any clock-tree pin of the top, against the 85 ps
-limit (run trf 21), with the worst pin on a leaf buffer of the spine's
-first band.
+The project's clock slew check found at most 69.6 ps at SS, 62.2 ps at TT
+and 60.6 ps at FF on any clock-tree pin of the top, against the 85 ps
+limit (run trf 24; release 1.1: 76.1, 63.5 and 59.3 ps, run trf 21). The
+worst pin at SS is the input of a leaf buffer of the spine's tap band 2
+(``clkbuf_leaf_9_clk_tap_band_2_spine_net``), and at TT and FF that of a
+leaf buffer of band 0. B0's top gives the same figures (run trf B0 04).
+In the partition the worst is 73.9 ps at SS, 64.5 ps at TT and 61.6 ps at
+FF, at the clock pin of the gate ``u_gate_forward.u_icg`` (run bank 11).
 
 3.3 Insertion
 -------------
@@ -152,21 +180,25 @@ register clock pin, the partitions' internal insertion included. The mean
 arrival at the top's own registers is the arrival from which the port
 budgets count, and is taken with no driver on the clock port. The
 insertion at input slews of 0, 25 and 50 ps and the mean arrival in the A0
-views (run trf 21's layout) are given below, in ps.
+views (run trf 24's layout) are given below, in ps.
 
 ======  ======  ================  ================  ================  ============
 Corner  Clock   Insertion, 0 ps   Insertion, 25 ps  Insertion, 50 ps  Mean arrival
 ======  ======  ================  ================  ================  ============
-SS      clk     425.8 to 506.5    434.9 to 515.7    443.3 to 524.0    463.6
-SS      aclk    453.2 to 474.6    462.4 to 483.8    470.7 to 492.1    464.0
-TT      clk     306.9 to 367.0    315.2 to 375.3    321.8 to 381.8    333.7
-TT      aclk    330.1 to 347.4    338.5 to 355.8    345.1 to 362.4    338.1
-FF      clk     238.8 to 288.8    245.8 to 295.8    250.3 to 300.3    259.8
-FF      aclk    259.7 to 273.3    266.7 to 280.2    271.3 to 284.8    265.9
+SS      clk     451.0 to 542.2    460.1 to 551.4    468.4 to 559.7    497.4
+SS      aclk    482.0 to 506.0    491.2 to 515.1    499.5 to 523.4    494.4
+TT      clk     327.1 to 394.8    335.5 to 403.2    342.1 to 409.7    357.7
+TT      aclk    345.3 to 361.9    353.7 to 370.2    360.2 to 376.8    353.8
+FF      clk     251.6 to 310.8    258.6 to 317.8    263.1 to 322.3    278.0
+FF      aclk    266.2 to 278.7    273.2 to 285.7    277.8 to 290.3    272.6
 ======  ======  ================  ================  ================  ============
 
-The mean arrivals of ``aclk`` stand within 6.1 ps of those of ``clk`` at
-every corner.
+The mean arrivals of ``aclk`` stand within 5.4 ps of those of ``clk`` at
+every corner. The mean arrival of ``clk`` is 33.8 ps later at SS, 24.0 ps
+at TT and 18.2 ps at FF than in release 1.1's views (463.6, 333.7 and
+259.8 ps, run trf 21). The partition's insertion grew by 19.7 ps at SS
+with its SRAMs' clock gate, and the top's taps were lined up with it (run
+trf 24).
 
 3.4 Clock arrival in the core
 -----------------------------
@@ -177,8 +209,9 @@ tree must therefore reach the block's ``clk`` and ``aclk`` ports earlier
 than those registers by the block's insertion, at every corner, which a
 tree builder does when it balances the block's clock pins with the clock
 tree path arcs of the models. The mean arrival of ``clk`` falls from
-463.6 ps at SS to 259.8 ps at FF, so a balance made with fixed delay at
-one corner leaves the difference as skew at the others.
+497.4 ps at SS to 278.0 ps at FF, so a balance made with fixed delay at
+one corner leaves the difference as skew at the others. A core tree
+balanced on release 1.1's models must be balanced again on these.
 
 4 Port budgets
 ==============
@@ -187,8 +220,8 @@ Each budget is the time outside the block, counted from the clock arrival
 at a reference register of the block. The reference is the top's own
 register nearest the mean arrival of its clock (section 3.3), and the
 written constraints name it. In the A0 views it is
-``u_opnd_return.g_entry[1].entry_word[366]$_DFF_P_`` for ``clk`` and
-``u_axi.read_addr[0]$_DFFE_PP_`` for ``aclk``, in both modes. For an input
+``u_st_return.head_word[299]$_DFFE_PP_`` for ``clk`` and
+``u_axi.rdata_reg[29]$_SDFFE_PP0P_`` for ``aclk``, in both modes. For an input
 the budget is the latest arrival at the port after that clock edge, and
 for an output the time that the core's path from the port to its register
 may take, its setup included. The minimum delay is 0 ps on every port. An
@@ -214,27 +247,31 @@ Ports                                             Clock   Budget (ps)
 In the shift mode every port has 2,000 ps outside the block. The block was
 timed with each input driven by ``BUFx4_ASAP7_75t_R`` and each output
 loaded with 5 fF, so the core's drivers must be no weaker and its loads
-no heavier. Within these budgets, sign-off of run trf 21 left +6.3 ps of
-setup at SS on the block's worst path, from ``st_ready`` into the store
-port register ``u_st_return.head_word[498]``, and +79.8 ps on its worst
-output (``st_data[177]``).
+no heavier. Within these budgets, sign-off of run trf 24 left +14.6 ps of
+setup at SS on the block's worst path, from ``tile_valid`` into the
+operation input register ``u_control.u_input.op_stride[6]``, and +69.8 ps
+on its worst output (``st_data[88]``). Release 1.1 left +6.3 ps from
+``st_ready`` into the store port register ``u_st_return.head_word[498]``
+and +79.8 ps on ``st_data[177]`` (run trf 21).
 
 The design plan holds the registers on port paths within 50 ps of their
 clock's mean arrival. The figures of sign-off and of the flat timing
-check of run trf 21 are given below.
+check are given below. Sign-off counts 4,057 ``clk`` and 90 ``aclk`` port
+registers in the functional mode (4,058 and 90 in release 1.1).
 
-=======================  ==================================================
-Measure                  Result (run trf 21)
-=======================  ==================================================
-sign-off, ``clk``        4,058 port registers within 30.6 ps of the top's
-                         mean at SS, 29.3 ps at TT, 25.5 ps at FF
-sign-off, ``aclk``       90 port registers within 1.0 ps of the mean at
-                         every corner
-flat timing, ``clk``     port registers within 27.9 ps of the mean of all
-                         registers at SS and 21.5 ps at FF, and each
-                         partition's registers -5.2 to +16.7 ps from the
-                         port registers' mean at SS
-=======================  ==================================================
+=========================================  ===================  ===================
+Measure                                    Run trf 24           Release 1.1
+                                                                (run trf 21)
+=========================================  ===================  ===================
+sign-off, ``clk`` port registers from the  18.5, 17.2, 17.7 ps  30.6, 29.3, 25.5 ps
+top's mean at SS, TT, FF
+sign-off, ``aclk`` port registers from     1.0, 1.3, 1.5 ps     1.0 ps at most
+the mean at SS, TT, FF
+flat timing, ``clk`` port registers from   19.8, 16.2 ps        27.9, 21.5 ps
+the mean of all registers at SS, FF
+flat timing, each partition's register     -17.7 to +9.4 ps     -5.2 to +16.7 ps
+mean from the port registers' mean at SS
+=========================================  ===================  ===================
 
 5 Pins
 ======
@@ -244,7 +281,7 @@ flat timing, ``clk``     port registers within 27.9 ps of the mean of all
 
 Every signal pin lies on the edge that the interface definition gives its
 interface. The pins of each edge are counted below from the pin order,
-which the final layout of run trf 21 follows.
+which the final layout of run trf 24 follows.
 
 =====  ==============================================  ======  ===========
 Edge   Ports                                           Pins    Layers
@@ -259,9 +296,9 @@ south  ``clk``, ``aclk``, ``rst_n``, ``aresetn``,      167     M5
 =====  ==============================================  ======  ===========
 
 A pin is 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6 and 0.024 x
-0.084 um on M5, at the die edge (run trf 21). The north and south pins
-lie between x = 161.772 um and x = 326.700 um, level with the spine. The
-west and east pins spread over the whole edge in five slices, one for
+0.084 um on M5, at the die edge (abstract of run trf 24). The north and
+south pins lie between x = 161.772 um and x = 326.700 um, level with the
+spine. The west and east pins spread over the whole edge in five slices, one for
 each passage between the partitions, with the handshake and poison pins
 level with the spine's centre (top-level flow, section 2.4). The clock and
 reset pins, whose place matters to the core's trees, are given below with
@@ -290,11 +327,12 @@ Since run trf 15 the top-level flow places every pin from this file once
 the partitions are placed (top-level flow, section 2.3), so every layout
 of the top follows it. ``make pin-order-check LAYOUT=FILE.def`` compares a
 layout's pins with the file and fails on any pin whose direction, edge,
-layer or order differs. The final layout of run trf 21 passes with all
-2,398 pins in place and no offset moved, and ``make handoff`` copies the
-file into the views only after the layout has passed that check. ``make
-pin-order-case`` swaps ``ld_valid`` and ``st_valid`` in a copy of the pins
-and passes only when the check refuses it.
+layer or order differs. The final layout of run trf 24 passes, and so
+does B0's of run trf B0 04 with all 2,398 pins in place and no offset
+moved. ``make handoff`` copies the file into the views only after the
+layout has passed that check. ``make pin-order-case`` swaps ``ld_valid``
+and ``st_valid`` in a copy of the pins and passes only when the check
+refuses it.
 
 6 Routing over the block
 ========================
@@ -302,10 +340,12 @@ and passes only when the check refuses it.
 The block uses M1 to M7 and has no shape above M7. M7 runs north and south
 on tracks at x = 0.016 + 0.064 n um, and every third track from the first
 (x = 0.016 + 0.192 k um, k = 0 to 2,544) is left to the core's own buses
-over the whole die height, 2,545 tracks in all. The block's 43,686 M7
-wires in the final layout of run trf 21 are all of minimum width and lie
-on the other tracks. The floorplan check's layer and M7 rules pass on that
-layout (top-level flow, section 9), and sign-off found no net above M7.
+over the whole die height, 2,545 tracks in all. The block's M7 wires are
+all of minimum width and lie on the other tracks (43,686 of them in run
+trf 21's layout). The floorplan check's layer and M7 rules pass on the
+final layouts of runs trf 24 and trf B0 04 (top-level flow, section 9),
+the latter with 44,144 M7 wires checked, and sign-off found no net above
+M7 on either.
 
 The abstract blocks M1 to M6 over the whole block and M7 everywhere except
 a strip of 0.096 um centred on each reserved track, cut short by the die
@@ -328,22 +368,31 @@ VDD     90     x = 3.792 + 5.376 k um, k = 0 to 89
 VSS     91     x = 1.104 + 5.376 k um, k = 0 to 90
 ======  =====  =================================================
 
-The block's static IR-drop limit is 2% of each rail, shared as 1.0% in
+The block's static IR-drop limit is 2% of each rail, split as 1.0% in
 the partitions and 1.0% in the top, counted at SS with ideal supplies on
 the M7 pins (design plan, section 6). The drop in the core's grid up to
-the pins is outside that limit. The figures of run trf 21's sign-off are
-given below.
+the pins is outside that limit. The figures of sign-off are given below.
 
-=============================  ============================================
-Figure                         Value (run trf 21)
-=============================  ============================================
-drop in the top                0.44% on VDD (2.75 mV), 0.48% on VSS
-                               (3.04 mV), both at a clock buffer of the
-                               spine's first band
-drop in the partition          0.55% on VDD, 0.52% on VSS (run bank 09)
-power of the workload at SS    218.4 mW, of it 164.8 mW in the partitions
-                               (20.60 mW each)
-=============================  ============================================
+=====================  ==========================  ==========================
+Figure                 Run trf 24                  Release 1.1 (run trf 21)
+=====================  ==========================  ==========================
+drop in the top        0.36% on VDD (2.28 mV) at   0.44% on VDD (2.75 mV),
+                       a clock buffer of the       0.48% on VSS (3.04 mV),
+                       spine's first band, 0.36%   both at a clock buffer
+                       on VSS (2.24 mV) at a       of the spine's first band
+                       repair buffer
+drop in the partition  0.30% on VDD, 0.28% on VSS  0.55% on VDD, 0.52% on
+                       (run bank 11)               VSS (run bank 09)
+power of the workload  181.7 mW, of it 127.8 mW    218.4 mW, of it 164.8 mW
+at SS                  in the partitions           in the partitions
+                       (15.97 mW each)             (20.60 mW each)
+=====================  ==========================  ==========================
+
+The power fell because each partition now clocks its three SRAMs through
+a clock gate enabled by the SRAM enable, with ``scan_en`` as its test
+enable. A macro's clock pin draws its energy on every edge, and the 24
+SRAM clock pins drew 64.6 mW of release 1.1's 218.4 mW while the SRAMs
+were enabled in 42.8% of the workload's cycles (run trf 23).
 
 8 Resets and start-up
 =====================
@@ -380,15 +429,22 @@ chain holds flops of one clock, shifts on the rising edge and inverts at
 every flop, since the scan flops have only an inverted output. In the
 shift mode ``scan_en`` is high and both clocks run at 100 MHz, and in the
 functional mode ``scan_en`` must be low. ICG clock gates take ``scan_en``
-as their test enable, and the SRAMs are not scanned.
+as their test enable, the partition's SRAM clock gate among them, and the
+SRAMs are not scanned.
 
-The scan shift check passed on the final layout of run trf 21 with 41,244
+Once the clock tree is built, the chains of both levels are reordered by
+clock leaf. Each chain keeps its flops and its two ends, so the chain
+contents, lengths and scan ports are those of release 1.1, and only the
+order within a chain changes. In the partition the reorder moved 3,164 of
+3,274 flops, and each chain now visits 22 to 56 leaves (run bank 11).
+
+The scan shift check passed on the final layout of run trf 24 with 41,244
 flops in 81 chains and a longest chain of 931 (project checks,
-section 2.3). The floorplan check counts 15,052 flops in the top's chains
-64 to 80, of 103 to 931 each, and its chain rule passes on that layout.
+section 2.3). The top's chains 64 to 80 hold 15,052 flops, 103 to 931
+each, and the floorplan check's chain rule passes on that layout.
 ``scan_en`` reaches some 15,000 scan enables, so its setup arc to ``clk``
-(1,843.4 ps at SS with both slews at 0 ps in the A0 views) is met only at
-the shift period.
+(1,632.8 ps at SS with both slews at 0 ps in the A0 views of run trf 24,
+against 1,843.4 ps in release 1.1's) is met only at the shift period.
 
 10 Revisions A0 and B0
 ======================
@@ -403,84 +459,104 @@ at most three cycles after its first request in B0, against one cycle in
 A0, and a store bank row at most five cycles after its first request.
 Rows still leave each stream in order.
 
-B0 was made by a scripted ECO on A0's final routed top (run trf B0 03,
-design plan, section 8): 81 cells added, 30 removed, none of A0's cells
-moved and one resized, the partitions untouched. It keeps every port, pin,
+B0 was made again by a scripted ECO on A0's final routed top of run
+trf 24 (run trf B0 04, design plan, section 8): 70 cells added, 27
+removed, none of A0's cells moved and two resized, the partitions of run
+bank 11 untouched. On release 1.1's A0 the ECO had added 81 cells,
+removed 30 and resized one (run trf B0 03). B0 keeps every port, pin,
 pin order and the outline of A0, which its sign-off holds as frozen
 against A0's final DEF, and the same constraints, so the port budgets and
-their reference registers' clock are the same. Its three new flops sit on
-the arbiter's clock leaf and in the top's scan chain 74, which holds 934
-flops in B0; the chain count, scan ports and shift mode are A0's. ID reads
-0x54524602 in B0.
+their reference registers' clock are the same. Its views name their own
+reference registers, ``u_opnd_return.g_entry[4].entry_word[410]$_DFF_P_``
+for ``clk`` and ``u_axi.rdata_reg[26]$_SDFFE_PP0P_`` for ``aclk``. Its
+three new flops sit on the arbiter's clock leaf and in the top's scan
+chain 74, which holds 934 flops in B0. The chain count, scan ports and
+shift mode are A0's. ID reads 0x54524602 in B0.
 
 B0's views were built by ``make handoff HANDOFF_REVISION=B0
 HANDOFF_LAYOUT=build/trf_b0`` into ``build/handoff/B0``, with the same
 files as A0's (section 2.1). Its figures are given below beside A0's.
 
 =================================  ======================  ======================
-Figure                             A0 (run trf 21)         B0 (run trf B0 03)
+Figure                             A0 (run trf 24)         B0 (run trf B0 04)
 =================================  ======================  ======================
-mean register arrival of clk in    463.6, 333.7, 259.8 ps  463.6, 333.8, 259.8 ps
+mean register arrival of clk in    497.4, 357.7, 278.0 ps  497.5, 357.7, 278.0 ps
 the views, SS, TT, FF
-minimum period of clk, SS view     965.3 ps                986.7 ps
-setup WNS, func, SS                +6.3 ps                 +4.1 ps
-hold WNS, func, FF                 +13.9 ps                +12.4 ps
-port register skew, sign-off       30.6 ps                 30.6 ps
-static drop, top share             0.48%                   0.48%
-power, workload at SS              218.4 mW                218.4 mW
-placed cells of the top            82,374                  82,425
+minimum period of clk, SS view     959.5 ps                975.1 ps
+setup WNS, func, SS                +14.6 ps                +17.6 ps
+hold WNS, func, FF                 +13.4 ps                +13.4 ps
+port register skew, sign-off       18.5 ps                 18.5 ps
+flat timing, setup at SS, hold     +18.25 ps, +13.37 ps    +13.93 ps, +13.41 ps
+at FF
+static drop, top share             0.36%                   0.36%
+power, workload at SS              181.7 mW                181.7 mW
+placed cells of the top            82,595                  82,638
 flops in the top's chains          15,052                  15,055
 =================================  ======================  ======================
 
-The figures come from runs trf 21 and trf B0 03, which also ran the
+The figures come from runs trf 24 and trf B0 04, which also ran the
 project's own checks on each layout (scan shift, four-state reset, flat
 timing, clock slew, SLVT share, floorplan rules, pin order), all passing.
+B0's scan shift check passed with 41,247 flops and a longest chain of
+934.
 
 11 Sign-off
 ===========
 
-Release 1.1 holds A0 with the load skid of three beats and B0 made on it.
-Each level was signed off with its figures recorded in
-``runs/signoff.csv``: the partition again, since its bench runs the top's
-RTL (28 checks passed), A0's top in run trf 21 (29 passed) and B0's top in
-run trf B0 03 (30 passed). The sign-off results of A0's top are given
-below.
+Release 1.2 holds A0 with the load skid of three beats and the SRAMs'
+clock gate, and B0 made again on it. Each level was signed off with its
+figures recorded in ``runs/signoff.csv``: the partition in run bank 11
+(28 checks passed), A0's top in run trf 24 (29 passed) and B0's top in
+run trf B0 04 (30 passed). The top's checks that did not apply are
+frozen, antenna, rebuilt, faults and record, in both releases. The
+sign-off results of A0's top are given below with those of release 1.1.
 
-=============================  ============================================
-Figure                         Value (run trf 21)
-=============================  ============================================
-verdict, top                   PASS, 29 checks passed, not applicable:
-                               frozen, antenna, rebuilt, faults, record
-verdict, partition             PASS, 28 checks passed
-setup WNS, func                +6.3 ps at SS, +125.3 ps at TT,
-                               +190.6 ps at FF
-hold WNS, func                 +28.6 ps at SS, +22.3 ps at TT, +13.9 ps
-                               at FF
-setup WNS, shift               +7,308.4 ps at SS
-clock pin slew at TT           38.4 ps (limit 60 ps)
-routing                        0 opens, 0 shorts, 0 router violations,
-                               2.28 m of wire on M2 to M7
-DRC, LVS                       pass, with the limits of section 12
-=============================  ============================================
+===================  ==========================  ==========================
+Figure               Run trf 24                  Release 1.1 (run trf 21)
+===================  ==========================  ==========================
+verdict, top         PASS, 29 checks passed      PASS, 29 checks passed
+verdict, partition   PASS, 28 checks passed      PASS, 28 checks passed
+                     (run bank 11)
+setup WNS, func      +14.6 ps at SS, +135.4 ps   +6.3 ps at SS, +125.3 ps
+                     at TT, +200.6 ps at FF      at TT, +190.6 ps at FF
+hold WNS, func       +20.2 ps at SS, +20.1 ps    +28.6 ps at SS, +22.3 ps
+                     at TT, +13.4 ps at FF       at TT, +13.9 ps at FF
+setup WNS, shift     +7,274.6 ps at SS           +7,308.4 ps at SS
+clock pin slew at    36.0 ps (limit 60 ps)       38.4 ps
+TT
+routing              0 opens, 0 shorts, 0        0 opens, 0 shorts, 0
+                     router violations, 2.29 m   router violations, 2.28 m
+                     of wire on M2 to M7         of wire on M2 to M7
+DRC, LVS             pass, with the limits of    pass
+                     section 12
+===================  ==========================  ==========================
 
 The project's own checks on the same layouts are given below.
 
-=============================  ============================================
-Check                          Result (run trf 21)
-=============================  ============================================
-scan shift, both levels        pass (section 9)
-four-state reset, both         pass on the RTL and the synthesized netlist
-levels                         of each level
-flat timing                    pass, setup +2.73 ps at SS, hold +10.09 ps
-                               at FF (clock figures in section 4)
-clock slew                     pass, top as in section 3.2, partition
-                               73.8 ps at SS
-SLVT share                     3.6% of the top, 3.0% of all levels (limit
-                               32%)
-floorplan rules                pass on both final layouts
-=============================  ============================================
+===================  ==========================  ==========================
+Check                Run trf 24                  Release 1.1 (run trf 21)
+===================  ==========================  ==========================
+scan shift, both     pass (section 9), the       pass
+levels               partition with 8 chains,
+                     longest 410
+four-state reset,    pass on the RTL and the     pass on the RTL and the
+both levels          synthesized netlist         synthesized netlist of
+                                                 each level
+flat timing          pass, setup +18.25 ps at    pass, setup +2.73 ps at
+                     SS, hold +13.37 ps at FF    SS, hold +10.09 ps at FF
+                     (clock figures in
+                     section 4)
+clock slew           pass, top as in section     pass, partition 73.8 ps
+                     3.2, partition 73.9 ps      at SS
+                     at SS
+SLVT share           3.7% of all levels (limit   3.6% of the top, 3.0% of
+                     32%)                        all levels
+floorplan rules      pass                        pass on both final
+                                                 layouts
+pin order            pass                        pass
+===================  ==========================  ==========================
 
-The release run of release 1.1 is run trf 22 (``make signoff`` from a
+The release run of release 1.1 was run trf 22 (``make signoff`` from a
 clean checkout of commit 7d100d0 beside the locked limits), which rebuilt
 every layout bit for bit and gave SIGNOFF PASS on the partition, A0 and
 B0, each with its figures compared with the records, and passed every own
@@ -497,11 +573,14 @@ The partition's views, the arcs of the top's models that pass through
 them, and the flat timing of both levels rest on that estimate at SS and
 FF. The IR drop counts 4 mW for each 64x256 SRAM and 0.6 mW for each
 64x21, which are estimates too. The power comes from a simulation without
-cell delays, so glitch power is left out.
+cell delays, so glitch power is left out. The 4.6 mW that the SRAMs' clock
+gate saves in each partition rests on the clock-pin energy of the SRAMs'
+typical view (run bank 11).
 
-Sign-off of run trf 21 puts the mean arrival of the top's ``clk``
-registers at 476.6 ps at SS, 344.0 ps at TT and 268.4 ps at FF, 8.6 to
-13.0 ps later than the A0 views (section 3.3). Sign-off drives the clock
+Sign-off of run trf 24 puts the mean arrival of the top's ``clk``
+registers at 511.8 ps at SS, 369.6 ps at TT and 288.2 ps at FF, 10.2 to
+14.4 ps later than the A0 views (section 3.3). In release 1.1 the
+difference was 8.6 to 13.0 ps (run trf 21). Sign-off drives the clock
 ports through the constraints' BUFx4 driver, which the views leave out so
 that the core's own driver is not counted twice, and the difference has
 not been broken down further. Any part of it that the driver does not
@@ -519,6 +598,6 @@ the scan path rests on the scan shift check. The kit has no LVS deck and
 no antenna rules, so LVS traced the GDS's metal and vias to the cells'
 pins without extracting devices, not inside the partitions, and no
 antenna check was run. The DRC deck ran on 353 of the die's 1,764 windows,
-and 205,027 markers in 11 rules that stock blocks also break were not
-judged. The same holds for B0, whose sign-off ran the same checks with
-the same notes (run trf B0 02).
+and 203,522 markers in 11 rules that stock blocks also break were not
+judged (run trf 24). The same holds for B0, whose sign-off ran the same
+checks with the same notes (run trf B0 04).
