@@ -508,8 +508,12 @@ clock gate, and B0 made again on it. Each level was signed off with its
 figures recorded in ``runs/signoff.csv``: the partition in run bank 11
 (28 checks passed), A0's top in run trf 24 (29 passed) and B0's top in
 run trf B0 04 (30 passed). The top's checks that did not apply are
-frozen, antenna, rebuilt, faults and record, in both releases. The
-sign-off results of A0's top are given below with those of release 1.1.
+frozen, antenna, rebuilt, faults and record, in both releases. Release
+1.2's run (run trf 25) rebuilt all three layouts bit for bit from a clean
+checkout of commit 3a86b00 beside the locked limits, and passed every
+sign-off with ``lock`` and ``record`` compared, every check of the
+project's own and the workload over seeds. The sign-off results of A0's
+top are given below with those of release 1.1.
 
 ===================  ==========================  ==========================
 Figure               Run trf 24                  Release 1.1 (run trf 21)

@@ -75,6 +75,7 @@ trf 24 recovery         final      +10.2     --        +13.6      --        0   
 trf 24 recovery         sign-off   +14.6     0         +13.4      --        0    13,517 cells
 trf B0 04 ECO           final      +10.3     --        +13.6      --        0    --
 trf B0 04 sign-off      sign-off   +17.6     0         +13.4      --        0    13,521 cells
+trf 25 release          sign-off   +14.6     0         +13.4      --        0    13,517 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -107,4 +108,7 @@ is the partition with its SRAMs' clock gated, its chains reordered by
 leaf and the write request's new minimum, with the flow's final report
 and its recorded sign-off. Run trf 24 is A0's top on it, with the routed
 repair stage's extraction and its recorded sign-off, and run trf B0 04 is
-B0's ECO on run trf 24 and its recorded sign-off.
+B0's ECO on run trf 24 and its recorded sign-off. Run trf 25 is release 1.2's
+run, which rebuilt every layout bit for bit from a clean checkout beside
+the locked limits (the row gives A0's top; B0's figures equal run trf B0
+04's).
