@@ -330,23 +330,24 @@ queue occupancy at the start of cycle t:
    write, less one for a drain.
 
 A full bank therefore drains and grants nothing, so reads and writes to one
-bank each get at least every other cycle. Revision B0 changes the read
-order of step 2 as section 4.7 says.
+bank each get at least every other cycle. Revisions B0 and B1 change the
+read order of step 2 as section 4.7 says.
 
-4.7 Store priority in revision B0
----------------------------------
+4.7 Store priority in revisions B0 and B1
+-----------------------------------------
 
-In revision B0, a STORE row that has waited four cycles for its bank takes
-priority over OPERAND rows on that bank, so that the store stream cannot be
-held off for ever. Revision A0 does not have this rule. There a STORE row
-loses its bank to OPERAND rows in every cycle in which one is requested for
-the same bank.
+In revisions B0 and B1, a STORE row that has waited a set number of cycles
+for its bank takes priority over OPERAND rows on that bank, so that the
+store stream cannot be held off for ever. The rule differs between the two
+revisions only in that number. Revision A0 does not have this rule. There a
+STORE row loses its bank to OPERAND rows in every cycle in which one is
+requested for the same bank.
 
 Each bank b holds a wait count w of the STORE stream, which is zero after
-``rst_n``. In every cycle t, with w the count of bank b at the start of
-cycle t:
+``rst_n``. The priority threshold m is 4 in revision B0 and 3 in revision
+B1. In every cycle t, with w the count of bank b at the start of cycle t:
 
-1. The STORE stream has priority on bank b in cycle t if w is 4 or more.
+1. The STORE stream has priority on bank b in cycle t if w is m or more.
 2. With priority, step 2 of section 4.6 grants the read to STORE before
    OPERAND on bank b. Without it, OPERAND goes first as in revision A0.
    Step 1 (a full bank grants nothing), the write grant, the drain and the
@@ -361,16 +362,17 @@ bank and changes no count.
 
 A requested STORE row is requested again in every cycle until it is
 granted, on the same bank, because its credit and its row order condition
-(section 4.3) stay met until it is issued. A count of 4 or more at the
+(section 4.3) stay met until it is issued. A count of m or more at the
 start of cycle t therefore means that the waiting STORE row was requested
-for bank b and not granted in each of cycles t-4 to t-1. It has priority
-from the fifth cycle of its wait until the cycle of its grant, both
-included.
+for bank b and not granted in each of cycles t-m to t-1. It has priority
+from cycle m+1 of its wait (the fifth in B0, the fourth in B1) until the
+cycle of its grant, both included.
 
-The following table gives the case of the design review, finding R7. The
-STORE row is requested for bank 3 from cycle 1, and an OPERAND row of bank
-3 is requested in every cycle. The queue of bank 3 is empty at the start of
-cycle 1, and a write to bank 3 is granted in cycles 1 and 2 only.
+The following table gives the case of the design review, finding R7, in
+revision B0. The STORE row is requested for bank 3 from cycle 1, and an
+OPERAND row of bank 3 is requested in every cycle. The queue of bank 3 is
+empty at the start of cycle 1, and a write to bank 3 is granted in cycles 1
+and 2 only.
 
 =====  ==============================  ===========  ==========  ==========
 Cycle  Bank 3                          STORE row    q at start  w at start
@@ -387,21 +389,57 @@ cycle 4 as well, bank 3 would have been full in cycle 5, and the row would
 have kept its priority and been granted in cycle 6, with a count of 5 at
 the start of that cycle.
 
+The same case in revision B1 is given in the following table. The row has
+priority from cycle 4, in which the drain of cycle 3 has left bank 3 below
+full, and is granted there, one cycle earlier than in B0.
+
+=====  ==============================  ===========  ==========  ==========
+Cycle  Bank 3                          STORE row    q at start  w at start
+=====  ==============================  ===========  ==========  ==========
+1      OPERAND and a write granted     not granted  0           0
+2      OPERAND and a write granted     not granted  1           1
+3      full, nothing granted, drain    not granted  2           2
+4      STORE granted, priority         granted      1           3
+=====  ==============================  ===========  ==========  ==========
+
+The count is zero at the start of cycle 5. Had the write of cycle 2 been
+granted in cycle 3 instead, bank 3 would have been full in cycle 4, and
+the row would have kept its priority and been granted in cycle 5, with a
+count of 4 at the start of that cycle.
+
 A full bank grants nothing, to a STORE row with priority as well, and
 drains, so it is never full in two cycles running. A STORE row with
 priority is therefore granted in the first or second cycle of its
-priority, and a STORE bank row first requested in cycle t is granted in
-cycle t+5 at the latest. The count never exceeds 5.
+priority. A STORE bank row first requested in cycle t starts with a count
+of zero, has priority from cycle t+m, and is granted in cycle t+m+1 at the
+latest. The count never exceeds m+1.
 
 An OPERAND row loses its bank to store priority only in a cycle in which a
 STORE row is granted with priority. The STORE count is zero after that
-grant, so the next such cycle comes five cycles later at the earliest, and
-store priority takes at most one cycle in any five from the OPERAND
-stream. An OPERAND bank row first requested in cycle t is granted in cycle
-t+3 at the latest, after a full cycle, a cycle of store priority and a
-second full cycle, where revision A0 grants it in cycle t+1 at the latest.
-The first-row latency of section 4.5 assumes no bank conflict, and a cycle
-lost to store priority is a bank conflict.
+grant, so the next such cycle comes m+1 cycles later at the earliest, and
+store priority takes at most one cycle in any m+1 from the OPERAND stream.
+In every other cycle in which an OPERAND bank row is not granted, its bank
+is full. No two full cycles are adjacent, and two cycles taken by store
+priority are m+1 cycles apart at least, which is four or more in both
+revisions. Four cycles without a grant would therefore need two cycles
+taken by store priority among them. An OPERAND bank row first requested in
+cycle t is granted in cycle t+3 at the latest, after a full cycle, a cycle
+taken by store priority and a second full cycle, where revision A0 grants
+it in cycle t+1 at the latest. The first-row latency of section 4.5
+assumes no bank conflict, and a cycle lost to store priority is a bank
+conflict.
+
+The bounds of the two revisions are given in the following table, for a
+row first requested in cycle t.
+
+=======================================  ============  ============
+Bound                                    Revision B0   Revision B1
+=======================================  ============  ============
+Latest grant of a STORE bank row         t+5           t+4
+Largest wait count                       5             4
+Latest grant of an OPERAND bank row      t+3           t+3
+Cycles taken from OPERAND, at most       1 in 5        1 in 4
+=======================================  ============  ============
 
 The STORE stream leaves a bank only through a grant there, which clears
 the count, and a STORE op cannot complete while one of its rows waits for
@@ -596,7 +634,8 @@ The register map is given in the following table. Offsets are in bytes.
 Offset    Name                  Type  Content
 ========  ====================  ====  ===================================
 0x000     ID                    RO    0x54524601 in revision A0,
-                                      0x54524602 in B0, [7:0] revision
+                                      0x54524602 in B0, 0x54524603 in
+                                      B1, [7:0] revision
 0x004     CONFIG                RO    [1:0] WQ_DEPTH
 0x010     ERR_STATUS            W1C   [0] UNCORRECTABLE, [1] OVERFLOW,
                                       [2] OP_ERROR

@@ -16,19 +16,23 @@ block has two levels. The bank partition ``trf_bank`` is hardened once and
 placed eight times as ``u_bank_0`` to ``u_bank_7``, where ``u_bank_b``
 holds bank b. The top level ``trf`` holds the control and steering logic.
 
-The RTL of revision A0 is frozen at the commit that gates the SRAMs' clock
-(release 1.2), and before it at commit 8d61217. It was first frozen
+The RTL of revision A0 is frozen at the commit that adds the revision
+ties (release 1.3), before it at the commit that gates the SRAMs' clock
+(release 1.2), and before that at commit 8d61217. It was first frozen
 at commit 4666eff, after changes that each had a reason from a report or a
 failing check. The clock-gate enables of the read FIFO, port and skid
 registers no longer take a stream port (the top's first clock tree, run
 trf 08), and the AXI responses are gated by their valids (the four-state
-reset check). The freeze moved twice. The load skid of three beats
+reset check). The freeze moved three times. The load skid of three beats
 (section 7.1) came in because the workload's mean over seeds 1 to 30 was
 3.388 rows a cycle against the required 3.4 on the first frozen RTL.
 The clock gate of the partition's SRAMs (section 4) came in because the
 SRAMs' clock pins drew 64.6 mW of the 218.4 mW of release 1.1, charged on
 every edge while the SRAMs were enabled in 43% of the cycles (run trf 23).
-Neither changes the function at any port. Release 1.0 was built from the
+The revision-tie wrapper of the ID register (section 9.6) came in for
+release 1.3, because synthesis folded the revision field into the register
+block's read logic, so that even a new revision number needed new cells
+in the base layers. None of the three changes the function at any port. Release 1.0 was built from the
 first freeze and release 1.1 from commit 8d61217. Any later change of the RTL needs a
 reason from a report, a review or a failing test, and is made as an ECO.
 
@@ -560,3 +564,190 @@ functions changed are replaced and placed beside their loads. Ports, pins,
 pin order, outline and the partitions are kept, and the sign-off
 configuration of B0 holds them as frozen against A0's final DEF. The
 flow is described in the top-level flow document.
+
+9 Spare cells and revision ties
+===============================
+
+Both levels keep spare cells in their base layers, so that a fix found
+after the base masks are made needs new metal and via masks only. The ID
+register's revision field is driven by tie cells that a change of metal
+alone can reconnect. Revision B1 (section 10) uses both once.
+
+9.1 Island mix
+--------------
+
+Spare cells stand in islands of one fixed mix, given in the following
+table. Every cell is RVT. Every input is tied low by one of the island's
+two tie cells, and every output is left open. The mix covers the kinds of
+gate that B0's ECO added on release 1.2 (inverters, NAND2, NOR2, AND,
+OR, AO and OA gates and scan flops, run trf B0 04), where the wider AND,
+OR, AO and OA functions are built from two or three island gates. The kit
+has no 2:1 mux cell, so an AO22 with an island inverter on the select
+serves as one. The design's registers reset synchronously through an AND
+in front of D, so the island's scan flop and its AND2 make a register with
+reset.
+
+=================  ====================  =====  ==============================
+Kind               Cell                  Count  Use
+=================  ====================  =====  ==============================
+inverter           INVx1                 4      polarity, mux select
+buffer             BUFx2                 2      repeater, hold or slew repair
+NAND2, NOR2        NAND2x1, NOR2x1       2, 2   any two-input function
+AND2, OR2          AND2x2, OR2x2         1, 1   reset gate, wider terms
+AOI21, OAI21       AOI21x1, OAI21x1      1, 1   three-input terms
+AO21, OA21         AO21x1, OA21x2        1, 1   three-input terms
+2:1 mux            AO22x1                1      with an inverter
+XOR2               XOR2x1                1      parity, compare, count
+scan flop          SDFHx1                1      register, with the AND2
+tie low            TIELOx1               2      input ties
+=================  ====================  =====  ==============================
+
+An island holds 21 cells of 2.03 um2, and leaks 31.6 nW at SS by the
+Liberty's state-independent values.
+
+9.2 Pitch
+---------
+
+A spare gate joined to a path at a Manhattan distance d from its island
+adds its own delay into a load of about 0.173 fF per um of wire plus one
+input pin, the extra wire load on the driver of the path, and the wire's
+own delay. At SS with a 20 ps input slew, NAND2x1 and INVx1 add about
+6.4 ps per fF of load above 16 ps, and the flow's wire values are 32 ohm
+and 0.173 fF per um. The following table gives the worst case, with an x1
+driver on the path.
+
+======  ============  =============  ==========  ===========
+Reach   Spare gate    Driver's load  Wire RC     Total
+======  ============  =============  ==========  ===========
+20 um   42 ps         22 ps          2 ps        66 ps
+40 um   64 ps         44 ps          9 ps        117 ps
+50 um   76 ps         55 ps          14 ps       145 ps
+======  ============  =============  ==========  ===========
+
+The bank arbiter's one-cycle loop keeps +120.6 ps at SS in B0 (section 8.3,
+run trf 24) and the register block's read data registers
++154.5 ps (release 1.2 with sign-off's SS parasitics). With islands on a
+square grid of pitch p, no point lies further than p from an island, so
+the pitch is 40 um, the largest in 10 um steps whose worst case stays
+inside the loop's room. Two more islands stand among the arbiter's
+registers and two among the register block's registers, one at the centre
+of each half of the unit's registers, so that a change there reaches a
+spare in about 10 um (about 40 ps). The register block's worst path
+(``st_taken``, +58 ps) allows a reach of about 15 um.
+
+The grid covers the core at 40 um. A grid point inside a macro is dropped,
+and a placed cell that lies further than 40 um from every island gets an
+island of its own, so that channels and corners keep the same reach. Each
+partition holds at least four islands.
+
+9.3 Placement, repair and fill
+------------------------------
+
+Islands are created in the placement stage, after global placement and
+before the scan chains are stitched. Each island is one run of cells
+along the row at its place and is legalized by the detailed placer with
+the rest. Gates and tie cells are dont_touch, so repair neither sizes,
+buffers nor removes them, and the flow's removal of cells without a load
+skips every dont_touch cell. The spare flops are not dont_touch, since the
+tree builder stops on a dont_touch flop, and repair may size them like
+other flops. Fill cells take only free sites, so they never cover a spare.
+B0's ECO sweeps no dont_touch cell and uses no spare.
+
+9.4 Clock and scan of spare flops
+---------------------------------
+
+Each spare flop is clocked from ``clk`` as an ungated sink of the tree and
+is stitched into the scan chains like every other flop, with D tied low
+and SE on ``scan_en``. The clock tree is built with the spare flops in it,
+so that a change of metal never has to touch the tree. Scan then tests the
+spare flop and its clock pin before it is used, and a spare flop taken
+into use is in a chain already. Chains stay under 1,000 flops. The cost
+is the clock pin's switching on every edge.
+
+9.5 Cost
+--------
+
+The partition's floorplan gives it 8 islands (6 on the grid and 2 for
+reach along its south edge), 168 cells with 8 spare flops, about 16 um2.
+The top's islands follow its placement, and the counts of both levels
+from the built layouts are given in the integration notes. Spares and
+revision ties are counted as classes of their own by ``make
+cell-classes``, and the logic cell count of all levels leaves them out.
+
+9.6 Revision ties
+-----------------
+
+``trf_regs`` reads ID as a constant device code in bits [31:8] and the
+revision field in bits [7:0] from ``trf_revision``. That wrapper gives each
+bit a TIEHIx1 and a TIELOx1 cell of its own
+(``u_regs.u_revision.g_bit[i].u_high`` and ``u_low``) and drives the bit
+from the one that the revision's value selects. The tie outputs are kept
+wires, so synthesis keeps both cells and cannot fold the value into the
+read logic. The floorplan stage sets the 16 cells dont_touch before the
+tie repair, which would otherwise move their loads to new tie cells and
+remove the unloaded half of each pair, and the placement stage puts the
+unloaded tie of each bit beside its loaded partner, next to the read
+logic. A change of metal and vias then moves a bit's loads from one tie to
+the other. The ID register has no flop and no reset value, so the ties
+set what every read returns, from reset on. A0 reads revision 0x01, B0
+0x02 and B1 0x03.
+
+10 Revision B1
+==============
+
+Revision B1 is B0 with store priority from a wait count of 3, where B0
+needs 4 (interface definition, section 4.7), and reads ID as 0x54524603.
+It is made on B0's routed top by changing metal and via layers alone.
+Revision B1 is not the design review's finding B1.
+
+10.1 Change
+-----------
+
+The RTL change is one term in ``trf_arbiter``: the priority is
+``st_waits[2] | (st_waits[1] & st_waits[0])`` in place of ``st_waits[2]``.
+The count, its next state, the grants, the drain and the occupancy stay as
+in B0, and the count never exceeds 4. The patches are ``eco/b1/*.patch``
+on B0's sources. In the layout the new term is one OAI21 of the three
+count flops' QN outputs (QN is the inverse of the count bit, so the OAI21
+gives the priority) and, where a load takes the priority inverted, one
+inverter.
+
+10.2 Metal-only ECO
+-------------------
+
+The ECO runs on B0's final routed top in these steps:
+
+1. B1's RTL is synthesized with A0's script, as the equivalence reference.
+2. The revision ties of bit 0 are swapped, as for B0 (section 9.6).
+3. The spare OAI21 and inverter are taken by name from the island nearest
+   to the count's flops among those with both unused. Their inputs are cut
+   from the island's tie net and joined to the count flops' QN nets.
+4. Each load of the count's bit 2 (through its inverters and buffers, but
+   not the scan chain) is tried on the new priority net of its polarity,
+   and the set of moves that gives every register the D function of B1's
+   synthesis is kept. A register whose function still differs stops the
+   ECO.
+5. The wires of every net whose pins changed are removed and routed again
+   by the global and detailed router, with every other net in place.
+6. The cells are compared with B0's before the layout is written. A cell
+   added, removed, moved, resized or swapped, fill included, stops the
+   ECO.
+
+Every metal and via layer may change, since the router may move the
+wiring of neighbouring nets. No base layer changes. The sign-off
+configuration of B1 holds ``base_layers``, ``clock_tree``, ``ports``,
+``pins``, ``pin_order`` and ``outline`` as frozen against B0's final
+layout, and compares B1's final netlist with B1's synthesis. Any timing
+repair uses spare buffers and inverters alone.
+
+10.3 Budgets
+------------
+
+==============================  ======================
+Item                            Budget
+==============================  ======================
+cells added, removed, moved     none
+spare cells used                2, from one island
+setup at SS, hold at FF         +5 ps, +10 ps
+workload, seeds 1 to 30         3.4 rows a cycle
+==============================  ======================
