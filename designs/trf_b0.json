@@ -9,6 +9,7 @@
     "build/b0/src/rtl/trf_op_queue.v",
     "build/b0/src/rtl/trf_read_return.v",
     "build/b0/src/rtl/trf_regs.v",
+    "build/b0/src/rtl/trf_revision.v",
     "build/b0/src/rtl/trf_reset.v",
     "build/b0/src/rtl/trf_row_gen.v",
     "build/b0/src/rtl/trf_status.v",

@@ -36,6 +36,7 @@
       "rtl/trf_op_queue.v",
       "rtl/trf_read_return.v",
       "rtl/trf_regs.v",
+      "rtl/trf_revision.v",
       "rtl/trf_reset.v",
       "rtl/trf_row_gen.v",
       "rtl/trf_status.v",

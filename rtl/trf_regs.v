@@ -65,8 +65,21 @@ module trf_regs (
     localparam [11:0] OFFSET_BANK_WAITS          = 12'h0D4;
     localparam [11:0] OFFSET_PERF_CLEAR          = 12'h0DC;
 
-    localparam [31:0] ID_VALUE = 32'h54524601;
+    localparam [23:0] ID_DEVICE   = 24'h545246;
+    localparam [7:0]  ID_REVISION = 8'h01;
     localparam [1:0]  WQ_DEPTH = `TRF_WQ_DEPTH;
+
+    // ------------------------------------------------------------------------
+    // Revision ties
+    // ------------------------------------------------------------------------
+
+    wire [7:0] revision;
+
+    trf_revision #(
+        .VALUE (ID_REVISION)
+    ) u_revision (
+        .revision (revision)
+    );
 
     // ------------------------------------------------------------------------
     // Access decode
@@ -331,7 +344,7 @@ module trf_regs (
         read_data = 32'd0;
         mapped    = 1'b1;
         case (offset)
-            OFFSET_ID:                  read_data = ID_VALUE;
+            OFFSET_ID:                  read_data = {ID_DEVICE, revision};
             OFFSET_CONFIG:              read_data = {30'd0, WQ_DEPTH};
             OFFSET_ERR_STATUS:          read_data = {29'd0, status_op_error, status_overflow, status_uncorrectable};
             OFFSET_ERR_LOG:             read_data = {1'b0, log_half, 1'b0, log_syndrome, log_entry, log_bank};

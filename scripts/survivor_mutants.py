@@ -216,7 +216,15 @@ opt_clean
 @COPIES@
 """
 
-BOXES = """(* blackbox *)
+BOXES = """module TIEHIx1_ASAP7_75t_R (output H);
+    assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (output L);
+    assign L = 1'b0;
+endmodule
+
+(* blackbox *)
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
 endmodule
 
@@ -238,7 +246,7 @@ BANK_FILES = ["trf_bank.v", "trf_bank_ecc_check.v", "trf_bank_ecc_correct.v",
 # box whose outputs to the clk domain are free. So do the partitions.
 TOP_FILES = ["trf_arbiter.v", "trf_bank_steer.v", "trf_control.v",
              "trf_interlock.v", "trf_op_queue.v", "trf_read_return.v", "trf_regs.v",
-             "trf_reset.v", "trf_row_gen.v", "trf_status.v", "trf_tile_input.v",
+             "trf_revision.v", "trf_reset.v", "trf_row_gen.v", "trf_status.v", "trf_tile_input.v",
              "trf_tile_table.v", "trf_write_port.v", "trf.v", "trf_sram_64x256.v",
              "trf_sram_64x21.v", "trf_clock_gate.v"]
 

@@ -85,7 +85,7 @@ reason = "scan flops are swapped after the floorplan and stitched after placemen
 top      = "trf_tb"
 files    = ["rtl/trf_arbiter.v", "rtl/trf_axi_slave.v", "rtl/trf_bank_steer.v", "rtl/trf_control.v",
             "rtl/trf_interlock.v", "rtl/trf_op_queue.v", "rtl/trf_read_return.v", "rtl/trf_regs.v",
-            "rtl/trf_reset.v", "rtl/trf_row_gen.v", "rtl/trf_status.v", "rtl/trf_tile_input.v",
+            "rtl/trf_revision.v", "rtl/trf_reset.v", "rtl/trf_row_gen.v", "rtl/trf_status.v", "rtl/trf_tile_input.v",
             "rtl/trf_tile_table.v", "rtl/trf_write_port.v", "rtl/trf.v",
             "model/trf_model.sv", "tb_extra/trf_tb_extra.sv"]
 inc      = ["rtl", "tb", "tb_extra"]

@@ -49,12 +49,12 @@
      // ------------------------------------------------------------------------
 --- a/rtl/trf_regs.v
 +++ b/rtl/trf_regs.v
-@@ -65,7 +65,7 @@
-     localparam [11:0] OFFSET_BANK_WAITS          = 12'h0D4;
+@@ -66,7 +66,7 @@
      localparam [11:0] OFFSET_PERF_CLEAR          = 12'h0DC;
  
--    localparam [31:0] ID_VALUE = 32'h54524601;
-+    localparam [31:0] ID_VALUE = 32'h54524602;
+     localparam [23:0] ID_DEVICE   = 24'h545246;
+-    localparam [7:0]  ID_REVISION = 8'h01;
++    localparam [7:0]  ID_REVISION = 8'h02;
      localparam [1:0]  WQ_DEPTH = `TRF_WQ_DEPTH;
  
      // ------------------------------------------------------------------------
