@@ -33,6 +33,7 @@ model:
 
 include $(sort $(wildcard tools/*.mk))
 include eco/b0.mk
+include eco/b1.mk
 
 clean:
 	rm -rf $(BUILD)/*
