@@ -70,9 +70,14 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BANK_FLOW_DIR)/place_post.tcl
 export SCAN_CHAINS           = 8
 export SCAN_CHAIN_MAX        = 1000
+
+# Spare islands, at the pitch that the design plan derives
+export SPARE_PITCH        = 40
+export SPARE_CLOCK        = clk
+export SPARE_MIN_ISLANDS  = 4
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -58,14 +58,15 @@ proc port_net {block name} {
 }
 
 # The RTL ties the scan outputs low. Cells left without a load once the
-# ports are moved are removed, until none is left.
+# ports are moved are removed, until none is left. Spare cells and revision
+# ties have no load by design and are kept by their dont_touch.
 proc remove_unloaded {block} {
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || ![string match CORE* [$master getType]]} {
+            if {[$master isBlock] || ![string match CORE* [$master getType]] || [$inst isDoNotTouch]} {
                 continue
             }
             set outputs 0

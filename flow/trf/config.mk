@@ -67,6 +67,7 @@ export TAPCELL_TCL         = $(TRF_ROOT)/flow/tapcell.tcl
 export PDN_TCL             = $(TRF_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(TRF_FLOW_DIR)/m7_reservation.tcl
 
+export PRE_FLOORPLAN_TCL  = $(TRF_FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(TRF_ROOT)/flow/scan_swap.tcl
 
 # West ld_ st_, east opnd_ res_, north tile_ sts_ s_axi_, south clocks,
@@ -101,6 +102,13 @@ export TRF_SCAN_CLK_CHAINS   = 16
 export TRF_SCAN_CLK_FIRST    = 64
 export TRF_SCAN_ACLK_PORT    = 80
 export SCAN_CHAIN_MAX        = 1000
+
+# Spare islands, at the pitch that the design plan derives, with two more
+# among the registers of the bank arbiter and of the register block
+export SPARE_PITCH        = 40
+export SPARE_CLOCK        = clk
+export SPARE_GROUPS       = u_control.u_arbiter.* u_regs.*
+export SPARE_MIN_ISLANDS  = 4
 
 export POST_RESIZE_TCL       = $(TRF_FLOW_DIR)/place_repair.tcl
 

@@ -1,0 +1,6 @@
+# ============================================================================
+# place_post.tcl           spares and scan chains after placement
+# ============================================================================
+
+source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
