@@ -119,7 +119,7 @@ $(BANK_RESULTS)/2_floorplan.odb: $(BANK_RESULTS)/2_4_floorplan_pdn.odb
 
 $(eval $(call bank-stage,3_1_place_gp_skip_io,$(BANK_RESULTS)/2_floorplan.odb,))
 $(eval $(call bank-stage,3_2_place_iop,$(BANK_RESULTS)/3_1_place_gp_skip_io.odb,))
-$(eval $(call bank-stage,3_3_place_gp,$(BANK_RESULTS)/3_2_place_iop.odb,flow/scan_stitch.tcl))
+$(eval $(call bank-stage,3_3_place_gp,$(BANK_RESULTS)/3_2_place_iop.odb,flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl))
 $(eval $(call bank-stage,3_4_place_resized,$(BANK_RESULTS)/3_3_place_gp.odb,))
 $(eval $(call bank-stage,3_5_place_dp,$(BANK_RESULTS)/3_4_place_resized.odb,))
 
