@@ -17,7 +17,14 @@ LISTED = 10
 # ----------------------------------------------------------------------------
 # Classes
 # ----------------------------------------------------------------------------
-# Rules on the master come first, so a tie cell or a clock gate counts as
+# Spare cells and revision ties go by their names first, since both hold
+# tie cells and ordinary gates. They are counted apart from the logic.
+SPARE_RULES = [
+    ("spares", ["spare_i*"]),
+    ("revision ties", ["u_regs.u_revision.*"]),
+]
+
+# Rules on the master come next, so a tie cell or a clock gate counts as
 # such whatever the step that placed it named it.
 MASTER_RULES = [
     ("fill", ["FILLER*"]),
@@ -47,11 +54,13 @@ NAME_RULES = [
 
 ROWS = ["synthesis", "clock tree", "clock gates", "repair buffers",
         "repair logic", "scan and port drivers", "hold buffers",
-        "taps and endcaps", "ties", "other", "fill", "decap", "macros"]
+        "taps and endcaps", "ties", "other", "spares", "revision ties",
+        "fill", "decap", "macros"]
 LOGIC = ["synthesis", "clock tree", "clock gates", "repair buffers",
          "repair logic", "scan and port drivers", "hold buffers", "ties",
          "other"]
 PHYSICAL = ["taps and endcaps"]
+SPARE = ["spares", "revision ties"]
 FILL = ["fill", "decap"]
 
 
@@ -62,6 +71,9 @@ class DefError(Exception):
 def classify(name, master):
     if STANDARD_CELL not in master:
         return "macros"
+    for label, patterns in SPARE_RULES:
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return label
     for label, patterns in MASTER_RULES:
         if any(fnmatch.fnmatchcase(master, pattern) for pattern in patterns):
             return label
@@ -166,8 +178,9 @@ def print_table(title, stages, columns):
     print(rule)
     summaries = [
         ("logic cells", LOGIC),
-        ("standard cells", LOGIC + PHYSICAL),
-        ("standard cells with fill", LOGIC + PHYSICAL + FILL),
+        ("spares and revision ties", SPARE),
+        ("standard cells", LOGIC + PHYSICAL + SPARE),
+        ("standard cells with fill", LOGIC + PHYSICAL + SPARE + FILL),
     ]
     for label, labels in summaries:
         print(f"{label:<{width}}  " + "  ".join(f"{total(counts, labels):>10,}" for counts in columns))
@@ -228,12 +241,15 @@ def main():
                 f"left out of the macros", stages, columns)
     for stage, combined in zip(stages, columns):
         logic = total(combined, LOGIC)
-        standard = total(combined, LOGIC + PHYSICAL)
-        filled = total(combined, LOGIC + PHYSICAL + FILL)
+        spare = total(combined, SPARE)
+        standard = total(combined, LOGIC + PHYSICAL + SPARE)
+        filled = total(combined, LOGIC + PHYSICAL + SPARE + FILL)
         print(f"cell_classes {stage}: {standard:,} standard cells without fill and decap "
-              f"({logic:,} without taps and endcaps), {filled:,} with fill and decap, "
+              f"({logic:,} logic cells without taps, endcaps, spares and revision ties; "
+              f"{combined['spares']:,} spares, {combined['revision ties']:,} revision ties), "
+              f"{filled:,} with fill and decap, "
               f"against the estimate of {ESTIMATE:,} "
-              f"({100.0 * standard / ESTIMATE:.0f}%, {100.0 * logic / ESTIMATE:.0f}% without taps and endcaps)")
+              f"({100.0 * standard / ESTIMATE:.0f}%, {100.0 * logic / ESTIMATE:.0f}% for the logic cells)")
     return 0
 
 
