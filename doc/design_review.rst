@@ -466,3 +466,223 @@ copy; finding P1 split it.
        initialization writes.
      - the locked bench (test=resets stores the pool after each reset
        and expects no error flags)
+
+5 Spare cells, revision ties and revision B1
+============================================
+
+The spare cell islands, the revision ties and revision B1 (design plan,
+sections 1, 9 and 10) were reviewed by one reviewer who saw only the
+requirements, the interface definition and the changed plan, with the
+sign-off command's description of its frozen and equivalence checks. Cases
+were worked by hand through the reach table, the scan, clock and reset of a
+spare flop, the swap of a revision tie and the B1 path from the count's
+flops to the grants. The table gives the failing case, its severity, the
+fix and the test or run that is to cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - B1 is made by metal alone on B0's routed top, but section 8 still
+       builds B0 on release 1.2's A0 (run trf 24's layout, run trf B0 04),
+       which has neither islands nor revision ties. On that B0 there is no
+       spare OAI21 to take, and the ID bits are folded into the read
+       logic, so B1 needs new base cells. The release 1.2 figures (room of
+       +120.6 ps, 934 flops in chain 74, 70 cells added, 3% of 2,815) also
+       stand in sections 8.3 and 9.2, and the partition that B0 keeps is
+       not the release 1.3 partition, which now holds 8 islands.
+     - critical
+     - A0 is built again from release 1.3 at both levels, with islands and
+       ties, and signed off. B0 is made again by its ECO on that layout,
+       with ID bits 0 and 1 swapped on their tie pairs. Sections 8.3, 8.4
+       and 9.2 give the new runs' figures, and section 10 names that B0
+       layout as its start.
+     - ``make signoff`` with B0's frozen check against the new A0; a
+       listing of the islands and of each ID bit's driver on B0's final
+       netlist
+   * - S2
+     - At 40 um the table leaves 3.6 ps of the loop's room (120.6 less
+       117), under B1's own setup budget of +5 ps, and the room is
+       overstated. +120.6 ps is A0's room report before B0's logic
+       (section 8.3), and B0's read grants arrive 14 and 27 ps later
+       (finding B1). Sign-off's 5% late derate turns the added 117 ps into
+       122.9 ps. The slope of 6.4 ps/fF holds at a 20 ps input slew, while
+       6.4 kOhm into 7.5 fF gives a transition of roughly 70 to 100 ps at
+       the spare and at the load. B1 uses an OAI21x1, with series stacks
+       on both sides, and a load that takes the priority inverted sees
+       OAI21x1 and INVx1 in series where B0 took QN directly. Even from
+       the arbiter's own islands at 10 um that is about 70 ps, not 40.
+     - major
+     - The available figure is the worst slack at SS on B0's final layout
+       through the QN pins of ``st_waits``, with sign-off's derate. The
+       reach table is derived from the Liberty of the cells used (OAI21x1,
+       OA21x2, INVx1, BUFx2) with slews, for one and two gates in series,
+       and the pitch is chosen so that the worst case keeps B1's budget.
+     - a trial of the B1 ECO on a copy of B0's database with the arbiter's
+       island and with the nearest grid island, timed by sign-off at SS;
+       B1 sign-off at SS
+   * - S3
+     - The pitch is set against the arbiter loop alone, yet the grid is
+       the only reach for every other path of both levels. One gate at the
+       grid's 40 um costs 117 ps, and the register block's worst path
+       (``st_taken``, +58 ps) and the partition's paths after the SRAMs
+       (+62.0 ps, finding P8) cannot take it. In the register block, an
+       island at the centre of each half of its registers gives about
+       10 um only on average. In a half of 25 by 12.5 um a corner register
+       lies 18.75 um away, past the 15 um that +58 ps allows.
+     - major
+     - Section 9 gives the reach as a function of slack and, from each
+       level's final timing, the share of endpoints below 66 and 117 ps.
+       Extra islands go where such paths cluster (register block, arbiter,
+       ECC column) with the worst distance bounded, not the mean, and the
+       plan says which paths a metal-only fix cannot reach.
+     - a script on A0's final layouts that reports, for every endpoint
+       under 117 ps at SS, the Manhattan distance from its driver to the
+       nearest island
+   * - S4
+     - Reach is judged against the cells placed after global placement.
+       Clock, repair and hold buffers come later, and detailed placement
+       moves dont_touch cells with the rest, so an island can be split or
+       shifted and a cell can end further than 40 um from every island.
+       The plan has no check on the final layout.
+     - minor
+     - The reach is measured on each level's final layout (largest
+       Manhattan distance from a standard cell to the nearest island, and
+       each island kept in one run of its row), and islands are added
+       where it fails before the base layers are frozen.
+     - that measurement on A0's final partition and top, with its figures
+       in the integration notes
+   * - S5
+     - Step 5 routes the changed nets "with every other net in place", but
+       the router also moves neighbouring nets and clock trunks, whatever
+       their wire type or dont_touch. The frozen ``clock_tree`` item
+       compares the tree's cells, places and sinks, not its wires, so a
+       moved trunk passes while skew changes, and the +10 ps hold budget at
+       FF and the flat hold of the partitions no longer rest on B0's
+       figures. With every layer open, every metal and via mask of the top
+       is new for a change of two gates.
+     - major
+     - The changed nets are routed in a session in which every other net
+       is held as special wiring, on the lower layers only (M1 to M4, for
+       example). B1's frozen table lists the untouched layers (M5 to M7
+       and their vias) under ``layers``. Flat timing of B1 runs at SS and
+       FF.
+     - B1 sign-off with those layers held and ``nets_rerouted`` equal to
+       the nets whose pins changed; flat timing of B1 at SS and FF
+   * - S6
+     - The usual ECO round removes the fillers and fills again, repairs
+       antennas with diodes and can run tie repair. Each adds or renames
+       cells, which step 6 and ``base_layers`` both reject, so the ECO
+       stops with no way forward. The new QN wires end on the small gates
+       of an OAI21x1 and are the likeliest nets to break the antenna rule.
+     - minor
+     - The B1 ECO runs no placement, fill, diode or tie step. An antenna
+       fault is fixed by a layer change in the route, and antennas are
+       checked before the layout is written.
+     - B1 sign-off (antennas, ``base_layers``, ``cells_added`` and
+       ``cells_removed`` both 0)
+   * - S7
+     - Every spare flop is an ungated ``clk`` sink. A fix on the ``aclk``
+       side of the register block that needs a register must move a spare
+       flop's clock pin to the ``aclk`` tree. That changes the tree's
+       sinks, which the frozen ``clock_tree`` check rejects, and puts an
+       ``aclk`` flop in a ``clk`` chain, which the scan rules forbid. A
+       register of a gated group needs the island's only AO22 and an
+       inverter as a hold mux, and its reset takes the only AND2 and a
+       branch of ``rst_unit_n`` that the plan does not locate. A change of
+       metal avoids the tree only for ungated ``clk`` registers, one an
+       island.
+     - major
+     - Islands among the ``aclk`` registers get a spare flop on the
+       ``aclk`` tree, stitched into chain 80. Section 9.4 says how a spare
+       flop is taken into use: clock as placed, enable by the AO22 hold
+       mux, reset by the AND2 from the nearest ``rst_unit_n`` or
+       ``arst_unit_n`` net, and an island inverter where Q is needed.
+     - a trial metal change on a copy of A0's database that takes one
+       spare flop in each domain as a register with enable and reset,
+       followed by the frozen check and the scan shift simulation
+   * - S8
+     - Scan shift tests only a spare flop's scan path and clock pin. Its D
+       is tied low, so a stuck-at-0 on D is never seen, and the spare
+       gates, with inputs tied and outputs open, have no observable fault.
+       The OAI21 and inverter that B1 takes into use were never tested.
+     - minor
+     - Section 9.4 claims only the shift path and the clock pin. Fault
+       figures class unused spares as untestable, and B1's test patterns
+       are made on B1's own netlist.
+     - scan shift simulation through every chain on A0 and B1; stuck-at
+       fault simulation of B1's netlist with the used spares' faults
+       detected
+   * - S9
+     - With QN the inverse of the count, the OAI21 gives
+       ``st_waits[2] | (st_waits[1] & st_waits[0])`` only with B on bit
+       2's QN and A1 and A2 on bits 1 and 0. With B on bit 0 it gives
+       priority from a count of 1. The plan names no pins, and QN is the
+       inverse of the count only if synthesis stored the count itself. The
+       inverted loads take two gates in series (OAI21x1 and INVx1).
+     - minor
+     - Section 10.1 names the pins, and the ECO checks the stored polarity
+       of the three flops on B0's netlist before the cell is chosen (an
+       AOI21 of the same nets gives the inverted priority if they store
+       the inverse). The inverted loads take the island's OA21x2 of the
+       same three QN nets, one cell with twice the drive.
+     - the register check of step 4; B1's equivalence; bench case of the
+       B1 table (interface definition, section 4.7)
+   * - S10
+     - Section 10.2 repairs timing with spare buffers and inverters, while
+       the budget allows 2 spare cells. A spare buffer can only add delay
+       or split a load, through a wire to its island. No setup miss on the
+       new paths can be repaired, since sizing and Vt swaps change base
+       cells.
+     - minor
+     - The budget gives the number of spare buffers and inverters that
+       repair may use, for hold only. A setup miss is met by the choice of
+       island and cells (S2, S9), or else B1 stops.
+     - B1 sign-off (``cells_resized`` 0, setup at SS, hold at FF)
+   * - S11
+     - ``trf_revision`` instantiates TIEHIx1 and TIELOx1 in the RTL.
+       Sign-off's rtl check reads a signal that nobody drives as 0, so
+       without the cells' models every ID bit reads 0 on the RTL side, and
+       where neither side has them a wrong tie passes. B0's ECO matches
+       nets by function, and every tie net of one value is the same
+       function, so bits 0 and 1 can end on any TIEHI or TIELO of the top
+       rather than on their own pair, which neither the bench nor
+       equivalence can see.
+     - minor
+     - The RTL file lists of the bench and of sign-off name the cell
+       models. B0's and B1's swaps move the loads by the pair's instance
+       names, and a short script lists each ID bit's driver on every
+       revision's final netlist.
+     - bench ``test=registers`` on RTL and final netlist of A0, B0 and B1;
+       sign-off rtl and equiv; a mutant with one tie swapped fails
+       ``test=registers``
+   * - S12
+     - Section 1 says that none of the three changes after the first
+       freeze alters the function at any port, but the third load beat
+       does. With ``ld_valid`` high after reset, ``ld_ready`` now falls at
+       R+75 where it fell at R+74 (finding W1).
+     - minor
+     - Section 1 says that the load skid changed ``ld_ready`` as the
+       interface definition, section 4.4, now gives, and that the clock
+       gate and the ties change no port.
+     - bench ``test=resets`` against the model
+   * - S13
+     - Section 1 asks for a reason from a report, a review or a failing
+       test for every later RTL change, and section 10 gives none for a
+       threshold of 3. It also names no model, bench or workload run for
+       B1, although finding B3 shows that the model's revision patch can
+       leave ID behind, and B1 takes up to one cycle in four from OPERAND
+       where B0 takes one in five.
+     - minor
+     - Section 10 gives the reason and a verification table: the model's
+       B1 patch (threshold 3, ID 0x54524603), the bench case of the B1
+       table, the bank model at a threshold of 3 and the workload over
+       seeds 1 to 30.
+     - bench runs on B1's sources and final netlist; Murphi bank model at
+       a threshold of 3; ``make workload-seeds`` on B1

@@ -32,7 +32,9 @@ every edge while the SRAMs were enabled in 43% of the cycles (run trf 23).
 The revision-tie wrapper of the ID register (section 9.6) came in for
 release 1.3, because synthesis folded the revision field into the register
 block's read logic, so that even a new revision number needed new cells
-in the base layers. None of the three changes the function at any port. Release 1.0 was built from the
+in the base layers. The load skid lowers ``ld_ready`` one cycle later
+after ``rst_n``, as the interface definition asks (design review, finding
+W1). The SRAMs' clock gate and the revision ties change no port. Release 1.0 was built from the
 first freeze and release 1.1 from commit 8d61217. Any later change of the RTL needs a
 reason from a report, a review or a failing test, and is made as an ECO.
 
@@ -558,12 +560,15 @@ release 1.1's A0 (run trf B0 03) it added 81 cells with a room of
 8.4 Layout
 ----------
 
-B0 is made on A0's final routed top (run trf 24's layout): its netlist is synthesized with A0's script and settings, nets
-are matched by function against A0's database, and only the cones whose
-functions changed are replaced and placed beside their loads. Ports, pins,
-pin order, outline and the partitions are kept, and the sign-off
-configuration of B0 holds them as frozen against A0's final DEF. The
-flow is described in the top-level flow document.
+B0 is made on A0's final routed top, from release 1.3 on the A0 with
+spares and revision ties: its netlist is synthesized with A0's script and
+settings, the ID's bits 0 and 1 move to their other tie cells, nets are
+matched by function against A0's database, and only the cones whose
+functions changed are replaced and placed beside their loads. The ECO
+uses no spare, so that every island is left for later revisions. Ports,
+pins, pin order, outline and the partitions are kept, and the sign-off
+configuration of B0 holds them as frozen against A0's final DEF. The flow
+is described in the top-level flow document.
 
 9 Spare cells and revision ties
 ===============================
@@ -610,35 +615,41 @@ Liberty's state-independent values.
 
 A spare gate joined to a path at a Manhattan distance d from its island
 adds its own delay into a load of about 0.173 fF per um of wire plus one
-input pin, the extra wire load on the driver of the path, and the wire's
-own delay. At SS with a 20 ps input slew, NAND2x1 and INVx1 add about
-6.4 ps per fF of load above 16 ps, and the flow's wire values are 32 ohm
-and 0.173 fF per um. The following table gives the worst case, with an x1
-driver on the path.
+input pin, the extra wire load on the path's driver, and the wire's own
+delay, all under sign-off's late derate of 1.05. At SS with a 20 ps input
+slew, NAND2x1 and INVx1 add about 6.4 ps per fF of load above 16 ps, and
+the flow's wire values are 32 ohm and 0.173 fF per um. The following
+table gives the worst case, with an x1 driver on the path.
 
-======  ============  =============  ==========  ===========
-Reach   Spare gate    Driver's load  Wire RC     Total
-======  ============  =============  ==========  ===========
-20 um   42 ps         22 ps          2 ps        66 ps
-40 um   64 ps         44 ps          9 ps        117 ps
-50 um   76 ps         55 ps          14 ps       145 ps
-======  ============  =============  ==========  ===========
+======  ============  =============  ==========  ===========  ============
+Reach   Spare gate    Driver's load  Wire RC     Sum          With derate
+======  ============  =============  ==========  ===========  ============
+12 um   33 ps         13 ps          1 ps        47 ps        50 ps
+20 um   42 ps         22 ps          2 ps        66 ps        70 ps
+30 um   53 ps         33 ps          5 ps        92 ps        96 ps
+40 um   64 ps         44 ps          9 ps        117 ps       123 ps
+======  ============  =============  ==========  ===========  ============
 
-The bank arbiter's one-cycle loop keeps +120.6 ps at SS in B0 (section 8.3,
-run trf 24) and the register block's read data registers
-+154.5 ps (release 1.2 with sign-off's SS parasitics). With islands on a
-square grid of pitch p, no point lies further than p from an island, so
-the pitch is 40 um, the largest in 10 um steps whose worst case stays
-inside the loop's room. Two more islands stand among the arbiter's
-registers and two among the register block's registers, one at the centre
-of each half of the unit's registers, so that a change there reaches a
-spare in about 10 um (about 40 ps). The register block's worst path
-(``st_taken``, +58 ps) allows a reach of about 15 um.
+The bank arbiter's one-cycle loop kept +120.6 ps at SS on release 1.2's
+A0, and the change must leave +5 ps. With islands on a square grid of
+pitch p, no point of the grid's cells lies further than p from an island,
+so the pitch is 30 um. Its worst case of 96 ps leaves 20 ps of the room
+for slower input slews and a second gate, where 40 um would overrun it.
+The register block's read data registers keep +154.5 ps and take any
+grid spare. Its worst path (``st_taken``, +58 ps) and the partition's
+paths after the SRAMs (+62 ps at SS, design review, finding P8) take a
+spare only within about 12 um, so a fix on them may need new base cells.
 
-The grid covers the core at 40 um. A grid point inside a macro is dropped,
-and a placed cell that lies further than 40 um from every island gets an
-island of its own, so that channels and corners keep the same reach. Each
-partition holds at least four islands.
+Two more islands stand among the registers of each of three units, one at
+the centre of each half of the unit's registers: the bank arbiter and the
+register block on ``clk``, and the AXI4-Lite slave on ``aclk``. A change
+there then reaches a spare in about 10 um (about 40 ps). The grid covers
+the core at 30 um. A grid point inside a macro is dropped, and a placed
+cell that lies further than 30 um from every island gets an island of its
+own, so that channels and corners keep the same reach. The reach on the
+final layouts is measured by ``make spare-reach``, since repair and
+legalization move cells after the islands are placed. Each partition
+holds at least four islands.
 
 9.3 Placement, repair and fill
 ------------------------------
@@ -656,20 +667,27 @@ B0's ECO sweeps no dont_touch cell and uses no spare.
 9.4 Clock and scan of spare flops
 ---------------------------------
 
-Each spare flop is clocked from ``clk`` as an ungated sink of the tree and
-is stitched into the scan chains like every other flop, with D tied low
-and SE on ``scan_en``. The clock tree is built with the spare flops in it,
-so that a change of metal never has to touch the tree. Scan then tests the
-spare flop and its clock pin before it is used, and a spare flop taken
-into use is in a chain already. Chains stay under 1,000 flops. The cost
-is the clock pin's switching on every edge.
+Each spare flop is clocked as an ungated sink of the tree, from ``aclk``
+in the AXI4-Lite slave's two islands and from ``clk`` elsewhere, and is
+stitched into its clock's scan chains like every other flop, with D tied
+low and SE on ``scan_en``. The clock tree is built with the spare flops in
+it, so that a change of metal never has to touch the tree. Scan then
+tests the spare flop's shift path and clock pin before it is used, and a
+spare flop taken into use is in a chain already. Chains stay under 1,000
+flops. The cost is the clock pin's switching on every edge.
+
+A spare flop is taken into use by moving its D from the tie to the new
+logic and adding loads to its QN, which keeps its scan input and output.
+A register with reset takes the island's AND2 in front of D with
+``rst_n``'s copy, and one with an enable takes the AO22 as a hold mux,
+since the spare flops have no clock gate. Scan does not test the spare
+gates, whose outputs are open, or the flop's D while it is tied, so a
+spare taken into use is first tested by the new revision's patterns.
 
 9.5 Cost
 --------
 
-The partition's floorplan gives it 8 islands (6 on the grid and 2 for
-reach along its south edge), 168 cells with 8 spare flops, about 16 um2.
-The top's islands follow its placement, and the counts of both levels
+The islands of each level follow its floorplan and placement, and the counts of both levels
 from the built layouts are given in the integration notes. Spares and
 revision ties are counted as classes of their own by ``make
 cell-classes``, and the logic cell count of all levels leaves them out.
@@ -697,8 +715,12 @@ set what every read returns, from reset on. A0 reads revision 0x01, B0
 
 Revision B1 is B0 with store priority from a wait count of 3, where B0
 needs 4 (interface definition, section 4.7), and reads ID as 0x54524603.
-It is made on B0's routed top by changing metal and via layers alone.
-Revision B1 is not the design review's finding B1.
+It follows the interface definition's revision B1, which cuts the STORE
+stream's longest wait for a bank from five cycles to four. It is made by
+changing metal and via layers alone on the routed top of B0, which is
+itself made again by its ECO on release 1.3's A0, the first A0 with
+spares and revision ties (section 8.4). Revision B1 is not the design
+review's finding B1.
 
 10.1 Change
 -----------
@@ -708,9 +730,10 @@ The RTL change is one term in ``trf_arbiter``: the priority is
 The count, its next state, the grants, the drain and the occupancy stay as
 in B0, and the count never exceeds 4. The patches are ``eco/b1/*.patch``
 on B0's sources. In the layout the new term is one OAI21 of the three
-count flops' QN outputs (QN is the inverse of the count bit, so the OAI21
-gives the priority) and, where a load takes the priority inverted, one
-inverter.
+count flops' QN outputs, with bit 1 on A1, bit 0 on A2 and bit 2 on B, so
+that it gives !((!w1 | !w0) & !w2), the priority. A load that reads the
+priority inverted takes the OA21 of the same pins instead, so every load
+sees one spare gate.
 
 10.2 Metal-only ECO
 -------------------
@@ -719,26 +742,31 @@ The ECO runs on B0's final routed top in these steps:
 
 1. B1's RTL is synthesized with A0's script, as the equivalence reference.
 2. The revision ties of bit 0 are swapped, as for B0 (section 9.6).
-3. The spare OAI21 and inverter are taken by name from the island nearest
-   to the count's flops among those with both unused. Their inputs are cut
-   from the island's tie net and joined to the count flops' QN nets.
+3. The spare OAI21 and OA21 are taken by name from the island nearest to
+   the count's flops among those with both unused. The inputs of those
+   used are cut from the island's tie net and joined to the count flops'
+   QN nets.
 4. Each load of the count's bit 2 (through its inverters and buffers, but
-   not the scan chain) is tried on the new priority net of its polarity,
-   and the set of moves that gives every register the D function of B1's
-   synthesis is kept. A register whose function still differs stops the
-   ECO.
+   not the scan chain) is tried on the new net of its polarity, and the
+   smallest set of moves that gives every register that reads bit 2 the
+   D function of B1's synthesis is kept and proved by the SAT solver. A
+   register whose function still differs stops the ECO.
 5. The wires of every net whose pins changed are removed and routed again
-   by the global and detailed router, with every other net in place.
+   by the global and detailed router. The router may move the wires of
+   neighbouring nets to make room, so the wires of every net are compared
+   with B0's, and a changed clock net stops the ECO.
 6. The cells are compared with B0's before the layout is written. A cell
    added, removed, moved, resized or swapped, fill included, stops the
-   ECO.
+   ECO. No fill, antenna or tie repair runs.
 
 Every metal and via layer may change, since the router may move the
-wiring of neighbouring nets. No base layer changes. The sign-off
-configuration of B1 holds ``base_layers``, ``clock_tree``, ``ports``,
-``pins``, ``pin_order`` and ``outline`` as frozen against B0's final
-layout, and compares B1's final netlist with B1's synthesis. Any timing
-repair uses spare buffers and inverters alone.
+wiring of neighbouring nets, so a metal-only revision takes a new set of
+metal and via masks. No base layer changes. The sign-off configuration of
+B1 holds ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline`` as frozen against B0's final layout, and
+compares B1's final netlist with B1's synthesis. A hold miss through the
+spares can be mended with spare buffers. A setup miss cannot, and would
+need a nearer island or new base cells.
 
 10.3 Budgets
 ------------
