@@ -128,3 +128,7 @@ puts [format "eco: after, setup %.1f ps, hold %.1f ps" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 trf_clock::report $::env(REPORTS_DIR)/clock_balance_routed.txt $::env(TRF_BANK_SLOW) $::env(TRF_BANK_FAST)
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# The routed stages pass this SDC on, with the budget reference picked on
+# the extraction above rather than on the global route's estimates.
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -18,7 +18,8 @@ set started [clock seconds]
 set report_file $::env(REPORTS_DIR)/b0_eco.txt
 
 # Extraction, then the SDC, whose port budgets pick their reference
-# register on the extracted latencies, as in A0's routed repair stage
+# register on the extracted latencies, as in A0's routed repair stage. The
+# final one is written as B0's routed SDC.
 proc b0_extract {stage} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(OBJECTS_DIR)/b0_eco.spef
@@ -40,12 +41,20 @@ cones::read_netlist a0 $::env(TRF_B0_A0_SYNTH)
 cones::read_netlist b0 $::env(TRF_B0_SYNTH)
 cones::read_block layout
 
-lassign [cones::changed_registers a0 b0] added changed
-edit::note "[llength $added] new registers, [llength $changed] of A0's with another D function"
 set mismatched [cones::differing_registers layout a0]
 if {[llength $mismatched]} {
     error "eco: [llength $mismatched] registers of the A0 layout differ from its synthesis, first [lindex $mismatched 0]"
 }
+
+# The revision field is set by its tie cells, and the layout is read again,
+# so that the registers that read it are not patched.
+global_route -start_incremental
+edit::revision_ties b0
+namespace delete ::layout
+cones::read_block layout
+
+lassign [cones::changed_registers layout b0] added changed
+edit::note "[llength $added] new registers, [llength $changed] of A0's with another D function"
 
 set points [cones::patch_points layout b0 $added]
 edit::set_anchors layout $points
@@ -62,7 +71,6 @@ close $channel
 # ----------------------------------------------------------------------------
 # Database edit
 # ----------------------------------------------------------------------------
-global_route -start_incremental
 edit::apply layout $cells $flops $points $references
 
 # Every register of the edited database must now have B0's D function.
@@ -155,5 +163,12 @@ set channel [open $report_file w]
 puts $channel [join $edit::report \n]
 close $channel
 
+set used [edit::used_spares]
+if {[llength $used]} {
+    error "eco: [llength $used] spare cells were taken into use, first [lindex $used 0]"
+}
+edit::note "every spare cell is left unused"
+
 write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 file delete $::env(OBJECTS_DIR)/b0_eco.spef

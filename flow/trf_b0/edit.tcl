@@ -41,6 +41,87 @@ proc edit::escaped {name} {
 }
 
 # ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+# Each bit of the ID's revision field has a high and a low tie cell beside
+# it. The bit's loads move to the tie that drives them in the netlist, so
+# the revision changes by wires alone.
+proc edit::revision_ties {space} {
+    upvar #0 ${space}::loads loads
+    set block [ord::get_db_block]
+    set moved 0
+    set bits {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set base "u_regs.u_revision.g_bit\[$bit\]"
+        set wanted {}
+        foreach {tie pin} {u_high H u_low L} {
+            set net [cones::pin_net $space $base.$tie $pin]
+            if {$net ne "" && [info exists loads($net)]} {
+                lappend wanted $tie $pin
+            }
+        }
+        if {[llength $wanted] != 2} {
+            error "edit: revision bit $bit has [expr {[llength $wanted] / 2}] loaded ties in the netlist"
+        }
+        lassign $wanted target_name target_pin
+        lassign [expr {$target_name eq "u_high" ? {u_low L} : {u_high H}}] source_name source_pin
+
+        set target [$block findInst [escaped $base.$target_name]]
+        set source [$block findInst [escaped $base.$source_name]]
+        if {$target eq "NULL" || $source eq "NULL"} {
+            error "edit: the layout lacks a revision tie of bit $bit"
+        }
+        set target_net [[$target findITerm $target_pin] getNet]
+        if {$target_net eq "NULL"} {
+            set target_net [odb::dbNet_create $block "$base.[expr {$target_pin eq "H" ? "high" : "low"}]"]
+            [$target findITerm $target_pin] connect $target_net
+        }
+        set source_net [[$source findITerm $source_pin] getNet]
+        if {$source_net ne "NULL"} {
+            foreach iterm [$source_net getITerms] {
+                set inst [$iterm getInst]
+                if {$inst ne $source} {
+                    connect $inst [[$iterm getMTerm] getName] $target_net
+                    incr moved
+                }
+            }
+        }
+        lappend bits [expr {$target_name eq "u_high" ? 1 : 0}]
+    }
+    note "revision ties [join [lreverse $bits] {}] (bits 7 to 0), $moved loads moved"
+    return $moved
+}
+
+# Spare cells whose inputs have left their island's tie nets or whose
+# outputs drive a load
+proc edit::used_spares {} {
+    set used {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(spare_i\d+)_} [$inst getName] -> island]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                if {$loads > ([string match SDFH* [[$inst getMaster] getName]] ? 1 : 0)} {
+                    lappend used [$inst getName]
+                    break
+                }
+            } elseif {$pin ni {CLK SE SI} && ![string match ${island}_low* [$net getName]]} {
+                lappend used [$inst getName]
+                break
+            }
+        }
+    }
+    return $used
+}
+
+# ----------------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------------
 # Cells and nets of the patch take B0's names behind "b0". A patch point's
@@ -240,7 +321,8 @@ proc edit::sweep {instances} {
     set queue $instances
     while {[llength $queue]} {
         set queue [lassign $queue inst]
-        if {[dict exists $gone $inst] || [regexp {^(SDF|DFF|ICG|TAP|trf_bank)} [[$inst getMaster] getName]]} {
+        if {[dict exists $gone $inst] || [regexp {^(SDF|DFF|ICG|TAP|trf_bank)} [[$inst getMaster] getName]]
+                || [$inst isDoNotTouch]} {
             continue
         }
         set used 0
