@@ -75,7 +75,7 @@ export SCAN_CHAINS           = 8
 export SCAN_CHAIN_MAX        = 1000
 
 # Spare islands, at the pitch that the design plan derives
-export SPARE_PITCH        = 40
+export SPARE_PITCH        = 30
 export SPARE_CLOCK        = clk
 export SPARE_MIN_ISLANDS  = 4
 

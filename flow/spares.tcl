@@ -3,8 +3,9 @@
 # ============================================================================
 # Islands stand on a square grid of SPARE_PITCH over the rows, with more
 # where a placed cell lies further than the pitch from every island, and
-# two among the registers of each instance pattern in SPARE_GROUPS. Inputs
-# are tied low by the island's own tie cells and outputs are left open.
+# two among the registers of each unit in SPARE_GROUPS (pattern and clock
+# pairs). Inputs are tied low by the island's own tie cells and outputs
+# are left open.
 # Gates and ties are dont_touch, so that repair neither sizes nor removes
 # them. The flops stay free, since a dont_touch flop stops the tree
 # builder, and join the scan chains, which are stitched after this step.
@@ -35,10 +36,6 @@ set spare_mix {
     flop   SDFHx1_ASAP7_75t_R   1
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
-set clock_net  [$block findNet $::env(SPARE_CLOCK)]
-if {$clock_net eq "NULL"} {
-    error "spares: no clock net $::env(SPARE_CLOCK)"
-}
 
 # ----------------------------------------------------------------------------
 # Free places
@@ -107,7 +104,7 @@ set islands {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
         if {[spare_free $rows $macros $x $y]} {
-            lappend islands [list $x $y grid]
+            lappend islands [list $x $y grid $::env(SPARE_CLOCK)]
         }
     }
 }
@@ -134,15 +131,15 @@ foreach cell [lsort -integer -index 1 [lsort -integer -index 0 $cells]] {
         continue
     }
     if {[spare_nearest $islands $x $y] > $pitch} {
-        lappend islands [list {*}[spare_snap $rows $macros $x $y $dbu $pitch] reach]
+        lappend islands [list {*}[spare_snap $rows $macros $x $y $dbu $pitch] reach $::env(SPARE_CLOCK)]
     }
 }
 set reach_count [expr {[llength $islands] - $grid_count}]
 
 # Two islands among the registers of each group, one at the centre of each
-# half along the group's longer side
+# half along the group's longer side, with their flops on the group's clock
 set group_count 0
-foreach pattern [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}] {
+foreach {pattern group_clock} [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : ""}] {
     set flops {}
     foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -166,7 +163,7 @@ foreach pattern [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) 
             incr sum_y [lindex $flop 1]
         }
         set centre [spare_snap $rows $macros [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}] $dbu $pitch]
-        lappend islands [list {*}$centre $pattern]
+        lappend islands [list {*}$centre $pattern $group_clock]
         incr group_count
     }
 }
@@ -185,7 +182,11 @@ set report {}
 set index 0
 set spare_cells 0
 foreach island $islands {
-    lassign $island x y kind
+    lassign $island x y kind clock
+    set clock_net [$block findNet $clock]
+    if {$clock_net eq "NULL"} {
+        error "spares: no clock net $clock"
+    }
     set name [format "spare_i%03d" $index]
     set row [spare_row $rows $x $y]
     lassign $row row_x0 row_y0 row_x1 row_y1 orient
@@ -247,7 +248,7 @@ foreach island $islands {
     [$flop findITerm QN] connect [odb::dbNet_create $block ${name}_flop0_q]
 
     incr spare_cells [llength $members]
-    lappend report [format "%s  %-8s  x %8.3f  y %8.3f  cells %d" $name $kind \
+    lappend report [format "%s  %-22s  %-4s  x %8.3f  y %8.3f  cells %d" $name $kind $clock \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $members]]
     incr index
 }

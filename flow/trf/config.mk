@@ -104,10 +104,11 @@ export TRF_SCAN_ACLK_PORT    = 80
 export SCAN_CHAIN_MAX        = 1000
 
 # Spare islands, at the pitch that the design plan derives, with two more
-# among the registers of the bank arbiter and of the register block
-export SPARE_PITCH        = 40
+# among the registers of the bank arbiter, the register block and the
+# AXI4-Lite slave, whose spare flops are on aclk
+export SPARE_PITCH        = 30
 export SPARE_CLOCK        = clk
-export SPARE_GROUPS       = u_control.u_arbiter.* u_regs.*
+export SPARE_GROUPS       = u_control.u_arbiter.* clk u_regs.* clk u_axi.* aclk
 export SPARE_MIN_ISLANDS  = 4
 
 export POST_RESIZE_TCL       = $(TRF_FLOW_DIR)/place_repair.tcl
