@@ -33,7 +33,7 @@ synthesis                  RTL to gates at SS, three flavours
 2_3_floorplan_tapcell      rows cut round the SRAMs, taps
 2_4_floorplan_pdn          power grid
 3_1 to 3_3                 global placement, pins, global placement with
-                           pins, scan stitch by location
+                           pins, spare islands, scan stitch by location
 3_4_place_resized          repair of slew, capacitance and fanout
 3_5_place_dp               legal placement
 4_1_cts                    clock tree, SDC read again against the tree,
@@ -276,8 +276,17 @@ the last flop through a buffer of its own, because that flop's output also
 feeds functional logic. The partition has no synchronizer, so no chain can
 end on one.
 
-The chains at WQ_DEPTH 2 hold 404 to 410 flops each, 3,274 in all,
-against the limit of 1,000 (472 to 478 at WQ_DEPTH 3).
+Before the stitch, ``flow/spares.tcl`` places the spare islands (design
+plan, section 9) on a 30 um grid over the rows, with more where a placed
+cell lies further than 30 um from every island. The partition holds 11
+islands (4 on the grid and 7 for reach, beside the SRAMs and along the
+south edge), 231 cells with 11 spare flops. Gates and ties are dont_touch
+and the stitch's removal of unloaded cells skips them. The spare flops
+are clocked from ``clk`` and stitched with the rest.
+
+The chains at WQ_DEPTH 2 hold 408 to 411 flops each, 3,285 in all with
+the spare flops, against the limit of 1,000 (472 to 478 at WQ_DEPTH 3
+without spares).
 
 Once the tree is built, ``flow/scan_reorder.tcl`` reorders each chain by
 clock leaf, ahead of the tree stage's repair. A chain keeps its flops, its

@@ -37,7 +37,8 @@ synthesis                  RTL to gates at SS, three flavours, the
                            order
 2_3_floorplan_tapcell      rows cut round the partitions, taps
 2_4_floorplan_pdn          power grid, then the M7 reservation
-3_1 to 3_3                 global placement with the pins fixed, scan
+3_1 to 3_3                 global placement with the pins fixed,
+                           revision ties paired, spare islands, scan
                            stitch by clock and location
 3_4_place_resized          repair of slew, capacitance and fanout, then
                            setup repair on placement wires
@@ -355,6 +356,17 @@ net.
 
 7 Placement and repair
 ======================
+
+The floorplan stage sets the ID's 16 revision ties dont_touch before the
+tie repair (``flow/trf/floorplan_pre.tcl``), and after global placement
+the unloaded tie of each bit is put beside its loaded partner
+(``flow/trf/revision_ties.tcl``). Spare islands are then placed by the
+partition's script (``flow/spares.tcl``) on a 30 um grid, with islands for
+reach and two among the registers of each of ``u_control.u_arbiter``,
+``u_regs`` and ``u_axi``, whose spare flops are on ``aclk`` (design plan,
+section 9). The top holds 124 islands (72 on the grid, 46 for reach and 6
+among registers), 2,604 cells with 124 spare flops. The spare flops are
+stitched into the chains with the rest, 122 on ``clk`` and 2 on ``aclk``.
 
 Global placement is timing and routability driven at a target density of
 0.45. The cells fill about 15% of the 76,016 um2 left between the

@@ -963,3 +963,60 @@ Open: the B0 runs on the B0 RTL. The B0 model still returns the A0 ID, so
 every read of ID will differ between the B0 design and the model until
 the model reads 0x54524602. The flow entries of ``designs/trf_b0.json``
 are those of A0.
+
+8 Revision B1
+=============
+
+Revision B1 gives the STORE stream priority from a wait count of 3
+(interface definition, section 4.7). The model patch sets ``STORE_WAITS``
+to 3 and ID to 0x54524603. The bench patch, applied after B0's, selects
+B1's expected cycles with the define ``TRF_B1`` and adds two runs.
+``designs/trf_b1.json`` keeps B0's list of twelve runs with test=b1 in
+place of test=b0, since the bench check takes twelve runs at most, and
+test=b1 runs every case of test=b0.
+
+8.1 Runs
+--------
+
+The B1 cases and their expected cycles are given below. T is the cycle in
+which the STORE row is first requested, and rows 2 and 3 are the OPERAND
+rows of bank 3 that come after the two granted in T and T+1.
+
+====================  =====================================  ==================
+Run                   B1 expectation                         B0 expectation
+====================  =====================================  ==================
+test=b1_table         the interface definition's B1 table,   STORE in T+4
+                      STORE granted in T+3 (cycle 4)
+test=b0_r7 on B1      STORE in T+3, row 2 in T+4, row 3 in   T+4, T+3, T+5
+                      T+5
+test=b0_hold on B1    STORE in T+3, row 2 in T+5, row 3 in   T+5, T+3, T+7
+                      T+7, writes in T, T+1, T+3 and T+5
+test=b0_operand_bound STORE within 4 cycles, OPERAND within  5 and 3
+on B1                 3
+test=b1               all of the above                       --
+====================  =====================================  ==================
+
+On B1's RTL all twelve runs of ``designs/trf_b1.json`` passed, and the
+twelve runs of B0 still passed on B0's RTL. The workload over seeds 1 to
+30 gave a mean of 3.438 rows a cycle on B1 (lowest 3.381, highest 3.472,
+29 seeds at 3.4 or more), against 3.439 on B0.
+
+8.2 Bad cases
+-------------
+
+Each B1 check was seen to fail on B0's rule, with B0's RTL and model and
+the B1 bench built with ``TRF_B1``: test=b1_table failed with "STORE row
+requested in cycle 1 granted in cycle 5, expected 4", test=b0_r7 with
+"granted in 160, expected 159", test=b0_hold with "granted in 165,
+expected 163", and the bound run with "requested in 133 and granted in
+138, limit 4 cycles". The registers run on B0's RTL failed with "ID reads
+0x54524602", and a table row changed in a scratch copy failed with
+"cycle 5, bank 3 granted OPERAND, expected nothing".
+
+B1's case in which the bank is full in the first cycle of priority (the
+write of cycle 2 granted in cycle 3, interface definition, section 4.7)
+has no directed run. The random and workload runs reach it, and an RTL
+mutant that gives priority only at a count of exactly 3 failed test=workload,
+test=tiles, test=review and test=b1. The model-checking rules of the
+ordering proof and the B0 store-priority assertion beside the bench keep
+B0's threshold and were not run on B1.
