@@ -117,18 +117,20 @@ checks: $(CHECK_CELLS)
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # The partition is built, signed off and written as views before the top,
-# and B0 is made by its ECO on A0's final top. Every step runs to its
-# verdict, and the target fails if one fails.
+# B0 is made by its ECO on A0's final top, and B1 by its metal ECO on B0's.
+# Every step runs to its verdict, and the target fails if one fails.
 SIGNOFF_SCAN_BANK = build/trf_bank/results/6_final.odb
 SIGNOFF_SCAN_TRF  = build/trf/results/6_final.odb
 SIGNOFF_STEPS = signoff-bank signoff-trf checks-final flat-timing bank-clock-slew trf-clock-slew \
-                slvt-share floorplan-final pin-order-check signoff-b0 b0-checks workload-seeds
+                slvt-share spare-reach floorplan-final pin-order-check signoff-b0 b0-checks signoff-b1 \
+                b1-checks workload-seeds
 
-.PHONY: signoff signoff-layouts signoff-bank signoff-trf checks-final slvt-share floorplan-final
+.PHONY: signoff signoff-layouts signoff-bank signoff-trf checks-final slvt-share floorplan-final spare-reach
 signoff-layouts:
 	$(MAKE) --no-print-directory bank-final bank-views
 	$(MAKE) --no-print-directory trf-final
 	$(MAKE) --no-print-directory trf-b0-final
+	$(MAKE) --no-print-directory trf-b1-final
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the figures; a plain run compares against it.
@@ -149,6 +151,14 @@ slvt-share:
 	python3 scripts/slvt_share.py build/trf_bank/results/6_final.def
 	python3 scripts/slvt_share.py build/trf/results/6_final.def
 	python3 scripts/slvt_share.py build/trf/results/6_final.def $(foreach bank,0 1 2 3 4 5 6 7,build/trf_bank/results/6_final.def)
+
+# Reach from every placed cell to its nearest spare island: the pitch of
+# 30 um and 2 um for legalization (design plan, section 9.2)
+SPARE_REACH_LIMIT ?= 32
+spare-reach:
+	python3 scripts/spare_reach.py --limit $(SPARE_REACH_LIMIT) --min-islands 4 build/trf_bank/results/6_final.def
+	python3 scripts/spare_reach.py --limit $(SPARE_REACH_LIMIT) --min-islands 4 \
+	    --group 'u_control.u_arbiter.*' --group 'u_regs.*' --group 'u_axi.*' build/trf/results/6_final.def
 
 # Utilization, keep-outs, pin sides, layers and the M7 reservation of the
 # final layouts

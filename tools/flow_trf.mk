@@ -123,7 +123,7 @@ $(TRF_RESULTS)/1_synth.odb: $(TRF_SUMS)/1_synth.sum $(TRF_SYNTH)/trf.v
 	TRF_ODB=$(TRF_RESULTS)/1_synth.odb TRF_DEF=$(TRF_RESULTS)/1_synth.def \
 	    $(LAYPNR) -no_init -exit flow/trf/write_def.tcl > $(TRF_LOGS)/1_synth_def.log 2>&1
 
-$(eval $(call trf-stage,2_1_floorplan,$(TRF_RESULTS)/1_synth.odb,flow/scan_swap.tcl))
+$(eval $(call trf-stage,2_1_floorplan,$(TRF_RESULTS)/1_synth.odb,flow/trf/floorplan_pre.tcl flow/scan_swap.tcl))
 $(eval $(call trf-stage,2_2_floorplan_macro,$(TRF_RESULTS)/2_1_floorplan.odb,flow/trf/macro_place.tcl flow/trf/io_constraints.tcl constraints/trf_pins.csv))
 $(eval $(call trf-stage,2_3_floorplan_tapcell,$(TRF_RESULTS)/2_2_floorplan_macro.odb,flow/tapcell.tcl))
 $(eval $(call trf-stage,2_4_floorplan_pdn,$(TRF_RESULTS)/2_3_floorplan_tapcell.odb,flow/trf/pdn.tcl flow/trf/m7_reservation.tcl))
@@ -135,7 +135,7 @@ $(TRF_RESULTS)/2_floorplan.odb: $(TRF_RESULTS)/2_4_floorplan_pdn.odb
 
 $(eval $(call trf-stage,3_1_place_gp_skip_io,$(TRF_RESULTS)/2_floorplan.odb,))
 $(eval $(call trf-stage,3_2_place_iop,$(TRF_RESULTS)/3_1_place_gp_skip_io.odb,))
-$(eval $(call trf-stage,3_3_place_gp,$(TRF_RESULTS)/3_2_place_iop.odb,flow/trf/place_post.tcl flow/trf/scan_stitch.tcl flow/trf/port_ties.tcl))
+$(eval $(call trf-stage,3_3_place_gp,$(TRF_RESULTS)/3_2_place_iop.odb,flow/trf/place_post.tcl flow/trf/revision_ties.tcl flow/spares.tcl flow/trf/scan_stitch.tcl flow/trf/port_ties.tcl))
 $(eval $(call trf-stage,3_4_place_resized,$(TRF_RESULTS)/3_3_place_gp.odb,flow/trf/place_repair.tcl))
 $(eval $(call trf-stage,3_5_place_dp,$(TRF_RESULTS)/3_4_place_resized.odb,))
 
@@ -170,7 +170,12 @@ $(TRF_RESULTS)/4_cts.odb: $(TRF_RESULTS)/4_1_cts.odb
 	cp $(TRF_RESULTS)/4_1_cts.odb $@
 	cp $(TRF_RESULTS)/4_1_cts.def $(TRF_RESULTS)/4_cts.def
 
-$(eval $(call trf-stage,5_1_grt,$(TRF_RESULTS)/4_cts.odb,flow/trf/grt_pre.tcl flow/trf/grt_post.tcl flow/trf/report_tree.tcl))
+$(eval $(call trf-stage,5_1_grt,$(TRF_RESULTS)/4_cts.odb,flow/trf/grt_pre.tcl flow/trf/grt_constraints.tcl \
+    flow/trf/grt_post.tcl flow/trf/report_tree.tcl))
+
+# The hook after global route picks the budget reference on the router's
+# wires before it runs grt_post.tcl.
+$(TRF_RESULTS)/5_1_grt.odb: private TRF_ORFS += POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/trf/grt_constraints.tcl
 
 $(eval $(call trf-stage,5_2_route,$(TRF_RESULTS)/5_1_grt.odb,))
 $(eval $(call trf-stage,5_3_fillcell,$(TRF_RESULTS)/5_2_route.odb,))
@@ -179,19 +184,24 @@ $(eval $(call trf-stage,5_3_fillcell,$(TRF_RESULTS)/5_2_route.odb,))
 $(eval $(call trf-sum,5_4_eco,$(TRF_RESULTS)/5_3_fillcell.odb flow/trf/eco.tcl flow/trf/clock_arrivals.tcl $(TRF_FLOW_FILES)))
 
 $(TRF_RESULTS)/5_4_eco.odb: $(TRF_SUMS)/5_4_eco.sum
-	rm -f $@
+	rm -f $@ $(TRF_RESULTS)/5_4_eco.sdc
 	$(TRF_ORFS) NUM_CORES=$(TRF_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/trf/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@test -s $@
+	@test -s $@ && test -s $(TRF_RESULTS)/5_4_eco.sdc
 
+# The routed SDC is the repair stage's, whose budget reference was picked
+# on its own extraction.
 $(TRF_RESULTS)/5_route.odb: $(TRF_RESULTS)/5_4_eco.odb
 	cp $(TRF_RESULTS)/5_4_eco.odb $@
-	cp $(TRF_RESULTS)/5_1_grt.sdc $(TRF_RESULTS)/5_route.sdc
+	cp $(TRF_RESULTS)/5_4_eco.sdc $(TRF_RESULTS)/5_route.sdc
 
-# Metal fill, final report, netlist, and the GDS with the partition's own
-$(eval $(call trf-sum,6_final,$(TRF_RESULTS)/5_route.odb $(TRF_BANK_GDS) $(TRF_FLOW_FILES)))
+# Metal fill, final report, netlist, and the GDS with the partition's own.
+# The final report's hook writes 6_final.sdc again, with the reference
+# picked on the final extraction.
+$(eval $(call trf-sum,6_final,$(TRF_RESULTS)/5_route.odb $(TRF_BANK_GDS) flow/trf/final_constraints.tcl \
+    $(TRF_FLOW_FILES)))
 
 $(TRF_RESULTS)/6_final.def $(TRF_RESULTS)/6_final.odb $(TRF_RESULTS)/6_final.gds &: $(TRF_SUMS)/6_final.sum
-	$(TRF_ORFS) do-finish
+	$(TRF_ORFS) do-finish POST_FINAL_REPORT_TCL=$(CURDIR)/flow/trf/final_constraints.tcl
 	$(TRF_ORFS) do-gds ADDITIONAL_GDS=$(abspath $(TRF_BANK_GDS)) GDS_ALLOW_EMPTY='fakeram.*'
 	@test -s $(TRF_RESULTS)/6_final.gds
 

@@ -43,7 +43,7 @@ endef
 PORT_FLOW_TOOL    = $(PORT_LAYPNR) -no_init -threads $(PORT_THREADS)
 PORT_SIGNOFF_TOOL = $(PORT_OPENROAD) -no_splash -no_init -threads 1
 
-.PHONY: port-trace port-trace-flow port-trace-fresh port-extract
+.PHONY: port-trace port-trace-flow port-trace-fresh port-trace-cross port-extract
 port-trace-flow:
 	$(call port-session,flow,$(PORT_FLOW_TOOL),port_flow_view.tcl,PORT_SDC=$(PORT_RESULTS)/6_final.sdc \
 	    PORT_SPEF=$(PORT_RESULTS)/6_final.spef)
@@ -62,6 +62,18 @@ port-trace-fresh:
 	@test -f $(PORT_SIGNOFF_SPEF) || { echo "port-trace: FAIL, no $(PORT_SIGNOFF_SPEF)"; exit 1; }
 	$(call port-session,signoff_fresh,$(PORT_SIGNOFF_TOOL),port_signoff_view.tcl,$(PORT_SIGNOFF_LIBS) \
 	    PORT_SDC=constraints/trf.sdc PORT_SPEF=$(PORT_SIGNOFF_SPEF))
+
+# Sign-off's timer on the flow's extraction, with the source SDC. Against
+# signoff_fresh it gives the share of the extraction alone, and against
+# single that of the timer.
+port-trace-cross:
+	$(call port-session,signoff_flow_spef,$(PORT_SIGNOFF_TOOL),port_signoff_view.tcl,$(PORT_SIGNOFF_LIBS) \
+	    PORT_SDC=constraints/trf.sdc PORT_SPEF=$(PORT_RESULTS)/6_final.spef)
+	python3 scripts/port_compare.py $(PORT_OUT)/signoff_flow_spef $(PORT_OUT)/signoff_fresh \
+	    --names flow_spef fresh > $(PORT_OUT)/extraction.txt
+	python3 scripts/port_compare.py $(PORT_OUT)/single $(PORT_OUT)/signoff_flow_spef \
+	    --names single flow_spef > $(PORT_OUT)/timer.txt
+	@head -26 $(PORT_OUT)/extraction.txt
 
 port-trace: port-trace-flow port-trace-fresh
 	$(call port-session,signoff,$(PORT_SIGNOFF_TOOL),port_signoff_view.tcl,$(PORT_SIGNOFF_LIBS) \

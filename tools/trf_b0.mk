@@ -72,21 +72,22 @@ $(TRF_B0_BUILD)/sums/eco.sum: FORCE $(TRF_B0_SYNTH)/trf.v | trf-b0-a0
 
 $(TRF_B0_RESULTS)/5_route.odb: $(TRF_B0_BUILD)/sums/eco.sum
 	@mkdir -p $(TRF_B0_RESULTS) $(TRF_B0_BUILD)/logs $(TRF_B0_BUILD)/reports
-	rm -f $@
+	rm -f $@ $(TRF_B0_RESULTS)/5_route.sdc
 	cp $(TRF_B0_SYNTH)/trf.v $(TRF_B0_RESULTS)/1_synth.v
-	cp $(TRF_B0_A0)/results/6_final.sdc $(TRF_B0_RESULTS)/5_route.sdc
 	TRF_B0_START=$(abspath $(TRF_B0_START)) TRF_B0_START_SDC=$(abspath $(TRF_B0_A0)/results/6_final.sdc) \
 	TRF_B0_A0_SYNTH=$(abspath $(TRF_B0_A0)/results/1_synth.v) TRF_B0_SYNTH=$(abspath $(TRF_B0_SYNTH)/trf.v) \
 	TRF_B0_A0_CHAINS=$(abspath $(TRF_B0_A0)/reports/scan_chains.txt) TRF_B0_SAT="$(EQCHECK) sat" \
 	    $(TRF_B0_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trf_b0/eco.tcl RUN_LOG_NAME_STEM=5_b0_eco
-	@test -s $@ || { echo "trf-b0: the ECO wrote no $@, see $(TRF_B0_BUILD)/logs/5_b0_eco.log"; exit 1; }
+	@for file in $@ $(TRF_B0_RESULTS)/5_route.sdc; do \
+	    test -s $$file || { echo "trf-b0: the ECO wrote no $$file, see $(TRF_B0_BUILD)/logs/5_b0_eco.log"; exit 1; }; \
+	done
 	@grep "^eco: " $(TRF_B0_BUILD)/logs/5_b0_eco.log
 
 trf-b0-eco: $(TRF_B0_RESULTS)/5_route.odb
 
 # Final report, netlist and the GDS merged with the partition's, as A0's
 $(TRF_B0_RESULTS)/6_final.def $(TRF_B0_RESULTS)/6_final.odb $(TRF_B0_RESULTS)/6_final.gds &: $(TRF_B0_RESULTS)/5_route.odb $(TRF_BANK_GDS)
-	$(TRF_B0_ORFS) do-finish
+	$(TRF_B0_ORFS) do-finish POST_FINAL_REPORT_TCL=$(CURDIR)/flow/trf/final_constraints.tcl
 	$(TRF_B0_ORFS) do-gds ADDITIONAL_GDS=$(abspath $(TRF_BANK_GDS)) GDS_ALLOW_EMPTY='fakeram.*'
 	@test -s $(TRF_B0_RESULTS)/6_final.gds
 

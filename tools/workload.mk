@@ -2,7 +2,7 @@
 # workload.mk              dot-product workload over seeds, by Poppy
 # ============================================================================
 # The bench's workload run at seeds WORKLOAD_FIRST to WORKLOAD_SEEDS (1 to
-# 30) on the RTL of A0 and of B0, each against its own model, judged by the
+# 30) on the RTL of A0, B0 and B1, each against its own model, judged by the
 # mean figure (design plan, section 7). Seed 1 is the run of the sign-off
 # bench check.
 
@@ -24,17 +24,20 @@ define workload-seeds
 	    $$(seq -f '$(WORKLOAD_OUT)/$(1)/workload_%g.log' $(WORKLOAD_FIRST) $(WORKLOAD_SEEDS)) | tee $(WORKLOAD_OUT)/$(1).txt
 endef
 
-.PHONY: workload-seeds workload-seeds-a0 workload-seeds-b0
+.PHONY: workload-seeds workload-seeds-a0 workload-seeds-b0 workload-seeds-b1
 workload-seeds-a0: $(CHECK_CELLS)
 	$(call workload-seeds,a0,designs/trf.json)
 
 workload-seeds-b0: $(CHECK_CELLS) b0-sources
 	$(call workload-seeds,b0,designs/trf_b0.json)
 
-# Both revisions run to their verdicts.
+workload-seeds-b1: $(CHECK_CELLS) b1-sources
+	$(call workload-seeds,b1,designs/trf_b1.json)
+
+# Every revision runs to its verdict.
 workload-seeds:
 	@status=0; \
-	for name in a0 b0; do \
+	for name in a0 b0 b1; do \
 	    $(MAKE) --no-print-directory workload-seeds-$$name > /dev/null 2>&1 || status=1; \
 	    tail -1 $(WORKLOAD_OUT)/$$name.txt 2>/dev/null || echo "workload_seeds $$name: FAIL, cannot run"; \
 	done; \
