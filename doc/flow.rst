@@ -40,6 +40,8 @@ synthesis                  RTL to gates at SS, three flavours
                            setup and hold repair
 5_1_grt to 5_3_fillcell    global route with repair, detailed route,
                            fill cells
+5_4_eco                    extraction, hold repair with only new and
+                           resized cells moving, route again
 6_final                    density fill, extraction, final report, GDS
 views                      LEF abstract and Liberty at SS, TT and FF
 =========================  =============================================
@@ -277,14 +279,15 @@ feeds functional logic. The partition has no synchronizer, so no chain can
 end on one.
 
 Before the stitch, ``flow/spares.tcl`` places the spare islands (design
-plan, section 9) on a 30 um grid over the rows, with more where a placed
-cell lies further than 30 um from every island. The partition holds 11
-islands (4 on the grid and 7 for reach, beside the SRAMs and along the
-south edge), 231 cells with 11 spare flops. Gates and ties are dont_touch
-and the stitch's removal of unloaded cells skips them. The spare flops
-are clocked from ``clk`` and stitched with the rest.
+plan, section 9) on a 30 um grid over the rows, with more wherever a free
+place of a row lies further than 30 um from every island, tried on a 2 um
+lattice. The partition holds 17 islands (4 on the grid and 13 for reach,
+beside the SRAMs and along the south edge), 357 cells with 17 spare
+flops. Gates and ties are dont_touch and the stitch's removal of unloaded
+cells skips them. The spare flops are clocked from ``clk`` and stitched
+with the rest.
 
-The chains at WQ_DEPTH 2 hold 408 to 411 flops each, 3,285 in all with
+The chains at WQ_DEPTH 2 hold 407 to 412 flops each, 3,291 in all with
 the spare flops, against the limit of 1,000 (472 to 478 at WQ_DEPTH 3
 without spares).
 
@@ -311,6 +314,15 @@ and repairs setup and hold. Hold is repaired to 15 ps, because hold inside
 a partition reads 4 to 6 ps worse in flat timing of the top than alone.
 Timing repair after global routing and the detailed router run as the ORFS
 stages have them.
+
+A last stage (``flow/eco_hold.tcl``) extracts the routed layout, reads the
+SDC against that extraction and repairs hold to 15 ps, with every
+unchanged cell held while the new ones are legalized and their nets
+routed again. With the spare islands in place, sign-off read hold at FF
+at +5.3 ps on a scan path between two gated branches, where the tree
+stage had read +15.0 ps, and the extraction of the routed layout read
++5.9 ps (run bank 12). The stage added 591 hold buffers and resized 720
+cells, and left +19.8 ps on its own extraction.
 
 The tree and routing figures of the final layout are given below.
 

@@ -99,7 +99,8 @@ export BANK_SDC_FILE          = $(SDC_FILE)
 # Repair
 # ----------------------------------------------------------------------------
 # Hold inside a partition reads 4 to 6 ps worse in flat timing of the top
-# than alone, so hold is repaired to 15 ps here.
+# than alone, so hold is repaired to 15 ps here, after the tree and again
+# on the routed layout's extraction (flow/eco_hold.tcl).
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100

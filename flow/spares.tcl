@@ -2,7 +2,7 @@
 # spares.tcl               spare cell islands after global placement
 # ============================================================================
 # Islands stand on a square grid of SPARE_PITCH over the rows, with more
-# where a placed cell lies further than the pitch from every island, and
+# where a free place lies further than the pitch from every island, and
 # two among the registers of each unit in SPARE_GROUPS (pattern and clock
 # pairs). Inputs are tied low by the island's own tie cells and outputs
 # are left open.
@@ -40,54 +40,59 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 # ----------------------------------------------------------------------------
 # Free places
 # ----------------------------------------------------------------------------
-set rows {}
+# Rows are kept by their lower edge, so that a place is looked up in the
+# spans of one row. The flow sources this file inside a procedure, so the
+# tables that the procedures below read are global.
+set ::spare_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::spare_row_spans [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+    dict lappend ::spare_row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
-set macros {}
-set cells {}
+set ::spare_row_base [lindex [lsort -integer [dict keys $::spare_row_spans]] 0]
+set ::spare_macros {}
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set box [$inst getBBox]
-    if {[$master isBlock]} {
-        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } elseif {[$master getType] eq "CORE"} {
-        lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::spare_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 
-proc spare_row {rows x y} {
-    foreach row $rows {
-        lassign $row x0 y0 x1 y1 orient
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            return $row
+proc spare_row {x y} {
+    set row_y [expr {$::spare_row_base + (($y - $::spare_row_base) / $::spare_row_height) * $::spare_row_height}]
+    if {![dict exists $::spare_row_spans $row_y]} {
+        return {}
+    }
+    foreach span [dict get $::spare_row_spans $row_y] {
+        lassign $span x0 x1 orient
+        if {$x >= $x0 && $x < $x1} {
+            return [list $x0 $row_y $x1 [expr {$row_y + $::spare_row_height}] $orient]
         }
     }
     return {}
 }
 
-proc spare_free {rows macros x y} {
-    foreach macro $macros {
+proc spare_free {x y} {
+    foreach macro $::spare_macros {
         lassign $macro x0 y0 x1 y1
         if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
             return 0
         }
     }
-    return [expr {[llength [spare_row $rows $x $y]] > 0}]
+    return [expr {[llength [spare_row $x $y]] > 0}]
 }
 
 # The free place nearest to a point, searched in steps of a micron out to
 # half the pitch
-proc spare_snap {rows macros x y dbu pitch} {
-    if {[spare_free $rows $macros $x $y]} {
+proc spare_snap {x y dbu pitch} {
+    if {[spare_free $x $y]} {
         return [list $x $y]
     }
     for {set reach $dbu} {$reach <= $pitch / 2} {incr reach $dbu} {
         for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx $dbu} {
             set dy [expr {$reach - abs($dx)}]
             foreach sy [list $dy [expr {-$dy}]] {
-                if {[spare_free $rows $macros [expr {$x + $dx}] [expr {$y + $sy}]]} {
+                if {[spare_free [expr {$x + $dx}] [expr {$y + $sy}]]} {
                     return [list [expr {$x + $dx}] [expr {$y + $sy}]]
                 }
             }
@@ -103,35 +108,32 @@ set core [$block getCoreArea]
 set islands {}
 for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-        if {[spare_free $rows $macros $x $y]} {
+        if {[spare_free $x $y]} {
             lappend islands [list $x $y grid $::env(SPARE_CLOCK)]
         }
     }
 }
 set grid_count [llength $islands]
 
-# Cells in channels and corners that the grid misses get an island at the
-# first such cell, until every cell has one within the pitch. Cells that
-# global placement left over a macro are skipped, since they move off it
-# when legalized.
-proc spare_nearest {islands x y} {
-    set best 1e18
+# Free places that the grid leaves further than the pitch from every
+# island, in channels, beside macros and in corners, get an island of their
+# own. The places are tried on a 2 um lattice over the rows, since repair
+# later puts cells where global placement left none.
+proc spare_near {islands x y reach} {
     foreach island $islands {
         lassign $island ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-        if {$distance < $best} {
-            set best $distance
+        if {abs($ix - $x) + abs($iy - $y) <= $reach} {
+            return 1
         }
     }
-    return $best
+    return 0
 }
-foreach cell [lsort -integer -index 1 [lsort -integer -index 0 $cells]] {
-    lassign $cell x y
-    if {![spare_free $rows $macros $x $y]} {
-        continue
-    }
-    if {[spare_nearest $islands $x $y] > $pitch} {
-        lappend islands [list {*}[spare_snap $rows $macros $x $y $dbu $pitch] reach $::env(SPARE_CLOCK)]
+set step [expr {2 * $dbu}]
+for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+        if {[spare_free $x $y] && ![spare_near $islands $x $y $pitch]} {
+            lappend islands [list $x $y reach $::env(SPARE_CLOCK)]
+        }
     }
 }
 set reach_count [expr {[llength $islands] - $grid_count}]
@@ -162,7 +164,7 @@ foreach {pattern group_clock} [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(
             incr sum_x [lindex $flop 0]
             incr sum_y [lindex $flop 1]
         }
-        set centre [spare_snap $rows $macros [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}] $dbu $pitch]
+        set centre [spare_snap [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}] $dbu $pitch]
         lappend islands [list {*}$centre $pattern $group_clock]
         incr group_count
     }
@@ -188,8 +190,7 @@ foreach island $islands {
         error "spares: no clock net $clock"
     }
     set name [format "spare_i%03d" $index]
-    set row [spare_row $rows $x $y]
-    lassign $row row_x0 row_y0 row_x1 row_y1 orient
+    lassign [spare_row $x $y] row_x0 row_y0 row_x1 row_y1 orient
 
     set ties {}
     set members {}
