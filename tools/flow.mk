@@ -138,9 +138,17 @@ $(eval $(call bank-stage,5_1_grt,$(BANK_RESULTS)/4_cts.odb,))
 $(eval $(call bank-stage,5_2_route,$(BANK_RESULTS)/5_1_grt.odb,))
 $(eval $(call bank-stage,5_3_fillcell,$(BANK_RESULTS)/5_2_route.odb,))
 
-$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_3_fillcell.odb
-	cp $(BANK_RESULTS)/5_3_fillcell.odb $@
-	cp $(BANK_RESULTS)/5_1_grt.sdc $(BANK_RESULTS)/5_route.sdc
+# Hold repair on the routed layout's extraction
+$(eval $(call bank-sum,5_4_eco,$(BANK_RESULTS)/5_3_fillcell.odb flow/eco_hold.tcl $(BANK_FLOW_FILES),$(BANK_ORFS)))
+
+$(BANK_RESULTS)/5_4_eco.odb: $(BANK_SUMS)/5_4_eco.sum
+	rm -f $@ $(BANK_RESULTS)/5_4_eco.sdc
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@test -s $@ && test -s $(BANK_RESULTS)/5_4_eco.sdc
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_4_eco.odb
+	cp $(BANK_RESULTS)/5_4_eco.odb $@
+	cp $(BANK_RESULTS)/5_4_eco.sdc $(BANK_RESULTS)/5_route.sdc
 
 # Fill, final report, netlist and GDS
 $(eval $(call bank-sum,6_final,$(BANK_RESULTS)/5_route.odb $(BANK_FLOW_FILES),$(BANK_ORFS)))
