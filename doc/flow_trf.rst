@@ -364,9 +364,12 @@ the unloaded tie of each bit is put beside its loaded partner
 partition's script (``flow/spares.tcl``) on a 30 um grid, with islands for
 reach and two among the registers of each of ``u_control.u_arbiter``,
 ``u_regs`` and ``u_axi``, whose spare flops are on ``aclk`` (design plan,
-section 9). The top holds 124 islands (72 on the grid, 46 for reach and 6
-among registers), 2,604 cells with 124 spare flops. The spare flops are
-stitched into the chains with the rest, 122 on ``clk`` and 2 on ``aclk``.
+section 9). Reach islands go wherever a free place of a row lies further
+than 30 um from every island, tried on a 2 um lattice, since repair later
+puts buffers in channels where global placement left none. The top holds
+150 islands (72 on the grid, 72 for reach and 6 among registers), 3,150
+cells with 150 spare flops, which are stitched into the chains with the
+rest, 148 on ``clk`` and 2 on ``aclk``.
 
 Global placement is timing and routability driven at a target density of
 0.45. The cells fill about 15% of the 76,016 um2 left between the

@@ -644,9 +644,11 @@ Two more islands stand among the registers of each of three units, one at
 the centre of each half of the unit's registers: the bank arbiter and the
 register block on ``clk``, and the AXI4-Lite slave on ``aclk``. A change
 there then reaches a spare in about 10 um (about 40 ps). The grid covers
-the core at 30 um. A grid point inside a macro is dropped, and a placed
-cell that lies further than 30 um from every island gets an island of its
-own, so that channels and corners keep the same reach. The reach on the
+the core at 30 um. A grid point inside a macro is dropped, and a free
+place of a row that lies further than 30 um from every island gets an
+island of its own, so that channels and corners keep the same reach. The
+places are tried on a 2 um lattice rather than at the placed cells,
+since repair later puts buffers where global placement left none. The reach on the
 final layouts is measured by ``make spare-reach``, since repair and
 legalization move cells after the islands are placed. Each partition
 holds at least four islands.
