@@ -92,12 +92,13 @@ proc edit::revision_ties {space} {
     return $moved
 }
 
-# Spare cells whose inputs have left their island's tie nets or whose
-# outputs drive a load
+# Spare gates and flops whose inputs have left their island's tie nets or
+# whose outputs drive a load other than the scan chain
 proc edit::used_spares {} {
     set used {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(spare_i\d+)_} [$inst getName] -> island]} {
+        if {![regexp {^(spare_i\d+)_} [$inst getName] -> island]
+                || [string match TIE* [[$inst getMaster] getName]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
