@@ -32,15 +32,15 @@ trf_b0,wire_length_um,2.29162e+06
 trf_bank,bench_row_moves_per_cycle,3.43
 trf_bank,bench_window_end_ns,1758
 trf_bank,bench_window_start_ns,452
-trf_bank,cell_area_um2,2617.43
+trf_bank,cell_area_um2,2630.04
 trf_bank,core_area_um2,11187.1
 trf_bank,die_area_um2,11676.4
 trf_bank,excepted_endpoints,0
 trf_bank,exceptions,2
-trf_bank,hold_slack_ns,0.014461
+trf_bank,hold_slack_ns,0.019586
 trf_bank,period_ns,1
-trf_bank,power_mw,15.9707
-trf_bank,setup_slack_ns,0.062023
+trf_bank,power_mw,16.0037
+trf_bank,setup_slack_ns,0.067929
 trf_bank,synth_cells,11647
-trf_bank,timed_endpoints,15324
-trf_bank,wire_length_um,266351
+trf_bank,timed_endpoints,15358
+trf_bank,wire_length_um,268478
