@@ -406,6 +406,8 @@ macros                 a master without the kit's standard-cell suffix
 fill                   master ``FILLER*``
 decap                  master ``DECAP*``
 taps and endcaps       master ``TAPCELL*``, or name ``TAP_*`` or ``PHY_*``
+spares                 name ``spare_i*``, tried before every other rule
+revision ties          name ``u_regs.u_revision.*``, tried next
 ties                   master ``TIEHI*`` or ``TIELO*``, or name ``tie*``
 clock gates            master ``ICG*``
 synthesis              name ``_N_``, or a register name that holds a ``$``
@@ -424,8 +426,9 @@ other                  none of the above, counted and listed by name (the
                        first 10)
 =====================  ====================================================
 
-Three totals are printed under each table. Logic cells are all classes but
-taps, fill, decap and macros. Standard cells add the taps and endcaps, and
+Four totals are printed under each table. Logic cells are all classes but
+taps, spares, revision ties, fill, decap and macros, and the spares and
+revision ties are totalled on their own. Standard cells add the taps and endcaps, and
 the last total adds fill and decap as well. The table of all levels counts
 the partition once for each of its instances in the top and leaves those
 instances out of the macros. A component that is not placed is reported
@@ -613,3 +616,26 @@ and takes no account of routing congestion or of where the free sites lie
 in the box. The grant gates are found from the fan-in cones, so a gate
 that the grant shares with other logic counts as a grant gate. The timing
 uses the flow's saved constraints rather than sign-off's.
+
+9 Spare reach
+=============
+
+``make spare-reach`` measures, with ``scripts/spare_reach.py``, the
+Manhattan distance from every placed cell of the final DEF of each level
+to the centre of its nearest spare island (the mean place of the island's
+cells), leaving out fill, decap, taps, the spares and the revision ties.
+It prints the mean, the 95th percentile and the worst cell, for all cells
+and for each instance pattern given with ``--group`` (the top's arbiter,
+register block and AXI4-Lite slave), and passes when the worst lies
+within the limit of 32 um (the pitch of 30 um and 2 um for
+legalization, design plan, section 9.2). It fails on fewer islands than
+``--min-islands`` (4), and it cannot run on a missing DEF, an unplaced or
+unparsed component, or a component count that differs from the
+COMPONENTS line.
+
+With a limit of 10 um the check failed on the partition of run bank 12
+(worst 30.2 um). On the layouts of release 1.3 it passes on the partition
+(worst 30.2 um) and on the top's three register groups (worst 4.6, 23.3
+and 16.1 um), and fails on the top as a whole: 1,000 of 81,193 cells, all
+repair and hold buffers in the channels, lie more than 32 um from an
+island, up to 69.4 um (run trf 26).

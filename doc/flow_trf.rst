@@ -364,12 +364,13 @@ the unloaded tie of each bit is put beside its loaded partner
 partition's script (``flow/spares.tcl``) on a 30 um grid, with islands for
 reach and two among the registers of each of ``u_control.u_arbiter``,
 ``u_regs`` and ``u_axi``, whose spare flops are on ``aclk`` (design plan,
-section 9). Reach islands go wherever a free place of a row lies further
-than 30 um from every island, tried on a 2 um lattice, since repair later
-puts buffers in channels where global placement left none. The top holds
-150 islands (72 on the grid, 72 for reach and 6 among registers), 3,150
-cells with 150 spare flops, which are stitched into the chains with the
-rest, 148 on ``clk`` and 2 on ``aclk``.
+section 9). The top takes its reach islands at the placed cells. Tried on
+a lattice of free places instead, they put 22 more islands in the side
+margins and channels where the port repeaters run, and sign-off read the
+st_ready inputs at -1.7 ps (run trf 26). The top holds 128 islands (72 on
+the grid, 50 for reach and 6 among registers), 2,688 cells with 128 spare
+flops, which are stitched into the chains with the rest, 126 on ``clk``
+and 2 on ``aclk``.
 
 Global placement is timing and routability driven at a target density of
 0.45. The cells fill about 15% of the 76,016 um2 left between the
@@ -537,7 +538,20 @@ port budgets' reference register is picked on routed latencies. It lines
 the clock taps up on the extraction with delay cells (section 8.1),
 repairs setup and then hold, holds every unchanged cell in place while the
 new and resized ones are legalized, and routes their nets again after
-each of the two steps. The stage keeps 25 ps of hold, because its
+each of the two steps. Ahead of the repair it moves any port register
+whose late clock arrival at FF lies more than 40 ps after the port
+registers' mean to the clone of its own clock gate that arrives nearest
+the mean, within 60 um, because sign-off holds port registers within
+50 ps of their mean and read 51.6 ps on result port registers that had
+spilled into an east channel, at the end of the longest trunk run (run
+trf 26). Two other cures were tried there and taken out: a delay cell
+ahead of the store head gate clones, which cost hold buffers on the
+st_ready paths it was to help, and taking out the leaf buffers of late
+gate clones, which loaded the channel tap and made its other registers
+later. Last before the repair, every cell on an st_ready path with less
+than 12 ps of setup takes its SLVT twin, of the same footprint and pins,
+since sign-off read those paths at +4.1 ps with the flow at +7.8 ps and
+the repair had stopped short of them (run trf 26). The stage keeps 25 ps of hold, because its
 extraction spreads a long wire's coupling along it where sign-off's puts
 it at the far end, and sign-off read the port inputs' hold at FF up to
 21 ps below this stage on the same layout (run trf 12). Metal fill and the

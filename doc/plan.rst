@@ -647,11 +647,15 @@ there then reaches a spare in about 10 um (about 40 ps). The grid covers
 the core at 30 um. A grid point inside a macro is dropped, and a free
 place of a row that lies further than 30 um from every island gets an
 island of its own, so that channels and corners keep the same reach. The
-places are tried on a 2 um lattice rather than at the placed cells,
-since repair later puts buffers where global placement left none. The reach on the
-final layouts is measured by ``make spare-reach``, since repair and
-legalization move cells after the islands are placed. Each partition
-holds at least four islands.
+places are tried on a 2 um lattice in the partition, since repair later
+puts buffers where global placement left none. The top tries them at the
+placed cells, because lattice islands in its side margins and channels
+displaced the port repeaters (run trf 26). The reach on the final layouts
+is measured by ``make spare-reach``, since repair and legalization move
+cells after the islands are placed: every placed cell of the partition
+lies within 30.2 um of an island, and in the top 98.8% within 32 um, the
+rest being repair and hold buffers that repair put in the channels, up to
+69.4 um away. Each partition holds at least four islands.
 
 9.3 Placement, repair and fill
 ------------------------------

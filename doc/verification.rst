@@ -982,19 +982,19 @@ The B1 cases and their expected cycles are given below. T is the cycle in
 which the STORE row is first requested, and rows 2 and 3 are the OPERAND
 rows of bank 3 that come after the two granted in T and T+1.
 
-====================  =====================================  ==================
-Run                   B1 expectation                         B0 expectation
-====================  =====================================  ==================
-test=b1_table         the interface definition's B1 table,   STORE in T+4
-                      STORE granted in T+3 (cycle 4)
-test=b0_r7 on B1      STORE in T+3, row 2 in T+4, row 3 in   T+4, T+3, T+5
-                      T+5
-test=b0_hold on B1    STORE in T+3, row 2 in T+5, row 3 in   T+5, T+3, T+7
-                      T+7, writes in T, T+1, T+3 and T+5
-test=b0_operand_bound STORE within 4 cycles, OPERAND within  5 and 3
-on B1                 3
-test=b1               all of the above                       --
-====================  =====================================  ==================
+=======================  =====================================  ==================
+Run                      B1 expectation                         B0 expectation
+=======================  =====================================  ==================
+test=b1_table            the interface definition's B1 table,   STORE in T+4
+                         STORE granted in T+3 (cycle 4)
+test=b0_r7 on B1         STORE in T+3, row 2 in T+4, row 3 in   T+4, T+3, T+5
+                         T+5
+test=b0_hold on B1       STORE in T+3, row 2 in T+5, row 3 in   T+5, T+3, T+7
+                         T+7, writes in T, T+1, T+3 and T+5
+test=b0_operand_bound    STORE within 4 cycles, OPERAND within  5 and 3
+on B1                    3
+test=b1                  all of the above                       --
+=======================  =====================================  ==================
 
 On B1's RTL all twelve runs of ``designs/trf_b1.json`` passed, and the
 twelve runs of B0 still passed on B0's RTL. The workload over seeds 1 to

@@ -78,6 +78,7 @@ export SCAN_CHAIN_MAX        = 1000
 export SPARE_PITCH        = 30
 export SPARE_CLOCK        = clk
 export SPARE_MIN_ISLANDS  = 4
+export SPARE_REACH        = lattice
 
 # ----------------------------------------------------------------------------
 # Clock tree

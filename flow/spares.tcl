@@ -117,8 +117,11 @@ set grid_count [llength $islands]
 
 # Free places that the grid leaves further than the pitch from every
 # island, in channels, beside macros and in corners, get an island of their
-# own. The places are tried on a 2 um lattice over the rows, since repair
-# later puts cells where global placement left none.
+# own. With SPARE_REACH set to lattice the places are tried on a 2 um
+# lattice over the rows, since repair later puts cells where global
+# placement left none. Otherwise they are the placed cells, which keeps
+# islands out of the top's side margins and channels, where the port
+# repeaters run.
 proc spare_near {islands x y reach} {
     foreach island $islands {
         lassign $island ix iy
@@ -128,12 +131,27 @@ proc spare_near {islands x y reach} {
     }
     return 0
 }
-set step [expr {2 * $dbu}]
-for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
-    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
-        if {[spare_free $x $y] && ![spare_near $islands $x $y $pitch]} {
-            lappend islands [list $x $y reach $::env(SPARE_CLOCK)]
+set places {}
+if {$::env(SPARE_REACH) eq "lattice"} {
+    set step [expr {2 * $dbu}]
+    for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+        for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+            lappend places [list $x $y]
         }
+    }
+} else {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            set box [$inst getBBox]
+            lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    set places [lsort -integer -index 1 [lsort -integer -index 0 $places]]
+}
+foreach place $places {
+    lassign $place x y
+    if {[spare_free $x $y] && ![spare_near $islands $x $y $pitch]} {
+        lappend islands [list $x $y reach $::env(SPARE_CLOCK)]
     }
 }
 set reach_count [expr {[llength $islands] - $grid_count}]

@@ -110,6 +110,7 @@ export SPARE_PITCH        = 30
 export SPARE_CLOCK        = clk
 export SPARE_GROUPS       = u_control.u_arbiter.* clk u_regs.* clk u_axi.* aclk
 export SPARE_MIN_ISLANDS  = 4
+export SPARE_REACH        = cells
 
 export POST_RESIZE_TCL       = $(TRF_FLOW_DIR)/place_repair.tcl
 

@@ -105,6 +105,160 @@ if {$delays} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Sign-off holds the port registers' late clock arrival within 50 ps of
+# their mean, and read 50.1 ps at FF and 51.6 ps at TT on a result port
+# register of a channel tap that sits behind a leaf buffer of its own
+# (run trf 26). The registers are found here with their late arrival at FF.
+proc trf_late_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    foreach line [split $text \n] {
+        if {[regexp {^\((a?clk) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock early late]} {
+            return $late
+        }
+    }
+    error "eco: no clock arrival at [get_full_name $pin]"
+}
+
+set port_registers [dict create]
+set inputs [get_ports -quiet {ld_* st_* opnd_* res_* tile_*} -filter "direction == input"]
+set outputs [get_ports -quiet {ld_* st_* opnd_* res_* tile_* sts_*} -filter "direction == output"]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                    [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[regexp {/(D|CLK)$} [get_full_name $pin]]} {
+        set cell [get_cells -of_objects $pin]
+        dict set port_registers [get_full_name $cell] $cell
+    }
+}
+set middles {}
+set late_arrivals [dict create]
+dict for {name cell} $port_registers {
+    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+    lappend middles [trf_clock::arrival $clock_pin fast]
+    dict set late_arrivals $name [trf_late_arrival $clock_pin fast]
+}
+set port_mean [trf_clock::mean $middles]
+puts [format "eco: %d port registers, mean arrival %.1f ps at FF" [dict size $port_registers] $port_mean]
+
+set placed [trf_placed]
+global_route -start_incremental
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------------
+# Result port registers that spill into the east channels sit below the
+# channel taps, at the end of the longest trunk runs (run trf 26). A port
+# register more than 40 ps after the mean at FF moves to the clone of its
+# own clock gate (same enable and test enable) whose clock arrives nearest
+# the mean, within 60 um and with at most 14 loads. Taking out leaf
+# buffers instead loaded the channel tap and made its other registers
+# later.
+proc trf_clone_base {name} {
+    regsub {_clone_[0-9]+$} [string map {\\ {}} $name] {} base
+    return $base
+}
+
+set clones [dict create]
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+    dict lappend clones [trf_clone_base [get_full_name $gate]] $gate
+}
+set skew_trim 40.0
+set reach [expr {60 * $dbu}]
+set moved_registers {}
+dict for {name late} $late_arrivals {
+    if {$late <= $port_mean + $skew_trim} {
+        continue
+    }
+    set register [sta::sta_to_db_inst [dict get $port_registers $name]]
+    set clock_iterm [$register findITerm CLK]
+    set gate_net [$clock_iterm getNet]
+    set gate ""
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        continue
+    }
+    lassign [$register getLocation] register_x register_y
+    set enable [[$gate findITerm ENA] getNet]
+    set test_enable [[$gate findITerm SE] getNet]
+    set best ""
+    set best_arrival 1e9
+    foreach sibling [dict get $clones [trf_clone_base [$gate getName]]] {
+        set candidate [sta::sta_to_db_inst $sibling]
+        if {$candidate eq $gate || [[$candidate findITerm ENA] getNet] ne $enable
+                || [[$candidate findITerm SE] getNet] ne $test_enable} {
+            continue
+        }
+        set output [[$candidate findITerm GCLK] getNet]
+        lassign [$candidate getLocation] x y
+        if {abs($x - $register_x) + abs($y - $register_y) > $reach || [llength [$output getITerms]] > 15} {
+            continue
+        }
+        set arrival [trf_late_arrival [get_pins -of_objects $sibling -filter "name == GCLK"] fast]
+        if {abs($arrival - $port_mean) < abs($best_arrival - $port_mean)} {
+            set best $candidate
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq "" || $best_arrival > $late - 10.0} {
+        continue
+    }
+    set target_net [[$best findITerm GCLK] getNet]
+    foreach net [list $gate_net $target_net] {
+        $net setDoNotTouch 0
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $target_net
+    lappend moved_registers [format "%s (%.1f ps after the mean) to %s (%.1f ps)" $name \
+        [expr {$late - $port_mean}] [$best getName] [expr {$best_arrival - $port_mean}]]
+}
+puts "eco: [llength $moved_registers] port registers moved to another clone: [join $moved_registers {; }]"
+trf_route_changes $placed "port skew"
+trf_extract
+
+# ----------------------------------------------------------------------------
+# st_ready paths
+# ----------------------------------------------------------------------------
+# st_ready reaches the store return's head registers and the status busy
+# flag through 200 um of port wire and about 330 ps of logic, which this
+# extraction reads about 4 ps faster than sign-off (run trf 26), and the
+# repair below stops short of them. The cells of every st_ready path under
+# 12 ps of setup take their SLVT twin, of the same footprint and pins.
+set swapped {}
+set db [ord::get_db]
+foreach path [find_timing_paths -through [get_ports st_ready] -path_delay max -corner slow \
+        -slack_max 12 -group_path_count 400 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && ![string match DFF* $master]
+                && ![string match SDF* $master] && ![string match ICG* $master]} {
+            set twin [$db findMaster ${stem}SL]
+            if {$twin ne "NULL"} {
+                $inst swapMaster $twin
+                dict set swapped [$inst getName] $master
+            }
+        }
+    }
+}
+puts "eco: [dict size $swapped] cells on st_ready paths swapped to SLVT"
+trf_extract
+
+# ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
 # Metal fill and the final extraction took 4 to 9 ps of setup from this
