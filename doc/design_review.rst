@@ -686,3 +686,44 @@ fix and the test or run that is to cover it.
        seeds 1 to 30.
      - bench runs on B1's sources and final netlist; Murphi bank model at
        a threshold of 3; ``make workload-seeds`` on B1
+
+The plan was changed for every finding before the layouts were built,
+and the covers run so far are given below. Figures come from runs bank
+12, trf 26, trf B0 05 and trf B1 01.
+
+=====  ======================================================================
+Id     Answer and cover
+=====  ======================================================================
+S1     A0 was built again with islands and ties, and B0 made again on it;
+       B0's ECO moved the loads of ID bits 0 and 1 by the tie pairs' names
+       and left every spare unused (run trf B0 05).
+S2     The pitch is 30 um, from the derated reach table (worst case 96 ps
+       against the 120.6 ps room). B1's two spare gates lie 0.9 um from the
+       count flops and keep +120.3 and +242.6 ps of setup in the ECO's own
+       timing (run trf B1 01).
+S3     The plan names the paths that a grid spare cannot reach. The
+       islands among the arbiter's, the register block's and the AXI4-Lite
+       slave's registers bound the worst distance there at 4.6, 23.3 and
+       16.1 um (``make spare-reach``).
+S4     ``make spare-reach`` measures the final layouts. The partition
+       passes (30.2 um). The top fails on 1,000 repair and hold buffers in
+       the channels, up to 69.4 um away (run trf 26).
+S5     B1's ECO compares every net's wires and stops on a changed clock
+       net. Three neighbouring signal nets took new wires and no clock net
+       did. The changed layers are M1 to M5 and V1 to V4 (run trf B1 01).
+S6     B1's ECO runs no fill, antenna or tie repair and stops on any
+       changed cell. Sign-off's frozen check of base layers is run on B1.
+S7     The AXI4-Lite slave's two islands hold aclk flops. The plan says how
+       a spare flop is taken into use.
+S8     The plan and the integration notes say what scan does not test.
+S9     The plan names the pins. The ECO proves every register that reads
+       bit 2 equal to B1's synthesis with the SAT solver (330 registers).
+S10    The plan says that spare buffers mend hold only.
+S11    The ECOs move tie loads by the pairs' instance names. The bench's
+       register runs read ID on each revision's RTL; sign-off's rtl and
+       equiv read the final netlists.
+S12    Section 1 names the change of ``ld_ready``.
+S13    Section 10 gives the reason. B1's model, bench and workload runs
+       are in the verification plan, section 8. The Murphi bank model was
+       not run at a threshold of 3.
+=====  ======================================================================

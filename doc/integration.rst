@@ -24,7 +24,7 @@ port. Release 1.2 also reorders the scan chains of both levels by clock
 leaf (section 9) and gives the partition's write request a minimum input
 delay of 15 ps (section 2.1). A0's final layout is that of run trf 24, on
 the partition of run bank 11, and both were signed off in full with their
-figures recorded (section 11). The views of section 2 were written from
+figures recorded (section 12). The views of section 2 were written from
 run trf 24's build, and the sign-off and check figures come from runs
 bank 11, trf 24 and trf B0 04.
 
@@ -500,7 +500,102 @@ timing, clock slew, SLVT share, floorplan rules, pin order), all passing.
 B0's scan shift check passed with 41,247 flops and a longest chain of
 934.
 
-11 Sign-off
+11 Spare cells and metal-only revisions
+=======================================
+
+Both levels carry spare cells in their base layers, and the ID register's
+revision field is set by tie cells, so that a fix found after the base
+masks are made needs new metal and via masks only (design plan, section
+9). Revision B1 is the first such fix.
+
+11.1 Spare map
+--------------
+
+Every island holds the same 21 cells: four INVx1, two BUFx2, two NAND2x1,
+two NOR2x1, one each of AND2x2, OR2x2, AOI21x1, OAI21x1, AO21x1, OA21x2,
+AO22x1 (a 2:1 mux with an inverter), XOR2x1 and SDFHx1, and two TIELOx1
+that tie every input low. Outputs are open. Cells of island k are named
+``spare_iKKK_`` with the kind and its index run together
+(``spare_i012_nand21`` is the second NAND2 of island 12), and the
+placement reports list each island's place (``reports/spares.txt`` of each
+level's build). The islands of each level are given below, with the
+partition counted once and all levels with its eight copies.
+
+=============  =======================  =====  ===========  ========
+Level          Islands (grid, reach,    Cells  Spare flops  Area
+               among registers)
+=============  =======================  =====  ===========  ========
+partition      17 (4, 13, 0)            357    17 on clk    34.5 um2
+top            128 (72, 50, 6)          2,688  126 on clk,  259.8 um2
+                                               2 on aclk
+all levels     264                      5,544  264          535.9 um2
+=============  =======================  =====  ===========  ========
+
+Spare flops are ungated sinks of the clock tree and stand in the scan
+chains with D tied low, so a chip's scan patterns shift through them.
+Their gates are not tested until used. A spare flop is used by moving its
+D to the new logic, with the island's AND2 as the synchronous reset gate
+and its AO22 as a hold mux for an enable. The two islands in the AXI4-Lite
+slave clock their flops from ``aclk``, all others from ``clk``.
+
+11.2 Revision ties
+------------------
+
+Bits [7:0] of ID are driven from ``u_regs.u_revision.g_bit[i].u_high``
+(TIEHIx1) or ``u_low`` (TIELOx1), which stand side by side beside the
+register block's read logic. A revision is set by moving the bit's loads
+from one tie cell to the other in metal. A0 reads 0x01, B0 0x02 and B1
+0x03. The ties have no flop, so the field holds its value from power-up.
+
+11.3 Metal-only procedure
+-------------------------
+
+A metal-only revision starts from the previous revision's final routed
+top and its synthesized RTL. Its ECO (``make trf-b1-final`` for B1)
+moves revision tie loads, takes spare gates by name from the island
+nearest the logic, cuts their inputs from the island's tie nets, joins
+them to the logic's nets, and routes only the nets whose pins changed.
+It stops if a cell is added, removed, moved or swapped, if a clock net's
+wires change, or if a register's D function differs from the new
+synthesis. Sign-off of the new revision holds the base layers, the clock
+tree, ports, pins, pin order and outline frozen against the previous
+revision's final DEF. The partitions are unchanged.
+
+11.4 Revision B1
+----------------
+
+B1 was made on B0's final top of release 1.3 (run trf B1 01). The ECO
+took ``spare_i051_oai210`` (OAI21x1) and ``spare_i051_oa210`` (OA21x2)
+from island 51, one of the two among the arbiter's registers, 0.9 um from
+the store wait count's flops. Their inputs moved from the island's tie
+nets to the three count flops' QN nets, the OAI21 drives the new priority
+net ``b1_store_priority`` and the OA21 its inverse, and one load of each
+moved from bit 2's nets to them. ID bit 0 moved from its low tie to its
+high tie. The SAT solver proved the D functions of all 330 registers that
+read bit 2 equal to B1's synthesis.
+
+The following table gives what changed in the layout, from the final DEFs
+of B0 and B1.
+
+=================================  ==========================================
+Item                               B1 against B0
+=================================  ==========================================
+cells added, removed, moved or     none (367,861 components equal in name,
+swapped                            master, place and orientation)
+spare cells used                   2, from island 51
+nets with new wiring               13 (the 8 nets whose pins changed, 2 new
+                                   nets, 3 neighbours the router moved)
+metal layers with new shapes       M1, M2, M3, M4, M5
+via layers with new cuts           V1 (VIA12), V2 (VIA23), V3 (VIA34), V4
+                                   (VIA45)
+unchanged layers                   every base layer, M6, M7, V5, V6 and the
+                                   supply grid
+=================================  ==========================================
+
+A metal-only B1 therefore needs nine new masks, M1 to M5 and V1 to V4,
+from B0's set, with the same partitions.
+
+12 Sign-off
 ===========
 
 Release 1.2 holds A0 with the load skid of three beats and the SRAMs'
@@ -532,7 +627,7 @@ routing              0 opens, 0 shorts, 0        0 opens, 0 shorts, 0
                      router violations, 2.29 m   router violations, 2.28 m
                      of wire on M2 to M7         of wire on M2 to M7
 DRC, LVS             pass, with the limits of    pass
-                     section 12
+                     section 13
 ===================  ==========================  ==========================
 
 The project's own checks on the same layouts are given below.
@@ -568,7 +663,7 @@ check and the workload over seeds. Release 1.0 (run trf 20, commit
 b5845c3) signed off the first frozen A0, with two load beats, and B0 on
 it, and its figures are in that run's record.
 
-12 Limits
+13 Limits
 =========
 
 The SRAMs inside the partitions have a typical timing model only, which
