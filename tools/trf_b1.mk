@@ -149,3 +149,17 @@ b1-checks:
 	done; \
 	echo "b1-checks: $$passed passed, $$failed failed$${missed:+ (}$${missed# }$${missed:+)}"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Picture of the changed area
+# ----------------------------------------------------------------------------
+# Cells grey, spares orange, B0's wiring of the changed nets blue and B1's
+# green, in a 24 um square around the island that B1 uses
+PYTHON_EXE ?= python3
+
+.PHONY: b1-picture
+b1-picture:
+	$(PYTHON_EXE) scripts/b1_patch_picture.py --before $(TRF_B1_B0)/results/6_final.def \
+	    --after $(TRF_B1_RESULTS)/6_final.def \
+	    --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+	    --centre spare_i051_oai210 --span 24 --out doc/images/trf_b1_patch.png
