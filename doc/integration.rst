@@ -459,7 +459,14 @@ at most three cycles after its first request in B0, against one cycle in
 A0, and a store bank row at most five cycles after its first request.
 Rows still leave each stream in order.
 
-B0 was made again by a scripted ECO on A0's final routed top of run
+In release 1.3, B0 was made again by its ECO on A0's top with spares and
+revision ties (run trf B0 05): the loads of ID bits 0 and 1 moved to
+their other tie cells, the ECO added 36 patch cells and removed 9, and
+left every spare unused. That layout has not been signed off yet, and
+the figures below are those of release 1.2. B1, made from B0 by metal
+alone, is described in section 11.4.
+
+In release 1.2, B0 was made again by a scripted ECO on A0's final routed top of run
 trf 24 (run trf B0 04, design plan, section 8): 70 cells added, 27
 removed, none of A0's cells moved and two resized, the partitions of run
 bank 11 untouched. On release 1.1's A0 the ECO had added 81 cells,

@@ -2,18 +2,18 @@ name,figure,value
 trf,bench_row_moves_per_cycle,3.43
 trf,bench_window_end_ns,1758
 trf,bench_window_start_ns,452
-trf,cell_area_um2,13517.1
+trf,cell_area_um2,14037.7
 trf,core_area_um2,169912
 trf,die_area_um2,171722
 trf,excepted_endpoints,81
 trf,exceptions,3
-trf,hold_slack_ns,0.013369
+trf,hold_slack_ns,0.011321
 trf,period_ns,1
-trf,power_mw,181.674
-trf,setup_slack_ns,0.014609
-trf,synth_cells,42906
-trf,timed_endpoints,74243
-trf,wire_length_um,2.29047e+06
+trf,power_mw,185.589
+trf,setup_slack_ns,0.002215
+trf,synth_cells,42900
+trf,timed_endpoints,74483
+trf,wire_length_um,2.31629e+06
 trf_b0,bench_row_moves_per_cycle,3.43
 trf_b0,bench_window_end_ns,1758
 trf_b0,bench_window_start_ns,452
