@@ -538,6 +538,12 @@ top            128 (72, 50, 6)          2,688  126 on clk,  259.8 um2
 all levels     264                      5,544  264          535.9 um2
 =============  =======================  =====  ===========  ========
 
+Sign-off's power run on the workload at SS gives the spares 0.126 mW in
+the top and 0.017 mW in each partition, 0.26 mW over all levels, almost
+all of it the spare flops' clock pins, with 6.7 uW of leakage (runs bank
+12 and trf 26). The clock tree's buffers that drive the spare flops are
+not counted in that figure.
+
 Spare flops are ungated sinks of the clock tree and stand in the scan
 chains with D tied low, so a chip's scan patterns shift through them.
 Their gates are not tested until used. A spare flop is used by moving its

@@ -56,8 +56,15 @@ buffers and resized 720 cells, and left +19.8 ps on its own extraction,
 which sign-off read as +19.6 ps. ``make spare-reach`` puts every placed
 cell within 30.2 um of an island (mean 12.1 um).
 
-2 Not checked
-=============
+2 Not met and not checked
+=========================
+
+The project's clock slew check, run after the top's sign-off, fails on
+the partition: 105.5 ps at SS on the inputs of ``clkbuf_leaf_7_clk`` and
+``clkbuf_leaf_8_clk`` of the ungated tree, against 85 ps (73.9 ps in run
+bank 11). Sign-off's own clock slew at register pins reads 41.4 ps. The
+cause was not traced, and whether the spare flops on the ungated tree
+take part in it was not checked.
 
 The hold stage's resizing raised the partition's SLVT share to 8.6%,
 which stays far under the 32% limit but was not traced cell by cell. Why

@@ -84,6 +84,15 @@ worst setup at SS on ``st_ready`` into ``u_st_return.head_word[513]``.
 2 Not met
 =========
 
+Flat timing of build e (``make flat-timing`` on this sign-off run) fails
+setup at SS by 10.4 and 0.2 ps on ``st_data[191]`` and ``st_data[33]``, launched
+by store head registers 60 ps after the registers' mean. The flat session
+takes a partition register as the budget reference, where the top's own
+sign-off takes a top register and reads +56.9 ps on the same output.
+Hold in flat timing is +12.6 ps at FF and the partitions' register means
+lie within -10.3 and +3.2 ps of the port registers'. The top's clock
+slew check passes (80.9 ps at SS).
+
 Setup at SS misses the +5 ps target by 2.8 ps on the st_ready paths. The
 best layout of the five for setup (build a, +14.7 ps) failed the reach
 check and stood on a partition that missed hold, and the layout that
