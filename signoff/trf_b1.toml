@@ -18,11 +18,11 @@ def   = "build/trf_b1/results/6_final.def"
 gds   = "build/trf_b1/results/6_final.gds"
 
 # Metal ECO on B0: every cell, fill included, stays with its master and
-# place, and only metal and via layers change
+# place. No routing layer is held, since every metal and via layer may
+# change.
 [frozen]
 start  = "$b0/results/6_final.def"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "B1 rewires spare cells and revision ties of B0's base layers, so only metal and via layers change"
 
 # Modes
