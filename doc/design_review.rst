@@ -712,7 +712,9 @@ S5     B1's ECO compares every net's wires and stops on a changed clock
        net. Three neighbouring signal nets took new wires and no clock net
        did. The changed layers are M1 to M5 and V1 to V4 (run trf B1 01).
 S6     B1's ECO runs no fill, antenna or tie repair and stops on any
-       changed cell. Sign-off's frozen check of base layers is run on B1.
+       changed cell. Sign-off's frozen check found B1's base layers,
+       clock tree, ports, pins, pin order and outline unchanged against
+       B0 (run trf B1 01).
 S7     The AXI4-Lite slave's two islands hold aclk flops. The plan says how
        a spare flop is taken into use.
 S8     The plan and the integration notes say what scan does not test.

@@ -29,6 +29,21 @@ trf_b0,setup_slack_ns,0.017561
 trf_b0,synth_cells,42867
 trf_b0,timed_endpoints,74255
 trf_b0,wire_length_um,2.29162e+06
+trf_b1,bench_row_moves_per_cycle,3.43
+trf_b1,bench_window_end_ns,1758
+trf_b1,bench_window_start_ns,452
+trf_b1,cell_area_um2,14041.3
+trf_b1,core_area_um2,169912
+trf_b1,die_area_um2,171722
+trf_b1,excepted_endpoints,81
+trf_b1,exceptions,3
+trf_b1,hold_slack_ns,0.011507
+trf_b1,period_ns,1
+trf_b1,power_mw,185.603
+trf_b1,setup_slack_ns,0.003494
+trf_b1,synth_cells,42882
+trf_b1,timed_endpoints,74495
+trf_b1,wire_length_um,2.31657e+06
 trf_bank,bench_row_moves_per_cycle,3.43
 trf_bank,bench_window_end_ns,1758
 trf_bank,bench_window_start_ns,452

@@ -76,6 +76,15 @@ trf 24 recovery         sign-off   +14.6     0         +13.4      --        0   
 trf B0 04 ECO           final      +10.3     --        +13.6      --        0    --
 trf B0 04 sign-off      sign-off   +17.6     0         +13.4      --        0    13,521 cells
 trf 25 release          sign-off   +14.6     0         +13.4      --        0    13,517 cells
+bank 12 spares          sign-off   +67.9     0         +19.6      --        0    2,630 cells
+trf 26 a placed-cell    sign-off   +14.7     0         +17.3      --        0    --
+trf 26 b lattice        sign-off   -1.7      -5.2      +14.2      --        0    14,141 cells
+trf 26 c head delays    sign-off   +2.8      0         +14.2      --        0    --
+trf 26 d placed-cell    sign-off   +4.1      0         --         --        0    --
+trf 26 e SLVT swap      sign-off   +2.2      0         +11.3      --        0    14,038 cells
+trf B0 05 ECO           final      +9.4      --        +14.4      --        0    --
+trf B1 01 metal ECO     final      +9.4      --        +14.4      --        0    --
+trf B1 01 sign-off      sign-off   +3.5      0         +11.5      --        0    14,041 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -111,4 +120,12 @@ repair stage's extraction and its recorded sign-off, and run trf B0 04 is
 B0's ECO on run trf 24 and its recorded sign-off. Run trf 25 is release 1.2's
 run, which rebuilt every layout bit for bit from a clean checkout beside
 the locked limits (the row gives A0's top; B0's figures equal run trf B0
-04's).
+04's). Run bank 12 is the partition with its spare
+islands and the hold repair on its routed layout, with its recorded
+sign-off. Run trf 26 is A0's top with spare islands and revision ties,
+built five ways (a to e, see its record), each timed by sign-off; build a
+stood on an earlier partition and its sign-off was stopped after timing,
+as was build d's, and build e is the layout kept, with its recorded
+sign-off. Run trf B0 05 is B0's ECO on build e, with the ECO's own
+extraction, and run trf B1 01 is B1's metal-only ECO on it, with the
+ECO's own extraction and B1's recorded sign-off.
