@@ -103,6 +103,10 @@ B1's setup misses the +5 ps to keep on the same st_ready paths as A0's
 
 B1's own checks passed on the final layout: scan shift (81 chains, longest
 942), four-state reset on the RTL and on the synthesized netlist, SLVT
-share (3.8% of the top), floorplan rules and pin order. The workload over
+share (3.8% of the top), floorplan rules and pin order. Flat timing with
+B1's sign-off run fails setup at SS by 10.1 ps on ``st_data[191]``, the
+path that A0's flat timing misses (run trf 26), with hold +13.4 ps at FF.
+The clock slew check passes at every corner and mode (worst 80.9 ps at
+SS). The workload over
 seeds 1 to 30 gives 3.438 rows a cycle on B1 (lowest 3.381, highest
 3.472). The picture of the changed area is ``doc/images/trf_b1_patch.png``.
