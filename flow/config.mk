@@ -93,6 +93,7 @@ export POST_CTS_TCL           = $(BANK_FLOW_DIR)/cts_post.tcl
 # column read 199 ps once routed (run bank 07).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 \
                   -sink_clustering_max_diameter 20 -sink_clustering_size 30
+export CTS_FAR_SPAN = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC_FILE          = $(SDC_FILE)
 
