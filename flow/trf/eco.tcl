@@ -227,38 +227,6 @@ trf_route_changes $placed "port skew"
 trf_extract
 
 # ----------------------------------------------------------------------------
-# st_ready paths
-# ----------------------------------------------------------------------------
-# st_ready reaches the store return's head registers and the status busy
-# flag through 200 um of port wire and about 330 ps of logic, which this
-# extraction reads about 4 ps faster than sign-off (run trf 26), and the
-# repair below stops short of them. The cells of every st_ready path under
-# 12 ps of setup take their SLVT twin, of the same footprint and pins.
-set swapped {}
-set db [ord::get_db]
-foreach path [find_timing_paths -through [get_ports st_ready] -path_delay max -corner slow \
-        -slack_max 12 -group_path_count 400 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] && ![string match DFF* $master]
-                && ![string match SDF* $master] && ![string match ICG* $master]} {
-            set twin [$db findMaster ${stem}SL]
-            if {$twin ne "NULL"} {
-                $inst swapMaster $twin
-                dict set swapped [$inst getName] $master
-            }
-        }
-    }
-}
-puts "eco: [dict size $swapped] cells on st_ready paths swapped to SLVT"
-trf_extract
-
-# ----------------------------------------------------------------------------
 # Setup and hold
 # ----------------------------------------------------------------------------
 # Metal fill and the final extraction took 4 to 9 ps of setup from this
