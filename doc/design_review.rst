@@ -726,6 +726,8 @@ S11    The ECOs move tie loads by the pairs' instance names. The bench's
        equiv read the final netlists.
 S12    Section 1 names the change of ``ld_ready``.
 S13    Section 10 gives the reason. B1's model, bench and workload runs
-       are in the verification plan, section 8. The Murphi bank model was
-       not run at a threshold of 3.
+       are in the verification plan, section 8. The Murphi bank model
+       passes at a threshold of 3 with B1's bounds (5 cycles for STORE, 4
+       for OPERAND), both bounds reached, and fails with B0's threshold
+       under B1's bound (``make -C model/murphi b1``).
 =====  ======================================================================

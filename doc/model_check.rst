@@ -136,7 +136,10 @@ The two bounds are those of the interface definition, section 4.7. They
 exclude starvation of either read stream. With the write bound and the
 progress check of section 2.2 they also exclude a deadlock. The third
 property is checked by two cover statements, and the checker reports an
-error if either is never hit.
+error if either is never hit. The B1 runs set the threshold to 3, so that
+the count holds at 3, and check the same properties with the STORE row
+granted in the fifth cycle of its wait at the latest and a reached wait
+of four cycles; the OPERAND bound is unchanged.
 
 The B0 configurations are those of section 2.3 with ``B0`` set. The
 following table gives the figures of one ``make model THREADS=2`` run, on
@@ -376,10 +379,19 @@ fault_b0_losses_only       the STORE count rises only on a loss to    store
 fault_b0_no_priority       the A0 arbiter under the B0 bounds         store
 fault_b0_priority_full     a STORE row with priority is granted on a  starved
                            full bank
+
+fault_b1_b0_threshold      B0's threshold of 4 against B1's bound of  store
+                           5 cycles
 =========================  =========================================  ========
 
 The B0 faults run with ``make -C model/murphi b0``, together with the B0
-configurations.
+configurations, and the B1 fault with ``make -C model/murphi b1``,
+together with the B1 configurations: ``B0`` set, ``STORE_WAITS`` at 3,
+``STORE_BOUND`` at 5 and ``OPERAND_BOUND`` at 4 (interface definition,
+section 4.7), at WQ_DEPTH 2 and 1 and on two banks. All three passed,
+with 5,550,827, 612,789 and 8,240,452 states, and both covers were hit in
+each, so neither bound is looser than the rule; the B1 fault stopped on
+the store bound after 5 s.
 
 6 Counterexamples
 =================

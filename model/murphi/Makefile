@@ -15,7 +15,8 @@ CFLAGS  ?= -O2 -mcx16
 
 A0_MODELS := bank_depth2 bank_depth1 bank_two_banks tile_ops tile_rows
 B0_MODELS := b0_depth2 b0_depth1 b0_two_banks
-MODELS    := $(A0_MODELS) $(B0_MODELS)
+B1_MODELS := b1_depth2 b1_depth1 b1_two_banks
+MODELS    := $(A0_MODELS) $(B0_MODELS) $(B1_MODELS)
 
 bank_depth2_SOURCE    := trf_bank_order.m
 bank_depth2_SET       := WQ_DEPTH=2 BANKS=1 ENTRIES=2
@@ -49,6 +50,23 @@ b0_two_banks_SOURCE   := trf_bank_order.m
 b0_two_banks_SET      := B0=true WQ_DEPTH=1 BANKS=2 ENTRIES=1
 b0_two_banks_DEADLOCK := stuck
 
+# B1: store priority from a wait count of 3, a STORE row granted within 5
+# cycles of its first request, an OPERAND row within 4 (interface
+# definition, section 4.7)
+B1_SET := B0=true STORE_WAITS=3 STORE_BOUND=5 OPERAND_BOUND=4
+
+b1_depth2_SOURCE      := trf_bank_order.m
+b1_depth2_SET         := $(B1_SET) WQ_DEPTH=2 BANKS=1 ENTRIES=2
+b1_depth2_DEADLOCK    := stuck
+
+b1_depth1_SOURCE      := trf_bank_order.m
+b1_depth1_SET         := $(B1_SET) WQ_DEPTH=1 BANKS=1 ENTRIES=2
+b1_depth1_DEADLOCK    := stuck
+
+b1_two_banks_SOURCE   := trf_bank_order.m
+b1_two_banks_SET      := $(B1_SET) WQ_DEPTH=1 BANKS=2 ENTRIES=1
+b1_two_banks_DEADLOCK := stuck
+
 # ----------------------------------------------------------------------------
 # Seeded faults, each must fail with its message
 # ----------------------------------------------------------------------------
@@ -58,7 +76,8 @@ A0_FAULTS := fault_late_forward fault_full_grants_write fault_write_forward \
              fault_chase_same fault_chase_queued fault_chase_oldest \
              fault_chase_stale fault_chase_repeats
 B0_FAULTS := fault_b0_losses_only fault_b0_no_priority fault_b0_priority_full
-FAULTS    := $(A0_FAULTS) $(B0_FAULTS)
+B1_FAULTS := fault_b1_b0_threshold
+FAULTS    := $(A0_FAULTS) $(B0_FAULTS) $(B1_FAULTS)
 
 fault_late_forward_SOURCE        := trf_bank_order.m
 fault_late_forward_SET           := LATE_FORWARD=true
@@ -118,23 +137,29 @@ fault_chase_repeats_EXPECT       := op started before an earlier op on its tile 
 fault_b0_losses_only_SOURCE      := trf_bank_order.m
 fault_b0_losses_only_SET         := B0=true LOSSES_ONLY=true
 fault_b0_losses_only_DEADLOCK    := stuck
-fault_b0_losses_only_EXPECT      := store read not granted in six cycles
+fault_b0_losses_only_EXPECT      := store read not granted within its bound
 
 fault_b0_no_priority_SOURCE      := trf_bank_order.m
 fault_b0_no_priority_SET         := B0=true NO_PRIORITY=true
 fault_b0_no_priority_DEADLOCK    := stuck
-fault_b0_no_priority_EXPECT      := store read not granted in six cycles
+fault_b0_no_priority_EXPECT      := store read not granted within its bound
 
 fault_b0_priority_full_SOURCE    := trf_bank_order.m
 fault_b0_priority_full_SET       := B0=true PRIORITY_FULL=true
 fault_b0_priority_full_DEADLOCK  := stuck
 fault_b0_priority_full_EXPECT    := write request not granted in two cycles
 
+# B0's threshold of 4 against B1's bound of 5 cycles
+fault_b1_b0_threshold_SOURCE     := trf_bank_order.m
+fault_b1_b0_threshold_SET        := B0=true STORE_WAITS=4 STORE_BOUND=5 OPERAND_BOUND=4
+fault_b1_b0_threshold_DEADLOCK   := stuck
+fault_b1_b0_threshold_EXPECT     := store read not granted within its bound
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all a0 b0 models faults clean
+.PHONY: all a0 b0 b1 models faults clean
 .DELETE_ON_ERROR:
 
 all: models faults
@@ -145,6 +170,9 @@ a0: $(addprefix $(BUILD)/,$(addsuffix .result,$(A0_MODELS) $(A0_FAULTS)))
 	@cat $^
 
 b0: $(addprefix $(BUILD)/,$(addsuffix .result,$(B0_MODELS) $(B0_FAULTS)))
+	@cat $^
+
+b1: $(addprefix $(BUILD)/,$(addsuffix .result,$(B1_MODELS) $(B1_FAULTS)))
 	@cat $^
 
 models: $(addprefix $(BUILD)/,$(addsuffix .result,$(MODELS)))

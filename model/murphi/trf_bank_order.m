@@ -13,7 +13,8 @@ const
   VALUES          : 2;
 
   -- Revision B0 gives the store priority after STORE_WAITS cycles without
-  -- a grant. The bounds count the cycles up to and including the grant.
+  -- a grant, 4 in B0 and 3 in B1. The bounds count the cycles up to and
+  -- including the grant: 6 and 4 in B0, 5 and 4 in B1.
   B0              : false;
   STORE_WAITS     : 4;
   STORE_BOUND     : 6;
@@ -321,13 +322,13 @@ begin
     -- bounded wait of each read stream
     if B0 then
       if requested[ST] & !granted[ST] then
-        assert p.store_waited + 1 < STORE_BOUND "store read not granted in six cycles";
+        assert p.store_waited + 1 < STORE_BOUND "store read not granted within its bound";
         p.store_waited := p.store_waited + 1;
       else
         p.store_waited := 0;
       end;
       if requested[OPND] & !granted[OPND] then
-        assert p.opnd_waited + 1 < OPERAND_BOUND "operand read not granted in four cycles";
+        assert p.opnd_waited + 1 < OPERAND_BOUND "operand read not granted within its bound";
         p.opnd_waited := p.opnd_waited + 1;
       else
         p.opnd_waited := 0;
@@ -446,8 +447,8 @@ invariant "queue never above its depth"
   forall b : bank_t do bank[b].queue_count <= WQ_DEPTH end;
 
 -- Both bounds are reached, so neither is looser than the design.
-cover "store read waited five cycles"
+cover "store read waited up to its bound"
   !B0 | exists b : bank_t do bank[b].store_waited = STORE_BOUND - 1 end;
 
-cover "operand read waited three cycles"
+cover "operand read waited up to its bound"
   !B0 | exists b : bank_t do bank[b].opnd_waited = OPERAND_BOUND - 1 end;
