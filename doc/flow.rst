@@ -324,6 +324,21 @@ stage had read +15.0 ps, and the extraction of the routed layout read
 +5.9 ps (run bank 12). The stage added 591 hold buffers and resized 720
 cells, and left +19.8 ps on its own extraction.
 
+The same stage first sizes up the tree's far-reaching buffers. The
+builder aims only at the registers' clock pins, and gave the ungated
+trunk net to the leaves of the spare flops at the south edge a BUFx6f
+over 158 um of routed wire, whose far leaf buffers read 105.5 ps of slew
+at SS against the 85 ps limit (run bank 12). Every tree buffer that
+drives only other tree cells, one of them more than 40 um away
+(``CLOCK_FAR_SPAN``), takes the BUFx24 that the gated branches' nets of
+that reach already have, and is legalized and routed again with the hold
+buffers; seven were sized up, and the worst clock slew fell to 81.2 ps on
+the flow's extraction (run bank 13). Sized up at the tree stage instead,
+the placement and routes after it changed, and detours of 250 to 300 um
+along the south edge, between cells 40 to 90 um apart, broke the cells'
+slew limit on 39 signal pins in sign-off. The stage also repairs slew
+and capacitance on its extraction before hold, and reports what is left.
+
 The tree and routing figures of the final layout are given below.
 
 ============================  ==========================================

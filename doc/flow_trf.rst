@@ -548,10 +548,10 @@ trf 26). Two other cures were tried there and taken out: a delay cell
 ahead of the store head gate clones, which cost hold buffers on the
 st_ready paths it was to help, and taking out the leaf buffers of late
 gate clones, which loaded the channel tap and made its other registers
-later. Last before the repair, every cell on an st_ready path with less
-than 12 ps of setup takes its SLVT twin, of the same footprint and pins,
-since sign-off read those paths at +4.1 ps with the flow at +7.8 ps and
-the repair had stopped short of them (run trf 26). The stage keeps 25 ps of hold, because its
+later. A third, which gave every cell on an st_ready path with less than
+12 ps of setup its SLVT twin, read 7 ps better in the flow than in
+sign-off and left sign-off 1.9 ps worse than without it (run trf 26,
+builds d and e), and was taken out too. The stage keeps 25 ps of hold, because its
 extraction spreads a long wire's coupling along it where sign-off's puts
 it at the far end, and sign-off read the port inputs' hold at FF up to
 21 ps below this stage on the same layout (run trf 12). Metal fill and the

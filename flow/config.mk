@@ -93,7 +93,6 @@ export POST_CTS_TCL           = $(BANK_FLOW_DIR)/cts_post.tcl
 # column read 199 ps once routed (run bank 07).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 60 \
                   -sink_clustering_max_diameter 20 -sink_clustering_size 30
-export CTS_FAR_SPAN = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SDC_FILE          = $(SDC_FILE)
 
@@ -104,5 +103,9 @@ export BANK_SDC_FILE          = $(SDC_FILE)
 # than alone, so hold is repaired to 15 ps here, after the tree and again
 # on the routed layout's extraction (flow/eco_hold.tcl).
 export HOLD_SLACK_MARGIN  = 15
+
+# Tree buffers that drive other tree cells more than this far away (um)
+# take the BUFx24 in the routed repair stage (flow/eco_hold.tcl).
+export CLOCK_FAR_SPAN     = 40
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100

@@ -27,7 +27,7 @@ puts [format "eco_hold: before, setup %.1f ps, hold %.1f ps" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Tree nets that reach far, and hold
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set placed [dict create]
@@ -37,8 +37,61 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The spare flops of the islands sit on the ungated tree, away from the
+# other registers, and the tree builder, which aims only at the registers'
+# clock pins, hangs each on a leaf of its own. A BUFx6f drove five such
+# leaves over 158 um of routed wire, up to 74 um from it, and its far
+# leaves read 105.5 ps of slew at SS (run bank 12), where the gated
+# branches' nets of that reach, driven by BUFx24, stay under 85 ps. Every
+# tree buffer that drives only other tree cells, one of them more than
+# CLOCK_FAR_SPAN um away, takes the BUFx24 here, on the routed layout:
+# sized up at the tree stage instead, the placement and routes after it
+# changed, and detours along the south edge broke the slew limit of 39
+# signal pins (run bank 13).
+set far_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
+set far_dbu    [$block getDbUnitsPerMicron]
+set far_sized  {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq {} || [llength $loads] == 0} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUFx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set span 0
+    set only_tree 1
+    lassign [$driver getAvgXY] ok dx dy
+    foreach load $loads {
+        if {![string match clkbuf_* [[$load getInst] getName]]} {
+            set only_tree 0
+        }
+        lassign [$load getAvgXY] ok lx ly
+        set span [expr {max($span, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    if {$only_tree && $span > $::env(CLOCK_FAR_SPAN) * $far_dbu && [$inst getMaster] ne $far_master} {
+        lappend far_sized "[$inst getName] [[$inst getMaster] getName] [format %.1f [expr {double($span) / $far_dbu}]] um"
+        $inst swapMaster $far_master
+    }
+}
+puts "eco_hold: [llength $far_sized] far-reaching tree buffers sized up: [join $far_sized {; }]"
+
+# Slew and capacitance are repaired on the extraction before hold.
 remove_fillers
 global_route -start_incremental
+repair_design -verbose
 repair_timing -hold -setup_margin 10 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # New and resized cells are legalized with the others held, and their nets
@@ -84,6 +137,7 @@ check_placement
 bank_extract
 puts [format "eco_hold: after, setup %.1f ps, hold %.1f ps" \
     [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+report_check_types -max_slew -max_capacitance -violators -corner slow
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
 file delete $::env(OBJECTS_DIR)/5_4_eco.spef
