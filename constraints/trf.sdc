@@ -151,6 +151,20 @@ if {$mode eq "shift"} {
         }
     }
 
+    # The store data outputs leave from the store return's head registers,
+    # which sit on another branch of the clk trunk than many registers. In
+    # flat timing the budget reference is the register nearest the mean of
+    # all registers, partitions' included, and a reference on another
+    # trunk branch leaves less shared clock path to the pessimism credit:
+    # the flat session read st_data[191] 67 ps below the top's own sign-off
+    # (run trf 26). The top's own reference moves from build to build as
+    # well, and one build's routed repair stage found st_data[259] at
+    # -24.8 ps (run trf 27). The flow repairs the store outputs to a budget
+    # 80 ps tighter; sign-off's modes keep the interface's budget.
+    if {$mode eq "flow"} {
+        set_output_delay {*}$clk_outside -max [expr {500.0 + 80.0}] [trf_ports output st_*]
+    }
+
     # Register port on aclk
     set axi_inputs  [trf_ports input  s_axi_*]
     set axi_outputs [trf_ports output s_axi_*]
