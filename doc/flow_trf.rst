@@ -250,8 +250,23 @@ Mode     clk          aclk          ``scan_en``          Port budgets
 func     1,000 ps     2,000 ps      0 by case analysis   section 5.2
 shift    10,000 ps    10,000 ps     1 by case analysis   2,000 ps on every
                                                          port
-flow     1,000 ps     2,000 ps      free                 as func
+flow     1,000 ps     2,000 ps      free                 as func, but
+                                                         580 ps on the
+                                                         ``st_*`` outputs
 =======  ===========  ============  ===================  ===================
+
+The flow mode gives the store outputs 80 ps more outside the block than
+the interface does, so that repair keeps their paths that much ahead of
+sign-off's budget. The store data leave from the store return's head
+registers, on another branch of the clk trunk than many registers. Flat
+timing takes as its reference the register nearest the mean of all
+registers, partitions' included, and with a reference on another branch
+less shared clock path counts to the pessimism credit: it read
+``st_data[191]`` 67 ps below the top's own sign-off (run trf 26). The
+top's own reference also moves from build to build, and one build's
+routed repair stage found ``st_data[259]`` at -24.8 ps (run trf 27).
+With the tighter budget, sign-off's timing of the rebuilt top read
++13.0 ps of setup at SS, on ``st_ready`` (run trf 27).
 
 ``aclk`` is ``clk`` divided by two outside the block, with rising edges
 aligned at the ports. It is a clock of its own on the ``aclk`` port, and
