@@ -97,6 +97,72 @@ source [file join [file dirname [info script]] clock_arrivals.tcl]
 set placed [trf_placed]
 global_route -start_incremental
 set delays [trf_clock::balance $::env(TRF_BANK_SLOW) $::env(TRF_DELAY_CELL) $::env(TRF_DELAY_STEP) {} 0]
+
+# The balance only adds delay. A tap whose registers lie more than half a
+# step after the target on this extraction loses delay cells instead: the
+# 26 registers of clk_tap_band_2_east_3, behind one delay cell put there on
+# placement estimates, read 29 ps after the target here and put a result
+# port register 55.7 ps after the port registers' mean in sign-off, whose
+# extraction reads the long east trunk runs slower still (run trf 27).
+proc trf_remove_delay {tap count} {
+    set block [ord::get_db_block]
+    set removed 0
+    for {set index 0} {$index < $count} {incr index} {
+        set tap_inst [$block findInst $tap]
+        set input [$tap_inst findITerm A]
+        set net [$input getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clk_delay_* [$driver getName]]} {
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        foreach wired [list $net $upstream] {
+            $wired setDoNotTouch 0
+            set wire [$wired getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        $driver setDoNotTouch 0
+        $tap_inst setDoNotTouch 0
+        $input disconnect
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        $upstream setDoNotTouch 1
+        $tap_inst setDoNotTouch 1
+        incr removed
+    }
+    return $removed
+}
+set tap_means [trf_clock::groups slow $::env(TRF_BANK_SLOW)]
+set sum 0.0
+set count 0
+dict for {tap entries} [trf_clock::registers] {
+    if {$tap eq "aclk_tap"} continue
+    set sum [expr {$sum + [dict get $tap_means $tap] * [llength $entries]}]
+    incr count [llength $entries]
+}
+set tap_target [expr {$sum / $count}]
+set step $::env(TRF_DELAY_STEP)
+set removed_delays {}
+dict for {tap mean} $tap_means {
+    set excess [expr {int(($mean - $tap_target) / $step + 0.5)}]
+    if {$excess < 1} continue
+    set removed [trf_remove_delay $tap $excess]
+    if {$removed} {
+        lappend removed_delays [format "%s %d (%.1f ps after the target)" $tap $removed [expr {$mean - $tap_target}]]
+        incr delays $removed
+    }
+}
+puts [format "eco: target %.1f ps at SS, delay cells taken out: %s" $tap_target \
+    [expr {[llength $removed_delays] ? [join $removed_delays {; }] : "none"}]]
 if {$delays} {
     trf_route_changes $placed "tap delays"
     trf_extract
@@ -110,7 +176,10 @@ if {$delays} {
 # Sign-off holds the port registers' late clock arrival within 50 ps of
 # their mean, and read 50.1 ps at FF and 51.6 ps at TT on a result port
 # register of a channel tap that sits behind a leaf buffer of its own
-# (run trf 26). The registers are found here with their late arrival at FF.
+# (run trf 26), and 55.7 ps at SS on a layout whose registers all lay
+# within 40 ps of the mean at FF (run trf 27). The registers are found
+# here with their arrival at SS and at FF, midway between early and late,
+# as sign-off measures it.
 proc trf_late_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     foreach line [split $text \n] {
@@ -131,15 +200,21 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
         dict set port_registers [get_full_name $cell] $cell
     }
 }
-set middles {}
+set port_mean [dict create]
 set late_arrivals [dict create]
-dict for {name cell} $port_registers {
-    set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
-    lappend middles [trf_clock::arrival $clock_pin fast]
-    dict set late_arrivals $name [trf_late_arrival $clock_pin fast]
+foreach corner {slow fast} {
+    set middles {}
+    dict for {name cell} $port_registers {
+        set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+        lappend middles [trf_clock::arrival $clock_pin $corner]
+        dict set late_arrivals $name $corner [lindex $middles end]
+    }
+    dict set port_mean $corner [trf_clock::mean $middles]
 }
-set port_mean [trf_clock::mean $middles]
-puts [format "eco: %d port registers, mean arrival %.1f ps at FF" [dict size $port_registers] $port_mean]
+puts [format "eco: %d port registers, mean arrival %.1f ps at SS, %.1f ps at FF" [dict size $port_registers] \
+    [dict get $port_mean slow] [dict get $port_mean fast]]
+set latest [lsort -real -decreasing -index 1 [lmap {name lates} $late_arrivals {list $name [dict get $lates slow]}]]
+puts "eco: latest port registers at SS: [join [lmap entry [lrange $latest 0 9] {format {%s %+.1f ps} [lindex $entry 0] [expr {[lindex $entry 1] - [dict get $port_mean slow]}]}] {; }]"
 
 set placed [trf_placed]
 global_route -start_incremental
@@ -151,11 +226,14 @@ set dbu [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Result port registers that spill into the east channels sit below the
 # channel taps, at the end of the longest trunk runs (run trf 26). A port
-# register more than 40 ps after the mean at FF moves to the clone of its
-# own clock gate (same enable and test enable) whose clock arrives nearest
-# the mean, within 60 um and with at most 14 loads. Taking out leaf
-# buffers instead loaded the channel tap and made its other registers
-# later.
+# register more than 30 ps after the mean at SS or at FF moves to the
+# clone of its own clock gate (same enable and test enable) whose clock
+# arrives nearest the mean at SS, within 60 um and with at most 14 loads,
+# if that brings it 10 ps nearer. Taking out leaf buffers instead loaded
+# the channel tap and made its other registers later. The trim leaves
+# 20 ps of the limit to the difference between this stage's extraction
+# and sign-off's: a register within 40 ps here read 55.7 ps at SS in
+# sign-off (run trf 27).
 proc trf_clone_base {name} {
     regsub {_clone_[0-9]+$} [string map {\\ {}} $name] {} base
     return $base
@@ -165,11 +243,14 @@ set clones [dict create]
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     dict lappend clones [trf_clone_base [get_full_name $gate]] $gate
 }
-set skew_trim 40.0
+set skew_trim 20.0
 set reach [expr {60 * $dbu}]
 set moved_registers {}
-dict for {name late} $late_arrivals {
-    if {$late <= $port_mean + $skew_trim} {
+set kept_registers {}
+dict for {name lates} $late_arrivals {
+    set late [dict get $lates slow]
+    if {$late <= [dict get $port_mean slow] + $skew_trim
+            && [dict get $lates fast] <= [dict get $port_mean fast] + $skew_trim} {
         continue
     }
     set register [sta::sta_to_db_inst [dict get $port_registers $name]]
@@ -182,6 +263,7 @@ dict for {name late} $late_arrivals {
         }
     }
     if {$gate eq ""} {
+        lappend kept_registers [format "%s (%.1f ps at SS, no gate)" $name [expr {$late - [dict get $port_mean slow]}]]
         continue
     }
     lassign [$register getLocation] register_x register_y
@@ -200,13 +282,15 @@ dict for {name late} $late_arrivals {
         if {abs($x - $register_x) + abs($y - $register_y) > $reach || [llength [$output getITerms]] > 15} {
             continue
         }
-        set arrival [trf_late_arrival [get_pins -of_objects $sibling -filter "name == GCLK"] fast]
-        if {abs($arrival - $port_mean) < abs($best_arrival - $port_mean)} {
+        set arrival [trf_clock::arrival [get_pins -of_objects $sibling -filter "name == GCLK"] slow]
+        if {abs($arrival - [dict get $port_mean slow]) < abs($best_arrival - [dict get $port_mean slow])} {
             set best $candidate
             set best_arrival $arrival
         }
     }
     if {$best eq "" || $best_arrival > $late - 10.0} {
+        lappend kept_registers [format "%s (%.1f ps at SS, %s)" $name [expr {$late - [dict get $port_mean slow]}] \
+            [expr {$best eq "" ? "no clone within reach" : "no clone 10 ps nearer"}]]
         continue
     }
     set target_net [[$best findITerm GCLK] getNet]
@@ -219,10 +303,11 @@ dict for {name late} $late_arrivals {
     }
     $clock_iterm disconnect
     $clock_iterm connect $target_net
-    lappend moved_registers [format "%s (%.1f ps after the mean) to %s (%.1f ps)" $name \
-        [expr {$late - $port_mean}] [$best getName] [expr {$best_arrival - $port_mean}]]
+    lappend moved_registers [format "%s (%.1f ps after the mean at SS) to %s (%.1f ps)" $name \
+        [expr {$late - [dict get $port_mean slow]}] [$best getName] [expr {$best_arrival - [dict get $port_mean slow]}]]
 }
 puts "eco: [llength $moved_registers] port registers moved to another clone: [join $moved_registers {; }]"
+puts "eco: [llength $kept_registers] port registers over the trim left in place: [join $kept_registers {; }]"
 trf_route_changes $placed "port skew"
 trf_extract
 
