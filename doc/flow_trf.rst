@@ -382,7 +382,10 @@ reach and two among the registers of each of ``u_control.u_arbiter``,
 section 9). The top takes its reach islands at the placed cells. Tried on
 a lattice of free places instead, they put 22 more islands in the side
 margins and channels where the port repeaters run, and sign-off read the
-st_ready inputs at -1.7 ps (run trf 26). The top holds 128 islands (72 on
+st_ready inputs at -1.7 ps (run trf 26); with the store outputs' tighter
+flow budget (section 5.1) such a layout read +16.9 ps of setup in
+sign-off, but flat timing read +1.5 ps on ``tile_valid`` (run trf 27,
+trial 6), so the placed cells stay the places. The top holds 128 islands (72 on
 the grid, 50 for reach and 6 among registers), 2,688 cells with 128 spare
 flops, which are stitched into the chains with the rest, 126 on ``clk``
 and 2 on ``aclk``.
@@ -553,13 +556,22 @@ port budgets' reference register is picked on routed latencies. It lines
 the clock taps up on the extraction with delay cells (section 8.1),
 repairs setup and then hold, holds every unchanged cell in place while the
 new and resized ones are legalized, and routes their nets again after
-each of the two steps. Ahead of the repair it moves any port register
-whose late clock arrival at FF lies more than 40 ps after the port
-registers' mean to the clone of its own clock gate that arrives nearest
-the mean, within 60 um, because sign-off holds port registers within
-50 ps of their mean and read 51.6 ps on result port registers that had
-spilled into an east channel, at the end of the longest trunk run (run
-trf 26). Two other cures were tried there and taken out: a delay cell
+each of the two steps. A tap whose registers lie more than half a delay
+step after the target loses delay cells, since the cells put there on
+placement estimates can be too many once the trunk is routed: the 26
+registers behind ``clk_tap_band_2_east_3`` read 29 ps after the target
+on this extraction, and sign-off, whose extraction reads the long east
+trunk runs 15 to 20% slower than this stage's, put a result port
+register among them 55.7 ps after the port registers' mean, against the
+50 ps limit (run trf 27); with its delay cell taken out the tap lies
+1.8 ps before the target. Ahead of the repair the stage also moves any
+port register whose clock arrival, midway between early and late as
+sign-off measures it, lies more than 20 ps after the port registers'
+mean at SS or at FF to the clone of its own clock gate that arrives
+nearest the mean at SS, within 60 um, because sign-off read 51.6 ps on
+result port registers that had spilled into an east channel, at the end
+of the longest trunk run (run trf 26). The trim leaves the rest of the
+limit to the difference between the two extractions. Two other cures were tried there and taken out: a delay cell
 ahead of the store head gate clones, which cost hold buffers on the
 st_ready paths it was to help, and taking out the leaf buffers of late
 gate clones, which loaded the channel tap and made its other registers
