@@ -635,7 +635,7 @@ COMPONENTS line.
 
 With a limit of 10 um the check failed on the partition of run bank 12
 (worst 30.2 um). On the layouts of release 1.3 it passes on the partition
-(worst 30.2 um) and on the top's three register groups (worst 4.6, 23.3
-and 16.1 um), and fails on the top as a whole: 1,000 of 81,198 cells, all
-repair and hold buffers in the channels, lie more than 32 um from an
-island, up to 69.4 um (run trf 26).
+(worst 30.2 um) and on the top's three register groups (worst 4.9, 23.4
+and 18.8 um), and fails on the top as a whole: 561 of 81,515 cells, all
+repair and hold buffers in the channels and along the die's edges, lie
+more than 32 um from an island, up to 102.7 um (run trf 27).

@@ -688,33 +688,37 @@ fix and the test or run that is to cover it.
        a threshold of 3; ``make workload-seeds`` on B1
 
 The plan was changed for every finding before the layouts were built,
-and the covers run so far are given below. Figures come from runs bank
-12, trf 26, trf B0 05 and trf B1 01.
+and the covers run so far are given below. Figures come from release
+1.3's run (run trf 27), on the partition of run bank 13.
 
 =====  ======================================================================
 Id     Answer and cover
 =====  ======================================================================
 S1     A0 was built again with islands and ties, and B0 made again on it;
        B0's ECO moved the loads of ID bits 0 and 1 by the tie pairs' names
-       and left every spare unused (run trf B0 05).
+       and left every spare unused (run trf 27).
 S2     The pitch is 30 um, from the derated reach table (worst case 96 ps
-       against the 120.6 ps room). B1's two spare gates lie 0.9 um from the
-       count flops and keep +120.3 and +242.6 ps of setup in the ECO's own
-       timing (run trf B1 01).
+       against the 120.6 ps room). B1's two spare gates lie 1.5 um from the
+       count flops and keep +142.4 and +153.5 ps of setup in the ECO's own
+       timing (run trf 27).
 S3     The plan names the paths that a grid spare cannot reach. The
        islands among the arbiter's, the register block's and the AXI4-Lite
-       slave's registers bound the worst distance there at 4.6, 23.3 and
-       16.1 um (``make spare-reach``).
+       slave's registers bound the worst distance there at 4.9, 23.4 and
+       18.8 um (``make spare-reach``, run trf 27).
 S4     ``make spare-reach`` measures the final layouts. The partition
-       passes (30.2 um). The top fails on 1,000 repair and hold buffers in
-       the channels, up to 69.4 um away (run trf 26).
+       passes (30.2 um). The top fails on 561 repair and hold buffers in
+       the channels and along the die's edges, up to 102.7 um away (run
+       trf 27), which ``signoff/pending`` lists.
 S5     B1's ECO compares every net's wires and stops on a changed clock
-       net. Three neighbouring signal nets took new wires and no clock net
-       did. The changed layers are M1 to M5 and V1 to V4 (run trf B1 01).
+       net. No neighbouring net and no clock net took new wires. The
+       changed layers are M1 to M4 and V1 to V3 (run trf 27); in B1's first
+       build, on an earlier layout, three neighbours moved and M5 and V4
+       changed too (run trf B1 01).
 S6     B1's ECO runs no fill, antenna or tie repair and stops on any
        changed cell. Sign-off's frozen check found B1's base layers,
        clock tree, ports, pins, pin order and outline unchanged against
-       B0 (run trf B1 01).
+       B0, with no cell added, removed, resized or moved and 10 nets
+       rerouted (run trf 27).
 S7     The AXI4-Lite slave's two islands hold aclk flops. The plan says how
        a spare flop is taken into use.
 S8     The plan and the integration notes say what scan does not test.

@@ -162,14 +162,18 @@ each tap line its registers up with the mean arrival of the top's ``clk``
 registers, and the partitions' taps are lined up through the clock
 insertion of their views (top-level flow, section 8.1).
 
-The project's clock slew check found at most 69.6 ps at SS, 62.2 ps at TT
-and 60.6 ps at FF on any clock-tree pin of the top, against the 85 ps
-limit (run trf 24; release 1.1: 76.1, 63.5 and 59.3 ps, run trf 21). The
-worst pin at SS is the input of a leaf buffer of the spine's tap band 2
-(``clkbuf_leaf_9_clk_tap_band_2_spine_net``), and at TT and FF that of a
-leaf buffer of band 0. B0's top gives the same figures (run trf B0 04).
-In the partition the worst is 73.9 ps at SS, 64.5 ps at TT and 61.6 ps at
-FF, at the clock pin of the gate ``u_gate_forward.u_icg`` (run bank 11).
+In release 1.3 the project's clock slew check fails on the top: 87.9 ps
+at SS on the input of ``clk_trunk_east_2_3_run_3``, the last repeater of
+the run that feeds the channel tap at the die's east edge in band 2,
+against the 85 ps limit, and the same on B0 and B1 (run trf 27). That
+run's last segment carries 111.7 um of routed wire. The check stops at
+its first failing corner, so the top's figures at TT and FF were not
+taken. In release 1.2 the top read at most 69.6 ps at SS, 62.2 ps at TT
+and 60.6 ps at FF (run trf 24). In the partition the worst is 81.2 ps at
+SS, at the input of a leaf buffer of a gated branch, 72.7 ps at TT and
+70.5 ps at FF (runs bank 13 and trf 27; release 1.2: 73.9, 64.5 and
+61.6 ps, run bank 11). The partition's far-reaching tree buffers are
+sized up in its routed repair stage (partition flow, section 6).
 
 3.3 Insertion
 -------------
@@ -180,25 +184,24 @@ register clock pin, the partitions' internal insertion included. The mean
 arrival at the top's own registers is the arrival from which the port
 budgets count, and is taken with no driver on the clock port. The
 insertion at input slews of 0, 25 and 50 ps and the mean arrival in the A0
-views (run trf 24's layout) are given below, in ps.
+views of release 1.3 (run trf 27's layout) are given below, in ps.
 
 ======  ======  ================  ================  ================  ============
 Corner  Clock   Insertion, 0 ps   Insertion, 25 ps  Insertion, 50 ps  Mean arrival
 ======  ======  ================  ================  ================  ============
-SS      clk     451.0 to 542.2    460.1 to 551.4    468.4 to 559.7    497.4
-SS      aclk    482.0 to 506.0    491.2 to 515.1    499.5 to 523.4    494.4
-TT      clk     327.1 to 394.8    335.5 to 403.2    342.1 to 409.7    357.7
-TT      aclk    345.3 to 361.9    353.7 to 370.2    360.2 to 376.8    353.8
-FF      clk     251.6 to 310.8    258.6 to 317.8    263.1 to 322.3    278.0
-FF      aclk    266.2 to 278.7    273.2 to 285.7    277.8 to 290.3    272.6
+SS      clk     458.7 to 547.6    467.9 to 556.7    476.2 to 565.0    503.7
+SS      aclk    498.8 to 521.5    507.9 to 530.6    516.2 to 538.9    510.9
+TT      clk     329.2 to 406.2    337.6 to 414.6    344.1 to 421.1    362.8
+TT      aclk    362.8 to 380.0    371.2 to 388.4    377.8 to 394.9    372.2
+FF      clk     255.2 to 322.9    262.2 to 329.9    266.7 to 334.4    282.4
+FF      aclk    282.6 to 297.9    289.6 to 304.9    294.2 to 309.4    291.9
 ======  ======  ================  ================  ================  ============
 
-The mean arrivals of ``aclk`` stand within 5.4 ps of those of ``clk`` at
-every corner. The mean arrival of ``clk`` is 33.8 ps later at SS, 24.0 ps
-at TT and 18.2 ps at FF than in release 1.1's views (463.6, 333.7 and
-259.8 ps, run trf 21). The partition's insertion grew by 19.7 ps at SS
-with its SRAMs' clock gate, and the top's taps were lined up with it (run
-trf 24).
+The mean arrivals of ``aclk`` stand within 9.5 ps of those of ``clk`` at
+every corner. The mean arrival of ``clk`` is 6.3 ps later at SS, 5.1 ps
+at TT and 4.4 ps at FF than in release 1.2's views (497.4, 357.7 and
+278.0 ps, run trf 24), and B0's and B1's views give the same figures.
+Release 1.1's views read 463.6, 333.7 and 259.8 ps (run trf 21).
 
 3.4 Clock arrival in the core
 -----------------------------
@@ -209,9 +212,9 @@ tree must therefore reach the block's ``clk`` and ``aclk`` ports earlier
 than those registers by the block's insertion, at every corner, which a
 tree builder does when it balances the block's clock pins with the clock
 tree path arcs of the models. The mean arrival of ``clk`` falls from
-497.4 ps at SS to 278.0 ps at FF, so a balance made with fixed delay at
+503.7 ps at SS to 282.4 ps at FF, so a balance made with fixed delay at
 one corner leaves the difference as skew at the others. A core tree
-balanced on release 1.1's models must be balanced again on these.
+balanced on an earlier release's models must be balanced again on these.
 
 4 Port budgets
 ==============
@@ -460,52 +463,47 @@ A0, and a store bank row at most five cycles after its first request.
 Rows still leave each stream in order.
 
 In release 1.3, B0 was made again by its ECO on A0's top with spares and
-revision ties (run trf B0 05): the loads of ID bits 0 and 1 moved to
-their other tie cells, the ECO added 36 patch cells and removed 9, and
-left every spare unused. That layout has not been signed off yet, and
-the figures below are those of release 1.2. B1, made from B0 by metal
-alone, is described in section 11.4.
+revision ties (run trf 27): the loads of ID bits 0 and 1 moved to their
+other tie cells, the ECO added 27 cells and removed 7, moved and resized
+none of A0's cells, and left every spare unused. B0 keeps every port,
+pin, pin order and the outline of A0, which its sign-off holds as frozen
+against A0's final DEF, and the same constraints. Its views name their
+own reference register, ``u_res_port.g_slot[0].beat[158]$_DFF_P_`` for
+``clk``. Its three new flops sit on one clock leaf of the band 2 spine
+and in the top's scan chain 75; the longest chain holds 942 flops in
+B0 and B1. The chain count, scan ports and shift mode are A0's. ID reads
+0x54524602 in B0. B1, made from B0 by metal alone, is described in
+section 11.4.
 
-In release 1.2, B0 was made again by a scripted ECO on A0's final routed top of run
-trf 24 (run trf B0 04, design plan, section 8): 70 cells added, 27
-removed, none of A0's cells moved and two resized, the partitions of run
-bank 11 untouched. On release 1.1's A0 the ECO had added 81 cells,
-removed 30 and resized one (run trf B0 03). B0 keeps every port, pin,
-pin order and the outline of A0, which its sign-off holds as frozen
-against A0's final DEF, and the same constraints, so the port budgets and
-their reference registers' clock are the same. Its views name their own
-reference registers, ``u_opnd_return.g_entry[4].entry_word[410]$_DFF_P_``
-for ``clk`` and ``u_axi.rdata_reg[26]$_SDFFE_PP0P_`` for ``aclk``. Its
-three new flops sit on the arbiter's clock leaf and in the top's scan
-chain 74, which holds 934 flops in B0. The chain count, scan ports and
-shift mode are A0's. ID reads 0x54524602 in B0.
+The views of each revision were built by ``make handoff
+HANDOFF_REVISION=A0`` (``B0`` with ``HANDOFF_LAYOUT=build/trf_b0``,
+``B1`` with ``build/trf_b1``) into ``build/handoff/``, with the files of
+section 2.1, and each summary passed. Their figures are given below.
 
-B0's views were built by ``make handoff HANDOFF_REVISION=B0
-HANDOFF_LAYOUT=build/trf_b0`` into ``build/handoff/B0``, with the same
-files as A0's (section 2.1). Its figures are given below beside A0's.
-
-=================================  ======================  ======================
-Figure                             A0 (run trf 24)         B0 (run trf B0 04)
-=================================  ======================  ======================
-mean register arrival of clk in    497.4, 357.7, 278.0 ps  497.5, 357.7, 278.0 ps
-the views, SS, TT, FF
-minimum period of clk, SS view     959.5 ps                975.1 ps
-setup WNS, func, SS                +14.6 ps                +17.6 ps
-hold WNS, func, FF                 +13.4 ps                +13.4 ps
-port register skew, sign-off       18.5 ps                 18.5 ps
-flat timing, setup at SS, hold     +18.25 ps, +13.37 ps    +13.93 ps, +13.41 ps
+=================================  ==================  ==================  ==================
+Figure                             A0                  B0                  B1
+=================================  ==================  ==================  ==================
+mean register arrival of clk in    503.7, 362.8,       503.7, 362.8,       503.7, 362.8,
+the views, SS, TT, FF              282.4 ps            282.4 ps            282.4 ps
+minimum period of clk, SS view     955.3 ps            960.8 ps            960.8 ps
+setup WNS, func, SS                +14.3 ps            +12.4 ps            +12.4 ps
+hold WNS, func, FF                 +13.9 ps            +13.2 ps            +13.2 ps
+port register skew, sign-off       33.0 ps             33.0 ps             33.0 ps
+flat timing, setup at SS, hold     +17.4 ps, +13.9 ps  +15.0 ps, +13.9 ps  +15.0 ps, +13.9 ps
 at FF
-static drop, top share             0.36%                   0.36%
-power, workload at SS              181.7 mW                181.7 mW
-placed cells of the top            82,595                  82,638
-flops in the top's chains          15,052                  15,055
-=================================  ======================  ======================
+static drop, top share             0.69%               0.69%               0.69%
+power, workload at SS              185.4 mW            185.4 mW            185.4 mW
+placed cells of the top            84,219              84,239              84,239
+longest scan chain                 939                 942                 942
+=================================  ==================  ==================  ==================
 
-The figures come from runs trf 24 and trf B0 04, which also ran the
-project's own checks on each layout (scan shift, four-state reset, flat
-timing, clock slew, SLVT share, floorplan rules, pin order), all passing.
-B0's scan shift check passed with 41,247 flops and a longest chain of
-934.
+The figures come from run trf 27, release 1.3's run, which also ran the
+project's own checks on each layout. Scan shift, four-state reset, flat
+timing, SLVT share, floorplan rules and pin order pass on all three; the
+clock slew check fails on all three on one trunk buffer's input (87.9 ps
+at SS against 85 ps, section 3.2). In release 1.2 A0 read +14.6 ps and
+B0 +17.6 ps of setup at SS, both +13.4 ps of hold at FF, and a port
+register skew of 18.5 ps (runs trf 24 and trf B0 04).
 
 11 Spare cells and metal-only revisions
 =======================================
@@ -577,15 +575,17 @@ revision's final DEF. The partitions are unchanged.
 11.4 Revision B1
 ----------------
 
-B1 was made on B0's final top of release 1.3 (run trf B1 01). The ECO
-took ``spare_i051_oai210`` (OAI21x1) and ``spare_i051_oa210`` (OA21x2)
-from island 51, one of the two among the arbiter's registers, 0.9 um from
-the store wait count's flops. Their inputs moved from the island's tie
-nets to the three count flops' QN nets, the OAI21 drives the new priority
-net ``b1_store_priority`` and the OA21 its inverse, and one load of each
+B1 was made on B0's final top of release 1.3 (run trf 27). The ECO took
+``spare_i051_oai210`` (OAI21x1) and ``spare_i051_oa210`` (OA21x2) from
+island 51, one of the two among the arbiter's registers, 1.5 um from the
+store wait count's flops. Their inputs moved from the island's tie nets
+to the three count flops' QN nets, the OAI21 drives the new priority net
+``b1_store_priority`` and the OA21 its inverse, and one load of each
 moved from bit 2's nets to them. ID bit 0 moved from its low tie to its
 high tie. The SAT solver proved the D functions of all 330 registers that
-read bit 2 equal to B1's synthesis.
+read bit 2 equal to B1's synthesis. On the ECO's extraction the paths
+through the two spares keep +142.4 and +153.5 ps of setup at SS and
++99.7 and +97.1 ps of hold at FF.
 
 The following table gives what changed in the layout, from the final DEFs
 of B0 and B1.
@@ -593,88 +593,90 @@ of B0 and B1.
 =================================  ==========================================
 Item                               B1 against B0
 =================================  ==========================================
-cells added, removed, moved or     none (367,861 components equal in name,
+cells added, removed, moved or     none (368,382 components equal in name,
 swapped                            master, place and orientation)
 spare cells used                   2, from island 51
-nets with new wiring               13 (the 8 nets whose pins changed, 2 new
-                                   nets, 3 neighbours the router moved)
-metal layers with new shapes       M1, M2, M3, M4, M5
-via layers with new cuts           V1 (VIA12), V2 (VIA23), V3 (VIA34), V4
-                                   (VIA45)
-unchanged layers                   every base layer, M6, M7, V5, V6 and the
-                                   supply grid
+nets with new wiring               10 (the 8 nets whose pins changed and 2
+                                   new nets; no neighbour was rerouted)
+metal layers with new shapes       M1, M2, M3, M4
+via layers with new cuts           V1 (VIA12), V2 (VIA23), V3 (VIA34)
+unchanged layers                   every base layer, M5, M6, M7, V4, V5, V6
+                                   and the supply grid
 =================================  ==========================================
 
-A metal-only B1 therefore needs nine new masks, M1 to M5 and V1 to V4,
-from B0's set, with the same partitions.
+A metal-only B1 therefore needs seven new masks, M1 to M4 and V1 to V3,
+from B0's set, with the same partitions. In B1's first build of this
+release (on the layouts of an earlier commit, run trf B1 01) the router
+also moved three neighbouring nets and the change reached M5 and V4.
 
 12 Sign-off
 ===========
 
-Release 1.2 holds A0 with the load skid of three beats and the SRAMs'
-clock gate, and B0 made again on it. Each level was signed off with its
-figures recorded in ``runs/signoff.csv``: the partition in run bank 11
-(28 checks passed), A0's top in run trf 24 (29 passed) and B0's top in
-run trf B0 04 (30 passed). The top's checks that did not apply are
-frozen, antenna, rebuilt, faults and record, in both releases. Release
-1.2's run (run trf 25) rebuilt all three layouts bit for bit from a clean
-checkout of commit 3a86b00 beside the locked limits, and passed every
-sign-off with ``lock`` and ``record`` compared, every check of the
-project's own and the workload over seeds. The sign-off results of A0's
-top are given below with those of release 1.1.
+Release 1.3 holds A0 with spare islands and revision ties, B0 made again
+on it, and B1 made from B0 by metal alone. Its release run (run trf 27)
+built every layout from a clean clone of commit e1f4535 beside the
+locked limits, with an empty ``build/``, and signed off each level with
+its figures recorded in ``runs/signoff.csv``: the partition (28 checks
+passed), A0's top (29), B0's top (30) and B1's top (30). The checks
+that did not apply were antenna, rebuilt and faults on every level,
+frozen on the partition and A0, levels on the partition, and record,
+whose figures ``--record`` writes instead of comparing. Lock compared
+the locked limits on every level. The sign-off results are given below with release 1.2's.
 
-===================  ==========================  ==========================
-Figure               Run trf 24                  Release 1.1 (run trf 21)
-===================  ==========================  ==========================
-verdict, top         PASS, 29 checks passed      PASS, 29 checks passed
-verdict, partition   PASS, 28 checks passed      PASS, 28 checks passed
-                     (run bank 11)
-setup WNS, func      +14.6 ps at SS, +135.4 ps   +6.3 ps at SS, +125.3 ps
-                     at TT, +200.6 ps at FF      at TT, +190.6 ps at FF
-hold WNS, func       +20.2 ps at SS, +20.1 ps    +28.6 ps at SS, +22.3 ps
-                     at TT, +13.4 ps at FF       at TT, +13.9 ps at FF
-setup WNS, shift     +7,274.6 ps at SS           +7,308.4 ps at SS
-clock pin slew at    36.0 ps (limit 60 ps)       38.4 ps
-TT
-routing              0 opens, 0 shorts, 0        0 opens, 0 shorts, 0
-                     router violations, 2.29 m   router violations, 2.28 m
-                     of wire on M2 to M7         of wire on M2 to M7
-DRC, LVS             pass, with the limits of    pass
-                     section 13
-===================  ==========================  ==========================
+===================  ======================  ======================  ======================
+Figure               A0 (release 1.2)        B0 (release 1.2)        B1
+===================  ======================  ======================  ======================
+verdict              PASS, 29 checks (29)    PASS, 30 checks (30)    PASS, 30 checks
+setup WNS, func      +14.3 ps at SS          +12.4 ps at SS          +12.4 ps at SS
+                     (+14.6), +134.4 ps at   (+17.6)
+                     TT, +196.9 ps at FF
+hold WNS, func       +16.6 ps at SS, +22.5   +14.7 ps at SS, +13.2   +14.7 ps at SS, +13.2 ps at FF
+                     ps at TT, +13.9 ps at   ps at FF (+13.4)
+                     FF (+13.4)
+setup WNS, shift     +7,237.1 ps at SS       --                      --
+clock pin slew at    42.4 ps (36.0; limit    42.4 ps                 42.4 ps
+TT                   60 ps)
+power, workload, SS  185.4 mW (181.7)        185.4 mW (181.7)        185.4 mW
+routing              0 opens, 0 shorts, 0    as A0                   as A0, 10 nets rerouted
+                     router violations,
+                     2.32 m of wire on M2
+                     to M7
+DRC, LVS             pass, with the limits   pass                    pass
+                     of section 13
+===================  ======================  ======================  ======================
+
+The partition read +62.9 ps of setup at SS and +17.8 ps of hold at FF,
+16.02 mW on the workload and 0.30% of drop (run bank 13; release 1.2:
++62.0 ps, +14.5 ps, 15.97 mW, 0.30%).
 
 The project's own checks on the same layouts are given below.
 
-===================  ==========================  ==========================
-Check                Run trf 24                  Release 1.1 (run trf 21)
-===================  ==========================  ==========================
-scan shift, both     pass (section 9), the       pass
-levels               partition with 8 chains,
-                     longest 410
-four-state reset,    pass on the RTL and the     pass on the RTL and the
-both levels          synthesized netlist         synthesized netlist of
-                                                 each level
-flat timing          pass, setup +18.25 ps at    pass, setup +2.73 ps at
-                     SS, hold +13.37 ps at FF    SS, hold +10.09 ps at FF
-                     (clock figures in
-                     section 4)
-clock slew           pass, top as in section     pass, partition 73.8 ps
-                     3.2, partition 73.9 ps      at SS
-                     at SS
-SLVT share           3.7% of all levels (limit   3.6% of the top, 3.0% of
-                     32%)                        all levels
-floorplan rules      pass                        pass on both final
-                                                 layouts
-pin order            pass                        pass
-===================  ==========================  ==========================
+===================  ======================================================
+Check                Result in run trf 27
+===================  ======================================================
+scan shift           pass on the partition (8 chains, longest 412), A0 (81
+                     chains, 41,508 flops, longest 939), B0 and B1 (41,511
+                     flops, longest 942)
+four-state reset     pass on the RTL and the synthesized netlist of each
+                     level and revision
+flat timing          pass: A0 +17.4 ps at SS, +13.9 ps at FF; B0 +15.0 ps,
+                     +13.9 ps; B1 +15.0 ps, +13.9 ps
+clock slew           partition pass (81.2 ps at SS); the tops of A0, B0 and
+                     B1 fail, 87.9 ps at SS on one trunk buffer's input
+                     (section 3.2)
+SLVT share           3.5% of each top, 6.6% of all levels (limit 32%)
+spare reach          partition pass (30.2 um); top fails, 561 of 81,515
+                     cells beyond 32 um (design plan, section 9.2)
+floorplan rules      pass on every final layout
+pin order            pass on every final layout
+workload over seeds  pass on A0, B0 and B1: means 3.439, 3.439 and 3.438 over seeds 1 to 30, lowest 3.381, 29 seeds of 30 at 3.4 or more on each
+===================  ======================================================
 
-The release run of release 1.1 was run trf 22 (``make signoff`` from a
-clean checkout of commit 7d100d0 beside the locked limits), which rebuilt
-every layout bit for bit and gave SIGNOFF PASS on the partition, A0 and
-B0, each with its figures compared with the records, and passed every own
-check and the workload over seeds. Release 1.0 (run trf 20, commit
-b5845c3) signed off the first frozen A0, with two load beats, and B0 on
-it, and its figures are in that run's record.
+Release 1.2's run (run trf 25, commit 3a86b00) rebuilt A0 and B0 bit for
+bit from a clean checkout beside the locked limits and passed every
+sign-off with ``lock`` and ``record`` compared and every own check.
+Release 1.1 (run trf 22, commit 7d100d0) and release 1.0 (run trf 20,
+commit b5845c3) are recorded in their runs.
 
 13 Limits
 =========
@@ -689,10 +691,11 @@ cell delays, so glitch power is left out. The 4.6 mW that the SRAMs' clock
 gate saves in each partition rests on the clock-pin energy of the SRAMs'
 typical view (run bank 11).
 
-Sign-off of run trf 24 puts the mean arrival of the top's ``clk``
-registers at 511.8 ps at SS, 369.6 ps at TT and 288.2 ps at FF, 10.2 to
-14.4 ps later than the A0 views (section 3.3). In release 1.1 the
-difference was 8.6 to 13.0 ps (run trf 21). Sign-off drives the clock
+Sign-off of run trf 27 puts the mean arrival of the top's ``clk``
+registers at 516.2 ps at SS, 372.8 ps at TT and 291.0 ps at FF, 8.6 to
+12.5 ps later than the A0 views (section 3.3). In release 1.2 the
+difference was 10.2 to 14.4 ps (run trf 24), and in release 1.1 8.6 to
+13.0 ps (run trf 21). Sign-off drives the clock
 ports through the constraints' BUFx4 driver, which the views leave out so
 that the core's own driver is not counted twice, and the difference has
 not been broken down further. Any part of it that the driver does not
@@ -710,6 +713,6 @@ the scan path rests on the scan shift check. The kit has no LVS deck and
 no antenna rules, so LVS traced the GDS's metal and vias to the cells'
 pins without extracting devices, not inside the partitions, and no
 antenna check was run. The DRC deck ran on 353 of the die's 1,764 windows,
-and 203,522 markers in 11 rules that stock blocks also break were not
-judged (run trf 24). The same holds for B0, whose sign-off ran the same
-checks with the same notes (run trf B0 04).
+and 203,387 markers in 12 rules that stock blocks also break were not
+judged (run trf 27). The same holds for B0 and B1, whose sign-offs ran
+the same checks with the same notes (run trf 27).

@@ -650,12 +650,14 @@ island of its own, so that channels and corners keep the same reach. The
 places are tried on a 2 um lattice in the partition, since repair later
 puts buffers where global placement left none. The top tries them at the
 placed cells, because lattice islands in its side margins and channels
-displaced the port repeaters (run trf 26). The reach on the final layouts
-is measured by ``make spare-reach``, since repair and legalization move
-cells after the islands are placed: every placed cell of the partition
-lies within 30.2 um of an island, and in the top 98.8% within 32 um, the
-rest being repair and hold buffers that repair put in the channels, up to
-69.4 um away. Each partition holds at least four islands.
+displaced the port repeaters (run trf 26), and cost flat timing its
+margin on ``tile_valid`` in a later build (run trf 27, trial 6). The reach
+on the final layouts is measured by ``make spare-reach``, since repair and
+legalization move cells after the islands are placed: every placed cell
+of the partition lies within 30.2 um of an island, and in the top 99.3%
+within 32 um, the rest being repair and hold buffers that repair put in
+the channels and along the die's edges, up to 102.7 um away (run trf
+27). Each partition holds at least four islands.
 
 9.3 Placement, repair and fill
 ------------------------------

@@ -85,6 +85,11 @@ trf 26 e SLVT swap      sign-off   +2.2      0         +11.3      --        0   
 trf B0 05 ECO           final      +9.4      --        +14.4      --        0    --
 trf B1 01 metal ECO     final      +9.4      --        +14.4      --        0    --
 trf B1 01 sign-off      sign-off   +3.5      0         +11.5      --        0    14,041 cells
+bank 13 tree buffers    sign-off   +62.9     0         +17.8      --        0    2,634 cells
+trf 27 6 lattice        sign-off   +16.9     0         +12.3      --        --   --
+trf 27 release A0       sign-off   +14.3     0         +13.9      --        0    14,028 cells
+trf 27 release B0       sign-off   +12.4     0         +13.2      --        0    14,031 cells
+trf 27 release B1       sign-off   +12.4     0         +13.2      --        0    14,031 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -128,4 +133,10 @@ stood on an earlier partition and its sign-off was stopped after timing,
 as was build d's, and build e is the layout kept, with its recorded
 sign-off. Run trf B0 05 is B0's ECO on build e, with the ECO's own
 extraction, and run trf B1 01 is B1's metal-only ECO on it, with the
-ECO's own extraction and B1's recorded sign-off.
+ECO's own extraction and B1's recorded sign-off. Run bank 13 is the
+partition with its far-reaching tree buffers sized up in the routed
+repair stage, signed off against run bank 12's record. Run trf 27 is
+release 1.3's run, which built the partition, A0, B0 and B1 from a clean
+checkout beside the locked limits and recorded all four sign-offs; its
+trial 6 is a top with lattice reach islands, timed by sign-off's timing
+group alone.
