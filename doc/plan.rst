@@ -535,21 +535,22 @@ the top's scan chain 74, which then holds 934 flops, under the limit of
 8.3 Budgets
 -----------
 
-==============================  ======================  ======================
-Item                            Budget                  B0 (run)
-==============================  ======================  ======================
-logic change                    under 150 gates         arbiter alone 188 to
+==============================  ======================  ======================  ======================
+Item                            Budget                  B0, release 1.3         B0, release 1.2
+==============================  ======================  ======================  ======================
+logic change                    under 150 gates         arbiter alone 188 to    as release 1.3
                                                         204 cells (+13 gates,
                                                         +3 flops), synthesis
-cells added by the ECO          150 at most             70 by sign-off's
-                                                        count, run trf B0 04
-cells moved or resized          3% of A0's top (2,815)  0 moved, 2 resized,
-                                                        run trf B0 04
-arbiter loop slack at SS        room report on A0       +120.6 ps room on A0
-                                                        (run trf 24)
-partitions                      unchanged               A0's GDS, LEF and
+cells added by the ECO          150 at most             27 by sign-off's        70 (run trf B0 04)
+                                                        count, run trf 27
+cells moved or resized          3% of A0's top (2,815)  0 moved, 0 resized      0 moved, 2 resized
+                                                        (run trf 27)
+arbiter loop slack at SS        room report on A0       room report not run;    +120.6 ps room on A0
+                                                        B1's spare paths keep   (run trf 24)
+                                                        +142.4 ps (run trf 27)
+partitions                      unchanged               A0's GDS, LEF and       as release 1.3
                                                         timing views
-==============================  ======================  ======================
+==============================  ======================  ======================  ======================
 
 The ECO reports 66 patch cells, 2 inverters and 3 flops on release 1.2's
 A0 (run trf B0 04), against sign-off's count of 70 added and 2 resized. On
@@ -779,11 +780,11 @@ need a nearer island or new base cells.
 10.3 Budgets
 ------------
 
-==============================  ======================
-Item                            Budget
-==============================  ======================
-cells added, removed, moved     none
-spare cells used                2, from one island
-setup at SS, hold at FF         +5 ps, +10 ps
-workload, seeds 1 to 30         3.4 rows a cycle
-==============================  ======================
+==============================  ======================  ======================
+Item                            Budget                  B1, release 1.3
+==============================  ======================  ======================
+cells added, removed, moved     none                    none (run trf 27)
+spare cells used                2, from one island      2, from island 51
+setup at SS, hold at FF         +5 ps, +10 ps           +12.4 ps, +13.2 ps
+workload, seeds 1 to 30         3.4 rows a cycle        3.438
+==============================  ======================  ======================
