@@ -104,10 +104,10 @@ module trf_regs (
     // Event capture
     // ------------------------------------------------------------------------
 
-    // Bank reports and stream events arrive late in the cycle from across the
-    // top, so they are registered once before they are counted. A clear also
-    // acts on the events captured in the cycle before it, so events and clears
-    // keep their order exactly. A read misses the events of that one cycle.
+    // Bank reports and the store and operand events arrive late in the cycle
+    // from across the top, so they are registered once before they are
+    // counted. The load and result events come registered from the write
+    // ports and are counted as they arrive.
 
     function [3:0] count_ones;
         input [7:0] bits;
@@ -145,10 +145,8 @@ module trf_regs (
 
     reg  [3:0]  poisoned_rows;
     reg  [3:0]  corrected_rows;
-    reg         ld_taken;
     reg         st_taken;
     reg         opnd_taken;
-    reg         res_taken;
     reg         op_error_seen;
     reg  [2:0]  bank_waits;
 
@@ -156,19 +154,15 @@ module trf_regs (
         if (!rst_n) begin
             poisoned_rows  <= 4'd0;
             corrected_rows <= 4'd0;
-            ld_taken       <= 1'b0;
             st_taken       <= 1'b0;
             opnd_taken     <= 1'b0;
-            res_taken      <= 1'b0;
             op_error_seen  <= 1'b0;
             bank_waits     <= 3'd0;
         end else begin
             poisoned_rows  <= count_ones(poisoned);
             corrected_rows <= count_ones(corrected);
-            ld_taken       <= ld_beat_taken;
             st_taken       <= st_beat_taken;
             opnd_taken     <= opnd_beat_taken;
-            res_taken      <= res_beat_taken;
             op_error_seen  <= op_error;
             bank_waits     <= bank_waits_inc;
         end
@@ -193,20 +187,29 @@ module trf_regs (
     // Error status and log
     // ------------------------------------------------------------------------
 
+    // The events captured in a cycle occurred in the cycle before, so a
+    // clear is held for one cycle and then applied ahead of the events
+    // captured with it. An event in the cycle of the clear sets its bit
+    // after the clear, and an earlier one shows before the clear lowers it.
+    reg  [2:0]  clear_held;
     reg         status_uncorrectable;
     reg         status_overflow;
     reg         status_op_error;
 
+    wire uncorrectable_kept = status_uncorrectable && !clear_held[0];
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            clear_held           <= 3'b000;
             status_uncorrectable <= 1'b0;
             status_overflow      <= 1'b0;
             status_op_error      <= 1'b0;
         end else begin
-            status_uncorrectable <= (status_uncorrectable || poison_seen) && !status_clear[0];
-            status_overflow      <= (status_overflow || (status_uncorrectable && poison_seen) || poison_multiple)
-                                    && !status_clear[1];
-            status_op_error      <= (status_op_error || op_error_seen) && !status_clear[2];
+            clear_held           <= status_clear;
+            status_uncorrectable <= uncorrectable_kept || poison_seen;
+            status_overflow      <= (status_overflow && !clear_held[1]) || (uncorrectable_kept && poison_seen)
+                                    || poison_multiple;
+            status_op_error      <= (status_op_error && !clear_held[2]) || op_error_seen;
         end
     end
 
@@ -223,7 +226,7 @@ module trf_regs (
             log_entry    <= 6'd0;
             log_syndrome <= 20'd0;
             log_half     <= 1'b0;
-        end else if (poison_seen && !status_uncorrectable) begin
+        end else if (poison_seen && !uncorrectable_kept) begin
             log_bank     <= captured_bank;
             log_entry    <= captured_entry;
             log_syndrome <= captured_syndrome;
@@ -325,10 +328,10 @@ module trf_regs (
             res_rows        <= 32'd0;
             bank_wait_count <= 32'd0;
         end else begin
-            ld_rows         <= ld_rows         + {31'd0, ld_taken};
+            ld_rows         <= ld_rows         + {31'd0, ld_beat_taken};
             st_rows         <= st_rows         + {31'd0, st_taken};
             opnd_rows       <= opnd_rows       + {31'd0, opnd_taken};
-            res_rows        <= res_rows        + {31'd0, res_taken};
+            res_rows        <= res_rows        + {31'd0, res_beat_taken};
             bank_wait_count <= bank_wait_count + {29'd0, bank_waits};
         end
     end
