@@ -59,15 +59,15 @@ if {$mode in {func flow}} {
     set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 
-# scan_en is high for the whole of a shift, so only the chains are timed.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# The shift mode leaves scan_en free. Its tree to the scan enables of the
+# flops and the partitions and to the test enables of the clock gates is
+# timed there for setup and hold at the 10 ns shift period, beside the
+# chains and the capture paths.
 
 # In the flow, scan_en is free so that the chains get hold repair at the
 # functional period. Its tree to some 14,000 scan enables switches only at
-# the 10 ns shift period, where the shift mode times its setup, so setup
-# from it is left out here to keep repair off it. Its hold stays.
+# the shift period, where the shift mode times it, so setup from it is left
+# out here to keep repair off it. Its hold stays.
 if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }

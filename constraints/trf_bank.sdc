@@ -44,10 +44,9 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-# scan_en is high for the whole of a shift, so only the chains are timed.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# The shift mode leaves scan_en free, so that its tree to the scan enables
+# and the clock gates' test enables is timed for setup and hold at the 10 ns
+# shift period, beside the chains and the capture paths.
 
 # ----------------------------------------------------------------------------
 # Derates

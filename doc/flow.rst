@@ -63,7 +63,7 @@ The modes are given below.
 Mode     Period     ``scan_en``          Port budgets
 =======  =========  ===================  =================================
 func     1,000 ps   0 by case analysis   section 2.2
-shift    10,000 ps  1 by case analysis   2,000 ps outside on every port
+shift    10,000 ps  free                 2,000 ps outside on every port
 flow     1,000 ps   free                 as func
 =======  =========  ===================  =================================
 

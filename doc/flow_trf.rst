@@ -248,7 +248,7 @@ The clocks of each mode are given below.
 Mode     clk          aclk          ``scan_en``          Port budgets
 =======  ===========  ============  ===================  ===================
 func     1,000 ps     2,000 ps      0 by case analysis   section 5.2
-shift    10,000 ps    10,000 ps     1 by case analysis   2,000 ps on every
+shift    10,000 ps    10,000 ps     free                 2,000 ps on every
                                                          port
 flow     1,000 ps     2,000 ps      free                 as func, but
                                                          580 ps on the
@@ -308,20 +308,28 @@ Ports                             Clock   Outside (ps)
 5.3 Exceptions
 --------------
 
-The exceptions are listed below with their reasons. Each has its reason
-beside it in the SDC.
+Every exception is listed below with its reason, which the SDC gives beside
+it.
 
 =====================================  ======  ================================
 Exception                              Mode    Reason
 =====================================  ======  ================================
 ``scan_en`` at 0 by case analysis      func    no functional path through the
                                                scan data pins and test enables
-``scan_en`` at 1 by case analysis      shift   only the chains are timed
+setup false path from ``scan_in[*]``   func,   every scan input feeds only scan
+                                       flow    data pins, which ``scan_en`` low
+                                               deselects, and the shift mode
+                                               times their setup; hold stays
 setup false path from ``scan_en``      flow    its tree of some 14,000 enables
                                                switches only at the shift
                                                period, where the shift mode
                                                times it; hold stays
 =====================================  ======  ================================
+
+The shift mode holds no exception. With ``scan_en`` free there, its tree
+to the scan enables of the flops and partitions and to the test enables of
+the clock gates is timed for setup and hold at the shift period, together
+with the chains and the capture paths.
 
 6 Scan
 ======

@@ -128,9 +128,8 @@ puts [format "check_clock_slew: %s %s: %d pins, worst %.1f ps at %s, limit %.1f 
 foreach line [lrange $over 0 19] {
     puts "check_clock_slew: FAIL $line"
 }
-# In shift, scan_en holds the clock gates open, and the timer passes no
-# edge through a gate whose test enable is held at 1, so their branches
-# are timed in func alone.
+# Every clock pin must carry a slew in func, the mode that judges the
+# tree's reach. Shift reports its untimed pins only.
 if {$::env(SIGNOFF_MODE) eq "func" && $untimed > 0} {
     puts "check_clock_slew: FAIL $untimed clock pins have no slew in func"
     exit 1

@@ -207,6 +207,27 @@ foreach {side check} {max setup min hold} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en is free in shift alone, where its tree to the scan enables and
+# the clock gates' test enables of both levels must be timed.
+if {$mode eq "shift"} {
+    set scan_enable [get_ports scan_en]
+    foreach {side check} {max setup min hold} {
+        set ends [find_timing_paths -from $scan_enable -path_delay $side -group_path_count 10000000 \
+            -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $ends] == 0} {
+            error "no $check path from scan_en is timed"
+        }
+        set worst [lindex $ends 0]
+        record scan_en $check [format %.2f [get_property $worst slack]] [llength $ends] \
+            [get_full_name [get_property $worst endpoint]]
+        report_checks -from $scan_enable -path_delay $side -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 2 > $session/scan_en_$check.rpt
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 set port_registers {}

@@ -21,7 +21,7 @@ def read_session(out, name):
     if not summary.exists():
         raise CannotRun(f"{name} wrote no summary (exit {status}), see {folder}/session.log")
 
-    session = {"name": name, "design": None, "parasitics": None, "slack": {}, "arrival": {},
+    session = {"name": name, "design": None, "parasitics": None, "slack": {}, "scan_en": {}, "arrival": {},
                "clocking": {}, "seconds": None, "ended": False, "cannot": None}
     for number, line in enumerate(summary.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -35,6 +35,8 @@ def read_session(out, name):
                 session["parasitics"] = (int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4]), fields[5:])
             elif tag == "slack":
                 session["slack"][fields[1]] = (float(fields[2]), int(fields[3]), float(fields[4]), fields[5], fields[6])
+            elif tag == "scan_en":
+                session["scan_en"][fields[1]] = (float(fields[2]), int(fields[3]), fields[4])
             elif tag == "arrival":
                 clock, scope, kind = fields[1:4]
                 figures = (int(fields[4]), float(fields[5]), float(fields[6]), float(fields[7]))
@@ -74,6 +76,10 @@ def read_session(out, name):
     return session
 
 
+def mode_of(session):
+    return session["name"].split("/")[0]
+
+
 def judge(session, args, problems):
     name = session["name"]
     top, partition, instances = session["design"]
@@ -94,6 +100,15 @@ def judge(session, args, problems):
         if worst < 0:
             problems.append(f"  [{check}] {name}: {worst:.2f} ps from {startpoint} to {endpoint}, "
                             f"{failing} endpoints, total {total:.1f} ps")
+
+    if mode_of(session) == "shift":
+        for check in ("setup", "hold"):
+            if check not in session["scan_en"]:
+                raise CannotRun(f"{name} gave no {check} slack from scan_en")
+            worst, endpoints, endpoint = session["scan_en"][check]
+            if worst < 0:
+                problems.append(f"  [scan_en] {name}: {check} {worst:.2f} ps at {endpoint}, "
+                                f"{endpoints} endpoints timed")
 
     for clock, (unclocked, falling, examples) in session["clocking"].items():
         if unclocked:
@@ -140,6 +155,22 @@ def print_tables(sessions, args):
         print(f"  {session['name']:<10}{setup[0]:>10.2f}{setup[1]:>9}{hold[0]:>10.2f}{hold[1]:>9}"
               f"{bare:>11}{session['seconds']:>9}")
     print()
+
+    shift = [session for session in sessions if mode_of(session) == "shift"]
+    if shift:
+        print("Worst slack in ps from scan_en, with the endpoints timed, in the shift sessions.")
+        print()
+        print(f"  {'Session':<10}{'Setup':>10}{'Endpoints':>11}{'Hold':>10}{'Endpoints':>11}")
+        for session in shift:
+            figures = ""
+            for check in ("setup", "hold"):
+                if check in session["scan_en"]:
+                    worst, endpoints, endpoint = session["scan_en"][check]
+                    figures += f"{worst:>10.2f}{endpoints:>11}"
+                else:
+                    figures += f"{'none':>10}{'':>11}"
+            print(f"  {session['name']:<10}{figures}")
+        print()
 
     print(f"Clock arrival in ps, midway between early and late. Port registers are held within "
           f"{args.skew_limit:g} ps of the mean of all registers, and each partition's register mean within "
