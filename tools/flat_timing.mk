@@ -53,19 +53,23 @@ flat-timing:
 # ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
-# Each case is case:kind:word. An .sdc case is read after the constraints,
-# a .tcl case is sourced before the parasitics are read. A case of kind
-# problems must end in FAIL with the word among the problems, one of kind
-# cannot in "FAIL, cannot run" for a reason that holds the word.
+# Each case is case:kind:word, with :MODE/CORNER after it where the case
+# runs in another session than func/SS. An .sdc case is read after the
+# constraints, a .tcl case is sourced before the parasitics are read. A case
+# of kind problems must end in FAIL with the word among the problems, one
+# of kind cannot in "FAIL, cannot run" for a reason that holds the word.
 FLAT_CASES         = flat_clock_short:problems:setup \
-                     flat_spef_left_out:cannot:parasitics
+                     flat_spef_left_out:cannot:parasitics \
+                     flat_scan_en_held:cannot:scan_en:shift/SS
 FLAT_CASE_SESSIONS ?= func/SS
 
 .PHONY: flat-timing-case
 flat-timing-case:
 	@rm -rf $(FLAT_OUT)/cases && mkdir -p $(FLAT_OUT)/cases
 	@for entry in $(FLAT_CASES); do \
-	    case=$${entry%%:*}; rest=$${entry#*:}; kind=$${rest%%:*}; word=$${rest#*:}; \
+	    case=$${entry%%:*}; rest=$${entry#*:}; kind=$${rest%%:*}; rest=$${rest#*:}; \
+	    word=$${rest%%:*}; sessions="$(FLAT_CASE_SESSIONS)"; \
+	    if test "$$word" != "$$rest"; then sessions=$${rest#*:}; fi; \
 	    folder=$(FLAT_OUT)/cases/$$case; mkdir -p $$folder; \
 	    if test -f tests/cases/$$case.sdc; then \
 	        settings="FLAT_SDC_EXTRA=tests/cases/$$case.sdc"; \
@@ -80,7 +84,7 @@ flat-timing-case:
 	        expected=': FAIL, cannot run: .*'$$word; pattern="$$expected"; \
 	    fi; \
 	    status=0; \
-	    $(MAKE) --no-print-directory flat-timing FLAT_OUT=$$folder FLAT_SESSIONS="$(FLAT_CASE_SESSIONS)" \
+	    $(MAKE) --no-print-directory flat-timing FLAT_OUT=$$folder FLAT_SESSIONS="$$sessions" \
 	        $$settings > $$folder/check.log 2>&1 || status=$$?; \
 	    verdict=`grep -E '^flat_timing: (PASS|FAIL)' $$folder/check.log | tail -1`; \
 	    if test $$status -eq 0 || ! echo "$$verdict" | grep -q "$$expected" \
