@@ -238,7 +238,11 @@ numbered, copies its tile's entry and records its order dependences, all
 in cycle t.
 
 Because the register can be loaded only while empty, ops are accepted at
-most every second cycle.
+most every second cycle. An op that waits in the op register for room in
+its stream's queue holds back every later op, so the op that a stream's
+sink waits for (such as the RESULT op that lets a matrix engine's results
+leave) must be issued ahead of any op of that stream that can find its
+queue full.
 
 4.2 Op start
 ------------
@@ -531,7 +535,7 @@ XOR of all its bits with the parity bit. The logged syndrome of a half is
 ``{e, s[8:0]}``. A half is clean when s and e are zero, has a single error
 at position s when e is one (position 0 means the parity bit) and s is at
 most the half's last position, and is uncorrectable otherwise. A single
-error is corrected. A zero row is not read and has no syndrome.
+error is corrected. An uncorrectable half is returned uncorrected. A zero row is not read and has no syndrome.
 
 5.3 Errors and poison
 ---------------------
@@ -557,6 +561,7 @@ enabled bits flipped in the word written to the SRAM, and INJECT.ARM
 clears. If LOAD and RESULT write in the same cycle, the RESULT row takes
 the flips. Bit index 0 to 511 is a data bit, 512 + k for k from 0 to 20 is
 check word bit k (532 is the poison bit), and larger indices flip nothing.
+A bit named by both A and B is flipped once.
 A read answered from the queue before the row drains returns the row as
 written, unflipped.
 
@@ -604,7 +609,8 @@ edge that samples ``rst_n`` low, until the first ``aclk`` edge after a
 WREADY and ARREADY low. An accepted access whose result has not come back
 from the clk side before the first ``aclk`` edge at which the slave sees
 the clk reset is answered once, with SLVERR and read data zero, and its
-write may or may not have taken effect before the reset cleared it. A
+write may or may not have taken effect before the reset cleared it. The
+data of a read answered OKAY whose access overlaps a clk reset is free. A
 response already valid is held until it is taken. Only ``aresetn`` clears
 an accepted access or a response.
 
@@ -616,11 +622,13 @@ While only ``aresetn`` is low, the streams go on unchanged.
 7.1 Access
 ----------
 
-The slave serves one access at a time. AWREADY and WREADY are high while no
-write is held, and ARREADY while no read is held, outside resets. A write
-is performed once both its address and data have been taken, and a read
-once its address has been taken. A write and a read held together are
-performed write first. Every access is answered once, OKAY for a mapped
+The slave serves one access at a time. Outside resets, AWREADY is high
+while no write address is held, WREADY while no write data is held, and
+ARREADY while no read is held, each from its handshake until the response
+is taken. A write is performed once both its address and data have been
+taken, and a read once its address has been taken. A read and a write
+whose address and data have both been taken, held together, are performed
+write first, and a read does not wait for the missing half of a write. Every access is answered once, OKAY for a mapped
 address and SLVERR for an unmapped one, with read data zero. A write to a
 read-only register is answered OKAY and changes nothing. Outside resets,
 an access is answered within 12 ``aclk`` cycles of its last handshake.
@@ -667,10 +675,12 @@ Offset    Name                  Type  Content
 0x0DC     PERF_CLEAR            WO    a write clears 0x0C0 to 0x0D4
 ========  ====================  ====  ===================================
 
-Every other address in 0x000 to 0xFFC is unmapped. A read of PERF_CLEAR
-returns zero. Counters are 32 bits and wrap. An event in the cycle of a
+Every other address in 0x000 to 0xFFC is unmapped. Bits that the table
+does not name read as zero and ignore writes. A read of PERF_CLEAR returns
+zero. Counters are 32 bits and wrap. An event in the cycle of a
 clear is counted after it. CYCLES is zero in cycle R+1 and counts every
-cycle from there. Events reach the counters, ERR_STATUS and ERR_LOG two
+cycle from there. After a clear performed in cycle w, it reads t-w in
+cycle t. Events reach the counters, ERR_STATUS and ERR_LOG two
 cycles after they occur, so a read performed in the next cycle does not
 yet show them.
 
@@ -683,7 +693,9 @@ a flag for an uncorrectable half (clear when only the poison bit was
 set). A further such row while the bit is set sets OVERFLOW and leaves the
 log unchanged. If several
 banks return such rows in one cycle, the lowest bank is logged and the rest
-count as further rows. Writing one to a bit of ERR_STATUS clears it.
+count as further rows. Writing one to a bit of ERR_STATUS clears it. An
+event in the cycle in which the clk side performs the clear sets its bit
+after the clear.
 
 INJECT.ARM is set by a write with bit 31 set and cleared when its flips are
 used. A write with bit 31 clear disarms it. A write in the cycle in which

@@ -32,9 +32,9 @@ every edge while the SRAMs were enabled in 43% of the cycles (run trf 23).
 The revision-tie wrapper of the ID register (section 9.6) came in for
 release 1.3, because synthesis folded the revision field into the register
 block's read logic, so that even a new revision number needed new cells
-in the base layers. The load skid lowers ``ld_ready`` one cycle later
-after ``rst_n``, as the interface definition asks (design review, finding
-W1). The SRAMs' clock gate and the revision ties change no port. Release 1.0 was built from the
+in the base layers. With three load beats and ``ld_valid`` held high
+from cycle R+72, ``ld_ready`` falls in cycle R+75, where two beats lowered
+it in R+74 (interface definition, section 4.4; design review, finding W1). The SRAMs' clock gate and the revision ties change no port. Release 1.0 was built from the
 first freeze and release 1.1 from commit 8d61217. Any later change of the RTL needs a
 reason from a report, a review or a failing test, and is made as an ECO.
 
