@@ -663,8 +663,39 @@ done pulse, and then stalls the operand sink under a 16-row OPERAND
 followed by a 16-row LOAD on the same entry, which must not complete
 while the OPERAND waits.
 
-Every sign-off configuration (top, partition and B0) lists this bench as
-an ``[[extra_bench]]`` with the run ``+test=readers``. B0's entry takes
+Two further runs of this bench check the order of a register clear against
+events in the cycles around it (interface definition, sections 4.8, 7.2
+and 7.3). The clk side's perform cycle P of a write is not seen at the
+ports, so each run first clears an OP_ERROR set by a dropped op with
+nothing else near, twice, and takes P from the fall of ``sts_error`` in
+P+2. Every later write starts on an ``aclk`` edge at the same distance
+from its handshake. The design's write is kept off the model, and the
+model is given the write in cycle P itself, so that the bench's own
+comparisons stay exact. Both runs check that each event lands in its
+planned cycle.
+
+* ``test=status_order`` places an error event from P-4 to P+3 in 64
+  trials: a one-row STORE of a pool row loaded poisoned, cleared with 0x1
+  or 0x7, a dropped op cleared with 0x1, 0x4 or 0x7, and a poisoned row
+  while UNCORRECTABLE is already set, cleared with 0x1, 0x2 or 0x7. In
+  every trial ``sts_error`` must be high two cycles after the event
+  (g+7 for a row, h+3 for a drop) and must equal, in every cycle of the
+  window, the status worked out from the rules. ERR_STATUS, ERR_LOG and
+  UNCORRECTABLE_COUNT are then read back.
+* ``test=counter_order`` puts a LOAD row, a RESULT row, a STORE beat and
+  an OPERAND beat into one cycle from P-4 to P+3 around a PERF_CLEAR, in
+  8 trials. LD_ROWS must equal ST_ROWS and RES_ROWS must equal OPND_ROWS,
+  and each must read 1 for events in P or later and 0 for earlier ones.
+
+The exact counts assume that a PERF_CLEAR write is performed at the same
+distance from its handshake as an ERR_STATUS write, which the interface
+definition does not state. The rule that a LOAD or RESULT row shows from
+cycle t+2 is checked only through the clear's boundary, against the
+STORE and OPERAND beats of the same cycle.
+
+The top, B0 and B1 list this bench as an ``[[extra_bench]]`` with the runs
+``+test=readers``, ``+test=status_order`` and ``+test=counter_order``, and
+the partition with the run ``+test=readers``. B0's entry takes
 the patched model and bench files from ``build/b0/src`` and the define
 ``TRF_B0``, and the partition's entry adds the top's RTL around the
 partition, as its own bench does. The sign-off command counts an extra
@@ -766,7 +797,12 @@ copy of the RTL and show its answer.
 ================================  ==============================================
 Target                            Shows
 ================================  ==============================================
-``make bench-extra``              the readers run passes on A0 and on B0
+``make bench-extra``              the readers, status_order and
+                                  counter_order runs pass on A0 and on B0
+``make bench-extra-order-cases``  status_order fails on a register block
+                                  whose ERR_STATUS clear acts a cycle early,
+                                  and counter_order on one that counts LOAD
+                                  and RESULT rows a cycle late
 ``make bench-extra-mutants``      the readers run fails on the B0 survivors,
                                   at cycles 1607 and 2221, and passes with the
                                   ``change`` survivor

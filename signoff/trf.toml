@@ -79,4 +79,4 @@ reason = "scan flops are swapped after the floorplan and stitched after placemen
 top      = "trf_tb"
 files    = ["model/trf_model.sv", "tb_extra/trf_tb_extra.sv"]
 inc      = ["rtl", "tb", "tb_extra"]
-plusargs = ["+test=readers"]
+plusargs = ["+test=readers", "+test=status_order", "+test=counter_order"]

@@ -90,7 +90,7 @@ top      = "trf_tb"
 files    = ["build/b0/src/model/trf_model.sv", "tb_extra/trf_tb_extra.sv"]
 inc      = ["build/b0/src/rtl", "build/b0/src/tb", "tb_extra"]
 defines  = ["TRF_B0"]
-plusargs = ["+test=readers"]
+plusargs = ["+test=readers", "+test=status_order", "+test=counter_order"]
 
 # ECO goals. A0's top holds 93,845 placed instances, fill and decap aside,
 # of which 3% may move, and the patch adds fewer than 150 cells.

@@ -92,7 +92,7 @@ top      = "trf_tb"
 files    = ["build/b1/src/model/trf_model.sv", "tb_extra/trf_tb_extra.sv"]
 inc      = ["build/b1/src/rtl", "build/b1/src/tb", "tb_extra"]
 defines  = ["TRF_B1"]
-plusargs = ["+test=readers"]
+plusargs = ["+test=readers", "+test=status_order", "+test=counter_order"]
 
 # Metal ECO goals: no cell is added, removed, resized or moved.
 [[goal]]

@@ -257,6 +257,7 @@ module trf_tb;
         `include "trf_tb_reset_tests.svh"
         `include "trf_tb_workload.svh"
         `include "trf_tb_extra_tests.svh"
+        `include "trf_tb_extra_order.svh"
     endclass
 
     // Ports are written here rather than inside the class, because some
@@ -313,6 +314,15 @@ module trf_tb;
         end
     end
 
+    // The order cases sample the ports after the handshakes are counted and
+    // before the next rising edge.
+    always @(negedge clk) begin
+        if (edge_count > 0) begin
+            #(period_ns * 3.0 / 8.0);
+            bench::order_sample();
+        end
+    end
+
     // ========================================================================
     // Clock generation
     // ========================================================================
@@ -364,18 +374,20 @@ module trf_tb;
         $display("bench: test=%s seed=%0d period_ns=%0.3f WQ_DEPTH=%0d", test_name, run_seed, period_ns, `TRF_WQ_DEPTH);
 
         case (test_name)
-            "workload":  bench::run_workload();
-            "streams":   bench::run_streams();
-            "tiles":     bench::run_tiles();
-            "ecc":       bench::run_ecc();
-            "resets":    bench::run_resets();
-            "handshake": bench::run_handshake();
-            "review":    bench::run_review();
-            "order":     bench::run_order();
-            "registers": bench::run_registers();
-            "random":    bench::run_random();
-            "readers":   bench::run_readers();
-            default:     bench::fail($sformatf("unknown test %s", test_name));
+            "workload":      bench::run_workload();
+            "streams":       bench::run_streams();
+            "tiles":         bench::run_tiles();
+            "ecc":           bench::run_ecc();
+            "resets":        bench::run_resets();
+            "handshake":     bench::run_handshake();
+            "review":        bench::run_review();
+            "order":         bench::run_order();
+            "registers":     bench::run_registers();
+            "random":        bench::run_random();
+            "readers":       bench::run_readers();
+            "status_order":  bench::run_status_order();
+            "counter_order": bench::run_counter_order();
+            default:         bench::fail($sformatf("unknown test %s", test_name));
         endcase
 
         bench::bench_finish();
