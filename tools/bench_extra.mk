@@ -3,26 +3,68 @@
 # ============================================================================
 # tb_extra holds a copy of the bench's top with runs of its own, built
 # with the locked bench's files. Its runs are outside the sign-off bench.
-EXTRA_OUT   ?= build/extra
-EXTRA_RUNS  ?= +test=readers
-EXTRA_SWAP   = sed -e 's|[^ ]*tb/trf_tb.sv|tb_extra/trf_tb_extra.sv|' \
-                   -e 's|\(+incdir+[^ ]*tb\)\( \|$$\)|\1 +incdir+tb_extra\2|'
+EXTRA_OUT     ?= build/extra
+EXTRA_RUNS    ?= +test=readers
+EXTRA_CASES    = status_order counter_order
+EXTRA_SECONDS ?= 600
+EXTRA_SWAP     = sed -e 's|[^ ]*tb/trf_tb.sv|tb_extra/trf_tb_extra.sv|' \
+                     -e 's|\(+incdir+[^ ]*tb\)\( \|$$\)|\1 +incdir+tb_extra\2|'
 
-# $(1) name, $(2) design file, $(3) sources or empty
+# $(1) name, $(2) design file, $(3) sources or empty, $(4) run or empty for
+# EXTRA_RUNS
 define extra-run
 	@args="$$(python3 scripts/workload_seeds.py files $(2) $(if $(3),--sources $(3)) | $(EXTRA_SWAP))"; \
-	$(POPPY) sim --timescale 1ns/10ps -nospecify --seed 1 --threads 1 $(WORKLOAD_MODELS) $$args \
-	    --top trf_tb $(EXTRA_RUNS) > $(EXTRA_OUT)/$(1).log 2>&1 || true
+	timeout $(EXTRA_SECONDS) $(POPPY) sim --timescale 1ns/10ps -nospecify --seed 1 --threads 1 $(WORKLOAD_MODELS) $$args \
+	    --top trf_tb $(if $(4),+test=$(4),$(EXTRA_RUNS)) > $(EXTRA_OUT)/$(1).log 2>&1 || true
 	@if grep -q '^BENCH PASS' $(EXTRA_OUT)/$(1).log; then echo "bench_extra $(1): PASS"; \
-	else echo "bench_extra $(1): FAIL, $$(grep -m1 'BENCH FAIL\|rror' $(EXTRA_OUT)/$(1).log || echo 'no verdict')"; fi
+	else echo "bench_extra $(1): FAIL, $$(grep -m1 '^BENCH FAIL' $(EXTRA_OUT)/$(1).log \
+	    || grep -m1 'rror' $(EXTRA_OUT)/$(1).log || echo 'no verdict')"; fi
 endef
 
-.PHONY: bench-extra bench-extra-mutants
+# $(1) run
+define extra-case-runs
+	$(call extra-run,a0_$(1),designs/trf.json,,$(1))
+	$(call extra-run,b0_$(1),designs/trf_b0.json,,$(1))
+
+endef
+
+.PHONY: bench-extra bench-extra-mutants bench-extra-order-cases
 bench-extra: $(CHECK_CELLS) b0-sources
 	@mkdir -p $(EXTRA_OUT)
 	$(call extra-run,a0,designs/trf.json,)
 	$(call extra-run,b0,designs/trf_b0.json,)
-	@grep -q '^BENCH PASS' $(EXTRA_OUT)/a0.log && grep -q '^BENCH PASS' $(EXTRA_OUT)/b0.log
+	$(foreach run,$(EXTRA_CASES),$(call extra-case-runs,$(run)))
+	@for log in a0 b0 $(foreach run,$(EXTRA_CASES),a0_$(run) b0_$(run)); do \
+	    grep -q '^BENCH PASS' $(EXTRA_OUT)/$$log.log || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Order cases on earlier register blocks
+# ----------------------------------------------------------------------------
+# Each rtl.patch brings back a fault of an earlier register block: the
+# ERR_STATUS clear acting one cycle early, and LOAD and RESULT rows counted
+# one cycle late. The matching run must stop at one of its own checks on a
+# copy of A0's RTL with the patch applied.
+ORDER_CASES = status_clear_early:status_order load_rows_late:counter_order
+
+# $(1) case, $(2) run
+define order-case-run
+	@rm -rf $(EXTRA_OUT)/cases/$(1) && mkdir -p $(EXTRA_OUT)/cases/$(1)
+	@cp -r rtl model tb $(EXTRA_OUT)/cases/$(1)/
+	@patch -s -p1 -d $(EXTRA_OUT)/cases/$(1)/rtl -i $(CURDIR)/tests/cases/$(1)/rtl.patch \
+	    || { echo "bench_extra cases/$(1): FAIL, its patch does not apply"; exit 1; }
+	$(call extra-run,cases/$(1)/$(2),designs/trf.json,$(EXTRA_OUT)/cases/$(1),$(2))
+	@! grep -q '^BENCH PASS' $(EXTRA_OUT)/cases/$(1)/$(2).log \
+	    || { echo "bench_extra cases/$(1): FAIL, $(2) passes on it"; exit 1; }
+	@grep -q '^BENCH FAIL $(2)' $(EXTRA_OUT)/cases/$(1)/$(2).log \
+	    || { echo "bench_extra cases/$(1): FAIL, $(2) stopped for another reason"; exit 1; }
+	@echo "bench_extra cases/$(1): PASS, refused by $(2)"
+
+endef
+
+bench-extra-order-cases: $(CHECK_CELLS)
+	@mkdir -p $(EXTRA_OUT)/cases
+	$(foreach entry,$(ORDER_CASES),$(call order-case-run,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry)))))
 
 # The interlock mutants of scripts/interlock_mutants.py, each on A0's RTL.
 # m98 and m106 must fail the runs; m110 is expected to pass, since no port
