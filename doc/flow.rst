@@ -401,9 +401,9 @@ Check                      Rule                                         Bad case
 both modes, one session each, on the parasitics that the sign-off run
 extracted for each corner. The worst slew is 73.8 ps at SS, 56.5 ps at TT
 and 50.2 ps at FF, the same in both modes, and ``make
-bank-clock-slew-case`` sees a 20 ps limit refused. In shift, the timer passes no edge through a
-clock gate whose test enable is held at 1, so the check fails a func run
-that leaves any clock pin untimed.
+bank-clock-slew-case`` sees a 20 ps limit refused. The check fails a func
+run that leaves any clock pin untimed, and a shift run reports its
+untimed pins only.
 
 The stop rules read the source SDC, not the flow's written copy, which
 holds only the objects that were found. The grid's connectivity is judged

@@ -34,9 +34,17 @@ release 1.3, because synthesis folded the revision field into the register
 block's read logic, so that even a new revision number needed new cells
 in the base layers. With three load beats and ``ld_valid`` held high
 from cycle R+72, ``ld_ready`` falls in cycle R+75, where two beats lowered
-it in R+74 (interface definition, section 4.4; design review, finding W1). The SRAMs' clock gate and the revision ties change no port. Release 1.0 was built from the
-first freeze and release 1.1 from commit 8d61217. Any later change of the RTL needs a
-reason from a report, a review or a failing test, and is made as an ECO.
+it in R+74 (interface definition, section 4.4; design review, finding W1).
+For release 1.4 the register block holds an ERR_STATUS clear for a cycle,
+so that an error event in the cycle before the clear shows before the
+clear lowers it, and counts LOAD and RESULT rows from the write ports'
+registered pulses, two cycles after the issue as every other event
+(interface definition, sections 4.8, 7.2 and 7.3). The SRAMs' clock
+gate, the revision ties and the register block's change move no port.
+Release 1.0 was built from the first freeze and release 1.1 from commit
+8d61217. Any later change of the RTL needs a reason from a report, a
+review or a failing test, and is made as an ECO or in a new layout of
+every revision that it reaches.
 
 2 Microarchitecture
 ===================
