@@ -154,12 +154,14 @@ b1-checks:
 # Picture of the changed area
 # ----------------------------------------------------------------------------
 # Cells grey, spares orange, B0's wiring of the changed nets blue and B1's
-# green, in a 24 um square around the island that B1 uses
+# green, in a 24 um square around the first spare that the ECO log names
 PYTHON_EXE ?= python3
 
 .PHONY: b1-picture
 b1-picture:
+	@centre=$$(sed -n 's/^eco: spares in use: \([^ ,]*\).*/\1/p' $(TRF_B1_BUILD)/logs/5_b1_eco.log | tail -1); \
+	test -n "$$centre" || { echo "b1-picture: the ECO log names no spare in use"; exit 1; }; \
 	$(PYTHON_EXE) scripts/b1_patch_picture.py --before $(TRF_B1_B0)/results/6_final.def \
 	    --after $(TRF_B1_RESULTS)/6_final.def \
 	    --lef "$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
-	    --centre spare_i051_oai210 --span 24 --out doc/images/trf_b1_patch.png
+	    --centre $$centre --span 24 --out doc/images/trf_b1_patch.png
