@@ -90,6 +90,9 @@ trf 27 6 lattice        sign-off   +16.9     0         +12.3      --        --  
 trf 27 release A0       sign-off   +14.3     0         +13.9      --        0    14,028 cells
 trf 27 release B0       sign-off   +12.4     0         +13.2      --        0    14,031 cells
 trf 27 release B1       sign-off   +12.4     0         +13.2      --        0    14,031 cells
+trf 28 release A0       sign-off   +8.4      0         +14.3      --        0    14,000 cells
+trf 28 release B0       sign-off   +8.2      0         +14.3      --        0    14,003 cells
+trf 28 release B1       sign-off   +8.2      0         +14.3      --        0    14,003 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
 Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
@@ -139,4 +142,7 @@ repair stage, signed off against run bank 12's record. Run trf 27 is
 release 1.3's run, which built the partition, A0, B0 and B1 from a clean
 checkout beside the locked limits and recorded all four sign-offs; its
 trial 6 is a top with lattice reach islands, timed by sign-off's timing
-group alone.
+group alone. Run trf 28 is release 1.4's run, which built the partition
+(run bank 13's layout, bit for bit), A0 with the register block's change,
+B0 and B1 from a clean checkout beside the locked limits and recorded all
+four sign-offs.
