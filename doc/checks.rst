@@ -245,6 +245,9 @@ Tag              Figure                                           Limit
 setup            worst slack of all late paths, with the count    0 ps
                  and total of the failing endpoints
 hold             the same for early paths                         0 ps
+scan_en          worst setup and hold slack of the paths from     0 ps, and at least
+                 ``scan_en`` in a shift session, with the         one path timed
+                 endpoints they reach
 parasitics       drivers that have a load but no or partial       none
                  parasitics
 skew             offset of each port register from the mean       50 ps
@@ -273,6 +276,10 @@ holds the registers on port paths within 50 ps of their clock's mean
 arrival and balances the top's tree so that the partitions' registers
 stand level with the top's port registers.
 
+The shift mode leaves ``scan_en`` free, so a shift session times its tree
+to the scan enables and clock gate test enables of both levels. A shift
+session that times no path from ``scan_en`` ends in ``cannot run``.
+
 A driver whose net has no load is left out of the parasitics count, since
 unused outputs are never extracted. Where more than 1% of all drivers lack
 parasitics, a parasitics file was not read, and the run is not judged but
@@ -282,40 +289,52 @@ ends in ``cannot run``.
 -----------
 
 The check was run by ``make signoff`` from a clean checkout on the sign-off
-runs of the final layouts of both levels (run trf 19), and passes. The
-slack and the clock figures are given below, with those of run trf 11.
+runs of A0's final layouts of both levels (run trf 28, release 1.4), and
+passes. The slack and the clock figures are given below.
 
-=========  ==========  =========  =============  ==============  ===============
-Session    Setup (ps)  Hold (ps)  Port register  Partitions      Run trf 11:
-                                  skew (ps)      against port    setup, hold,
-                                                 registers (ps)  partitions
-=========  ==========  =========  =============  ==============  ===============
-func/SS    +22.77      +31.76     32.3           -15.8 to +0.7   -35.52, +39.34,
-                                                                 +42 to +64
-func/FF    +199.96     +10.09     29.1           -7.4 to +3.0    +165.72, +9.51,
-                                                                 +21 to +35
-shift/SS   +7,268.70   +31.76     32.3           -15.8 to +0.7   +7,273.44
-shift/FF   +7,615.67   +10.09     29.1           -7.4 to +3.0    +7,571.87
-=========  ==========  =========  =============  ==============  ===============
+=========  ==========  =========  =============  ==============
+Session    Setup (ps)  Hold (ps)  Port register  Partitions
+                                  skew (ps)      against port
+                                                 registers (ps)
+=========  ==========  =========  =============  ==============
+func/SS    +15.20      +13.72     26.4           -26.3 to -2.1
+func/FF    +189.47     +14.04     33.0           -7.6 to +4.4
+shift/SS   +4,980.15   +13.72     42.1           -19.0 to +5.2
+shift/FF   +6,498.69   +14.04     37.8           -6.6 to +5.5
+=========  ==========  =========  =============  ==============
 
-At SS the partitions' registers stand at a mean of 475.8 to 492.2 ps and
-the top's port registers at 491.5 ps, from 476.7 to 517.1 ps. No endpoint
-fails in any session, and every net was annotated. The change from run trf
-11 is the top's clock distribution (the top-level flow document, section
-8.1), which lines the partitions' clock pins up with the top's registers
-by the insertion of their corrected views, and again on the routed
-layout. Hold inside the partitions at FF reads +10.09 ps, the same as the
-partition's own sign-off. Each session took about 12 s with two threads.
+In the shift sessions ``scan_en`` reaches the scan enable of every
+register, so every one of the 41,401 ``clk`` registers counts as a port
+register there. The paths from ``scan_en`` are given below. They end at
+42,855 pins, the scan enables of both levels' flops and the test enables
+of the clock gates.
+
+=========  ==========  ==========
+Session    Setup (ps)  Hold (ps)
+=========  ==========  ==========
+shift/SS   +4,980.15   +223.27
+shift/FF   +6,498.69   +111.60
+=========  ==========  ==========
+
+No endpoint fails in any session, and every net was annotated. Each
+session took 14 to 16 s with four threads. B0 and B1 are timed flat by
+``make b0-flat-timing`` and ``make b1-flat-timing`` on their own sign-off
+runs (integration notes, section 12).
 
 4.4 Bad cases
 -------------
 
-The check has been seen to fail on the two bad inputs of ``tests/cases``
+The check has been seen to fail on the three bad inputs of ``tests/cases``
 listed below. ``make flat-timing-case`` runs the ``func`` SS session on
-each and passes only when the check ends in the expected verdict for the
-expected reason. A case ending in ``.sdc`` is read after the constraints,
-and one ending in ``.tcl`` is sourced before the parasitics are read. The
-verdicts were seen with the partition timed alone.
+the first two and the ``shift`` SS session on the third, and passes only
+when the check ends in the expected verdict for the expected reason. A
+case ending in ``.sdc`` is read after the constraints, and one ending in
+``.tcl`` is sourced before the parasitics are read. The verdicts in the
+table were seen with the partition timed alone for the first two and on
+the whole of A0 for the third. On the whole of A0 (release 1.4's
+layouts, with a sign-off timing run of each level as input) all three
+were refused again, the second with 16,429 of 228,998 drivers without
+parasitics.
 
 ==================  ==========================  ==============================
 Case                Input                       Verdict
@@ -325,6 +344,8 @@ flat_clock_short    ``clk`` defined again with  FAIL, 1 problem, setup
 flat_spef_left_out  the last parasitics file    FAIL, cannot run, 18,019 of
                     is not read (``u_bank_7``   18,639 drivers with loads have
                     at the top)                 no parasitics
+flat_scan_en_held   ``scan_en`` held at 1 by    FAIL, cannot run, no setup
+                    case analysis               path from ``scan_en`` is timed
 ==================  ==========================  ==============================
 
 Without the top's run, ``make flat-timing`` ends in ``FAIL, cannot run``

@@ -464,7 +464,7 @@ Trunk cells and nets are kept from the tree builder and the repairs. The
 tree builder gets the nets of the band, channel and ``aclk`` taps
 (``-clk_nets``), builds to 40 ps of slew and leaves the gate copies' own
 nets alone, since each drives at most 12 registers within 20 um. The
-picture shows the clock wires of the final layout of run trf 27, without
+picture shows the clock wires of the final layout of run trf 28, without
 the signal nets (``make trf-clock-picture``).
 
 .. image:: images/trf_clock.png
@@ -475,10 +475,11 @@ routed trunk of run trf 14, a BUFx16f driving 73 to 96 um of clock wire to
 the next one gave 29 to 52 ps at the next input, and the longest segment
 that legalization left (151 um) gave 73.2 ps, so slew grows by about
 0.5 ps a micron and reaches 85 ps near 170 um. Segments of 100 um or less
-keep the trunk near 50 ps, with room for a detour. In release 1.3 the
+keep the trunk near 50 ps, with room for a detour. In release 1.4 the
 last segment of the run to the channel tap at the east edge of band 2
-carries 111.7 um of routed wire, and sign-off's extraction put 87.9 ps at
-the next input, over the 85 ps of the project's check (run trf 27). The taps are BUFx12f,
+carries 130.0 um of routed wire, and sign-off's extraction put 101.0 ps
+at the next input, over the 85 ps of the project's check (run trf 28;
+111.7 um and 87.9 ps in run trf 27). The taps are BUFx12f,
 which drive a partition's clock pin 3 um away or the root of a leaf tree.
 Leaves built to 50 ps reached 80 ps at the gate copies' clock pins once
 routed (run trf 12), and the tree builder's 40 ps keeps them under 75 ps
@@ -662,8 +663,8 @@ flat timing of both levels     pass: partitions -15.8 to +0.7 ps from the
                                port registers at SS
 =============================  ==========================================
 
-The picture shows the cell density of the final layout of run trf 27
-(release 1.3).
+The picture shows the cell density of the final layout of run trf 28
+(release 1.4).
 
 .. image:: images/trf_final.png
    :width: 600

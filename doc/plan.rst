@@ -544,19 +544,20 @@ the top's scan chain 74, which then holds 934 flops, under the limit of
 -----------
 
 ==============================  ======================  ======================  ======================
-Item                            Budget                  B0, release 1.3         B0, release 1.2
+Item                            Budget                  B0, release 1.4         B0, release 1.3
 ==============================  ======================  ======================  ======================
-logic change                    under 150 gates         arbiter alone 188 to    as release 1.3
+logic change                    under 150 gates         arbiter alone 188 to    as release 1.4
                                                         204 cells (+13 gates,
                                                         +3 flops), synthesis
-cells added by the ECO          150 at most             27 by sign-off's        70 (run trf B0 04)
-                                                        count, run trf 27
-cells moved or resized          3% of A0's top (2,815)  0 moved, 0 resized      0 moved, 2 resized
-                                                        (run trf 27)
-arbiter loop slack at SS        room report on A0       room report not run;    +120.6 ps room on A0
-                                                        B1's spare paths keep   (run trf 24)
-                                                        +142.4 ps (run trf 27)
-partitions                      unchanged               A0's GDS, LEF and       as release 1.3
+cells added by the ECO          150 at most             31 by sign-off's        27 (run trf 27)
+                                                        count, 27 of them the
+                                                        patch (run trf 28)
+cells moved or resized          3% of A0's top (2,815)  0 moved, 5 resized      0 moved, 0 resized
+                                                        (run trf 28)
+arbiter loop slack at SS        room report on A0       room report not run;    room report not run
+                                                        B1's spare paths keep
+                                                        +187.6 ps (run trf 28)
+partitions                      unchanged               A0's GDS, LEF and       as release 1.4
                                                         timing views
 ==============================  ======================  ======================  ======================
 
@@ -663,10 +664,10 @@ displaced the port repeaters (run trf 26), and cost flat timing its
 margin on ``tile_valid`` in a later build (run trf 27, trial 6). The reach
 on the final layouts is measured by ``make spare-reach``, since repair and
 legalization move cells after the islands are placed: every placed cell
-of the partition lies within 30.2 um of an island, and in the top 99.3%
+of the partition lies within 30.2 um of an island, and in the top 98.6%
 within 32 um, the rest being repair and hold buffers that repair put in
-the channels and along the die's edges, up to 102.7 um away (run trf
-27). Each partition holds at least four islands.
+the channels and along the die's edges, up to 91.7 um away (run trf
+28). Each partition holds at least four islands.
 
 9.3 Placement, repair and fill
 ------------------------------
@@ -789,10 +790,10 @@ need a nearer island or new base cells.
 ------------
 
 ==============================  ======================  ======================
-Item                            Budget                  B1, release 1.3
+Item                            Budget                  B1, release 1.4
 ==============================  ======================  ======================
-cells added, removed, moved     none                    none (run trf 27)
-spare cells used                2, from one island      2, from island 51
-setup at SS, hold at FF         +5 ps, +10 ps           +12.4 ps, +13.2 ps
+cells added, removed, moved     none                    none (run trf 28)
+spare cells used                2, from one island      2, from island 119
+setup at SS, hold at FF         +5 ps, +10 ps           +8.2 ps, +14.3 ps
 workload, seeds 1 to 30         3.4 rows a cycle        3.438
 ==============================  ======================  ======================
