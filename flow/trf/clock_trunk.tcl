@@ -6,7 +6,7 @@
 # and its sizes are derived in the top-level flow document, section 8.1.
 
 # The flow sources its hooks inside a procedure, so shared names are global.
-global block dbu rows segment_max trunk_insts trunk_nets
+global block dbu rows segment_max trunk_insts trunk_nets trunk_cell strips drop_nets
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
@@ -233,51 +233,198 @@ foreach gate $gates {
 puts "clock_trunk: [llength $gates] clock gates became [llength $gated_nets]"
 
 # ----------------------------------------------------------------------------
-# Band taps
+# Band and channel taps
 # ----------------------------------------------------------------------------
-# One tap a band for the spine's own registers and gates, and taps for
-# those west or east of the spine. Those few stand in the channels and
-# margins up to 160 um away and would make the whole band's tree deeper,
-# so they are cut into spans of channel_span along the channel, and each
-# span's tap stands at its registers' centre, reached from the trunk's
-# centre by a run of repeaters that starts one level above the rows. One
-# tap for a whole side left a tree over 160 um whose first wires reached
-# 99.4 ps of slew (run trf 15). The tree builder grows the leaves. The
+# Registers and gates stand in the spine, in the channels between the
+# partitions of each column, along the core's south and north edges, and
+# in the side margins. Each tap serves one place, so that its registers
+# and gates lie close to it:
+# - the spine of each band, a tap on the spine beside the row node;
+# - each channel (the core's south and north edges counting as channels)
+#   in spans of channel_span from the spine, a tap at the centre of each
+#   span's sinks. The few sinks in the side margins join the outer span
+#   of the nearest channel.
+# Taps keyed by band alone stood between two channels 90 um apart and
+# left gate copies and leaf roots on the tap's own net up to 89 um away,
+# with 133.0 ps of slew at SS (run trf 28).
+#
+# The channel taps of each side hang on one chain of repeaters a channel,
+# which follows the free space: from the spine's centre along the spine to
+# the channel, then along it to its outer tap, with repeaters evenly
+# spaced at most segment_max apart. Each tap stands a few microns off the
+# chain and takes its clock from the segment that passes it, so no tap
+# waits for the repeaters beyond it. Runs drawn straight from the centre
+# to each tap crossed the partitions, and legalization left segments of
+# up to 146.6 um (run trf 28). The tree builder grows the leaves, and the
 # delay that lines each tap's registers up with the partitions' follows
-# once the leaves stand (clock_balance.tcl).
+# once they stand (clock_balance.tcl).
 set channel_span $::env(TRF_CHANNEL_SPAN)
+
+# Partition boxes, the spine's edges and the free strips of each column
+set core [$block getCoreArea]
+set core_y0 [um [$core yMin]]
+set core_y1 [um [$core yMax]]
+set boxes {west {} east {}}
+foreach entry $partitions {
+    set box [[[lindex $entry 0] getInst] getBBox]
+    set side [expr {[lindex $entry 1] < $spine_x ? "west" : "east"}]
+    dict lappend boxes $side [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set inner [dict create west [tcl::mathfunc::max {*}[lmap box [dict get $boxes west] {lindex $box 2}]] \
+                       east [tcl::mathfunc::min {*}[lmap box [dict get $boxes east] {lindex $box 0}]]]
+set outer [dict create west [tcl::mathfunc::min {*}[lmap box [dict get $boxes west] {lindex $box 0}]] \
+                       east [tcl::mathfunc::max {*}[lmap box [dict get $boxes east] {lindex $box 2}]]]
+# Strips between the partitions of a column, from the south core edge up
+set strips {}
+foreach side {west east} {
+    set edge $core_y0
+    set column {}
+    foreach box [lsort -real -index 1 [dict get $boxes $side]] {
+        lappend column [list $edge [lindex $box 1]]
+        set edge [lindex $box 3]
+    }
+    lappend column [list $edge $core_y1]
+    dict set strips $side $column
+}
+proc strip_of {side y} {
+    set best 0
+    set best_distance 1e9
+    set index 0
+    foreach strip [dict get $::strips $side] {
+        lassign $strip low high
+        set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0.0)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+proc strip_y {side index} {
+    lassign [lindex [dict get $::strips $side] $index] low high
+    return [expr {($low + $high) / 2.0}]
+}
+
+# Key of each sink: {band spine} or {channel side strip span}
 set band_sinks [dict create]
 foreach sink $sinks_all {
     lassign $sink iterm x y
-    if {$x < $west_x} {
-        set key "[band_of $y] west [expr {int(($west_x - $x) / $channel_span)}]"
-    } elseif {$x > $east_x} {
-        set key "[band_of $y] east [expr {int(($x - $east_x) / $channel_span)}]"
+    if {$x > [dict get $inner west] && $x < [dict get $inner east]} {
+        set key [list [band_of $y] spine]
     } else {
-        set key "[band_of $y] spine 0"
+        set side [expr {$x < $spine_x ? "west" : "east"}]
+        set along [expr {min(abs($x - [dict get $inner $side]), \
+            abs([dict get $outer $side] - [dict get $inner $side]) - 1.0)}]
+        set key [list channel $side [strip_of $side $y] [expr {int($along / $channel_span)}]]
     }
     dict lappend band_sinks $key $sink
 }
 
-# The channel runs hang on a driver of their own at the centre. Hung on
-# the centre's net beside the two halves, they put 79.8 ps of slew on the
-# halves' inputs in sign-off's extraction (run trf 17).
+# Point at a distance along a path of corners
+proc path_point {points distance} {
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points [expr {$index - 1}]] x0 y0
+        lassign [lindex $points $index] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length || $index == [llength $points] - 1} {
+            set share [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+            return [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lindex $points end]
+}
+proc path_length {points} {
+    set length 0.0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points [expr {$index - 1}]] x0 y0
+        lassign [lindex $points $index] x1 y1
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# Repeaters evenly along a path of corners, at most segment_max apart.
+# Each drop ({distance key}) takes the net of the last repeater at or
+# before its distance, or the input ahead of the first, into ::drop_nets.
+proc trunk_chain {name points drops input} {
+    set length [path_length $points]
+    set steps [expr {max(1, int(ceil($length / $::segment_max)))}]
+    set nets [list [list -1.0 $input]]
+    set net $input
+    for {set step 1} {$step <= $steps} {incr step} {
+        set distance [expr {$length * $step / $steps}]
+        lassign [path_point $points $distance] x y
+        set net [trunk_buffer ${name}_$step $::trunk_cell $x $y $net]
+        lappend nets [list $distance $net]
+    }
+    foreach drop $drops {
+        lassign $drop distance key
+        foreach entry $nets {
+            if {[lindex $entry 0] <= $distance + 1.0} {
+                dict set ::drop_nets $key [lindex $entry 1]
+            }
+        }
+    }
+    return $net
+}
+
+# Tap places
+set tap_places [dict create]
+dict for {key members} $band_sinks {
+    set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] [llength $members]]
+    set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] [llength $members]]
+    dict set tap_places $key [list $x $y]
+}
+
+# Chains of each side, one a channel, each with a feed of its own on a
+# driver of the chains at the centre. Hung on the centre's net beside the
+# two halves, the feeds put 79.8 ps of slew on the halves' inputs in
+# sign-off's extraction (run trf 17).
 set channels [trunk_buffer clk_trunk_channels $trunk_cell $spine_x $centre_y $centre]
+set drop_nets [dict create]
+set chain_count 0
+foreach side {west east} {
+    set used_strips {}
+    foreach key [dict keys $tap_places] {
+        if {[lindex $key 0] eq "channel" && [lindex $key 1] eq $side} {
+            lappend used_strips [lindex $key 2]
+        }
+    }
+    foreach strip [lsort -integer -unique $used_strips] {
+        set strip_y [strip_y $side $strip]
+        set edge [dict get $inner $side]
+        set start [list [list $spine_x $centre_y] [list $spine_x $strip_y] [list $edge $strip_y]]
+        set before [path_length $start]
+        set drops {}
+        set far $edge
+        dict for {key place} $tap_places {
+            if {[lindex $key 0] ne "channel" || [lindex $key 1] ne $side || [lindex $key 2] != $strip} continue
+            set x [lindex $place 0]
+            lappend drops [list [expr {$before + abs($x - $edge)}] $key]
+            if {abs($x - $spine_x) > abs($far - $spine_x)} {
+                set far $x
+            }
+        }
+        set name clk_trunk_${side}_$strip
+        set feed [trunk_buffer $name $tap_cell $spine_x $centre_y $channels]
+        trunk_chain ${name}_run [concat $start [list [list $far $strip_y]]] $drops $feed
+        incr chain_count
+    }
+}
 
 set band_taps [dict create]
 dict for {key members} $band_sinks {
-    lassign $key row side span
-    set row_y [lindex $rows $row]
-    if {$side eq "spine"} {
-        set net [trunk_buffer clk_tap_band_${row}_spine $tap_cell [expr {$spine_x + 2.0}] $row_y \
+    lassign [dict get $tap_places $key] x y
+    if {[lindex $key 1] eq "spine"} {
+        set row [lindex $key 0]
+        set net [trunk_buffer clk_tap_band_${row}_spine $tap_cell [expr {$spine_x + 2.0}] [lindex $rows $row] \
             [lindex $row_nets $row]]
     } else {
-        set name ${side}_${row}_$span
-        set x [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 1}]] [llength $members]]
-        set y [tcl::mathop::/ [tcl::mathop::+ {*}[lmap sink $members {lindex $sink 2}]] [llength $members]]
-        set feed [trunk_buffer clk_trunk_$name $tap_cell $spine_x $centre_y $channels]
-        set feed [trunk_run clk_trunk_${name}_run $trunk_cell $spine_x $centre_y $x $y $feed]
-        set net [trunk_buffer clk_tap_band_${row}_${side}_$span $tap_cell $x $y $feed]
+        lassign $key kind side strip span
+        set net [trunk_buffer clk_tap_band_channel_${strip}_${side}_$span $tap_cell $x $y \
+            [dict get $drop_nets $key]]
     }
     dict set band_taps $key $net
     foreach sink $members {
@@ -286,7 +433,7 @@ dict for {key members} $band_sinks {
         $iterm connect $net
     }
 }
-puts "clock_trunk: [dict size $band_taps] band taps"
+puts "clock_trunk: [dict size $band_taps] band taps, $chain_count channel chains"
 
 # ----------------------------------------------------------------------------
 # aclk tap
