@@ -1,8 +1,7 @@
 # ============================================================================
-# place_post.tcl           ties, spares, scan chains and port drivers
+# place_post.tcl           revision ties after global placement
 # ============================================================================
+# Spares, scan chains and port drivers follow the placement's repair
+# (place_repair.tcl), so that spare islands see the repair's buffers.
 
 source [file join [file dirname [info script]] revision_ties.tcl]
-source [file join [file dirname [info script]] .. spares.tcl]
-source [file join [file dirname [info script]] scan_stitch.tcl]
-source [file join [file dirname [info script]] port_ties.tcl]
