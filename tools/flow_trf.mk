@@ -135,8 +135,9 @@ $(TRF_RESULTS)/2_floorplan.odb: $(TRF_RESULTS)/2_4_floorplan_pdn.odb
 
 $(eval $(call trf-stage,3_1_place_gp_skip_io,$(TRF_RESULTS)/2_floorplan.odb,))
 $(eval $(call trf-stage,3_2_place_iop,$(TRF_RESULTS)/3_1_place_gp_skip_io.odb,))
-$(eval $(call trf-stage,3_3_place_gp,$(TRF_RESULTS)/3_2_place_iop.odb,flow/trf/place_post.tcl flow/trf/revision_ties.tcl flow/spares.tcl flow/trf/scan_stitch.tcl flow/trf/port_ties.tcl))
-$(eval $(call trf-stage,3_4_place_resized,$(TRF_RESULTS)/3_3_place_gp.odb,flow/trf/place_repair.tcl))
+$(eval $(call trf-stage,3_3_place_gp,$(TRF_RESULTS)/3_2_place_iop.odb,flow/trf/place_post.tcl flow/trf/revision_ties.tcl))
+$(eval $(call trf-stage,3_4_place_resized,$(TRF_RESULTS)/3_3_place_gp.odb,flow/trf/place_repair.tcl flow/spares.tcl \
+    flow/trf/scan_stitch.tcl flow/trf/port_ties.tcl))
 $(eval $(call trf-stage,3_5_place_dp,$(TRF_RESULTS)/3_4_place_resized.odb,))
 
 $(TRF_RESULTS)/3_place.odb: $(TRF_RESULTS)/3_5_place_dp.odb
