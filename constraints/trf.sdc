@@ -161,8 +161,18 @@ if {$mode eq "shift"} {
     # well, and one build's routed repair stage found st_data[259] at
     # -24.8 ps (run trf 27). The flow repairs the store outputs to a budget
     # 80 ps tighter; sign-off's modes keep the interface's budget.
+    #
+    # st_ready selects the hold of every store head register, some of which
+    # stand in the west channels by the store data outputs, so its paths
+    # cross the channel to the spine and back. Sign-off's extraction reads
+    # those wires slower than the flow's: the routed repair stage read
+    # st_ready to u_st_return.head_word[348] 10.3 ps above sign-off in run
+    # trf 28 and 16.3 ps above it in a build of run trf 29. The flow
+    # repairs st_ready to a budget 20 ps tighter; sign-off's modes keep the
+    # interface's budget.
     if {$mode eq "flow"} {
         set_output_delay {*}$clk_outside -max [expr {500.0 + 80.0}] [trf_ports output st_*]
+        set_input_delay  {*}$clk_outside -max [expr {500.0 + 20.0}] [get_ports st_ready]
     }
 
     # Register port on aclk
