@@ -93,49 +93,57 @@ trf 27 release B1       sign-off   +12.4     0         +13.2      --        0   
 trf 28 release A0       sign-off   +8.4      0         +14.3      --        0    14,000 cells
 trf 28 release B0       sign-off   +8.2      0         +14.3      --        0    14,003 cells
 trf 28 release B1       sign-off   +8.2      0         +14.3      --        0    14,003 cells
+trf 29 a chain feet     grt        -72.9     -16,794   +10.0      364       --   --
+trf 29 b channel taps   final      +9.8      --        +12.5      246       --   --
+trf 29 b2 legalized     final      -3.3      --        +14.8      --        --   --
+trf 29 c spine whole    sign-off   -13.7     -53.7     +14.0      --        --   --
+trf 29 d st_ready       sign-off   +13.2     0         +12.1      210       --   --
+trf 29 release A0       sign-off   +13.2     0         +12.1      210       0    13,902 cells
+trf 29 release B0       sign-off   +13.2     0         +12.1      210       0    13,905 cells
+trf 29 release B1       sign-off   +13.2     0         +12.1      210       0    13,905 cells
 ======================  =========  ========  ========  =========  ========  ===  ===========
 
-Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top runs
-01 to 05 rest on a stand-in of the partition and are estimates, run 06 on
-the depth-three views and runs 07 to 09 on the depth-two views. Top
-overflow up to run 06 comes from scratch global routes outside the flow,
-and that of run 09 from the flow's own. The first trf 09 row is without
-repair after the route. The workload's throughput
-runs are recorded in bench_01_workload.rst. The
-sign-off rows are sign-off's own timing of the layouts of runs 08 and 09,
-whose cell area leaves out taps. Top run 10's rows are at global route
-unless marked, and its sign-off rows and run 11 are sign-off's own timing
-of the final layouts, with the overflow of their global route. The final
-rows of runs 12 to 18 are the flow's own extraction of the final layout,
-and they are recorded under run trf 12 and runs trf 13 to 18. Run 19 is
-the sign-off of run 18's layout, rebuilt by make signoff from a clean
-checkout. Run trf B0 01 is B0's ECO on run 18's layout, with the ECO's own
-extraction, and run trf B0 02 its recorded sign-off. Run trf 20 is the
-release run, which rebuilt every layout bit for bit from a clean checkout
-and signed off all three levels (the row gives A0's top; B0's figures
-equal run trf B0 02's). Run bench 02's row is the placed top with the load skid
-of three beats, on placement estimates. Run trf 21 is A0's top rebuilt on
+Bank runs 01 to 06 are at WQ_DEPTH 3 and 07 to 09 at WQ_DEPTH 2. Top
+runs 01 to 05 rest on a stand-in of the partition and are estimates, run
+06 on the depth-three views and runs 07 to 09 on the depth-two views.
+Top overflow up to run 06 comes from scratch global routes outside the
+flow, and that of run 09 from the flow's own. The first trf 09 row is
+without repair after the route. The workload's throughput runs are
+recorded in bench_01_workload.rst. The sign-off rows are sign-off's own
+timing of the layouts of runs 08 and 09, whose cell area leaves out
+taps. Top run 10's rows are at global route unless marked, and its sign-
+off rows and run 11 are sign-off's own timing of the final layouts, with
+the overflow of their global route. The final rows of runs 12 to 18 are
+the flow's own extraction of the final layout, and they are recorded
+under run trf 12 and runs trf 13 to 18. Run 19 is the sign-off of run
+18's layout, rebuilt by make signoff from a clean checkout. Run trf B0
+01 is B0's ECO on run 18's layout, with the ECO's own extraction, and
+run trf B0 02 its recorded sign-off. Run trf 20 is the release run,
+which rebuilt every layout bit for bit from a clean checkout and signed
+off all three levels (the row gives A0's top; B0's figures equal run trf
+B0 02's). Run bench 02's row is the placed top with the load skid of
+three beats, on placement estimates. Run trf 21 is A0's top rebuilt on
 that RTL, with its global route, the flow's final extraction and its
 recorded sign-off, and run trf B0 03 is B0's ECO on it and its recorded
 sign-off. Run trf 22 is release 1.1's run, which rebuilt every layout
-bit for bit from a clean checkout beside the locked limits (the row gives
-A0's top; B0's figures equal run trf B0 03's). Run trf 23 traced
+bit for bit from a clean checkout beside the locked limits (the row
+gives A0's top; B0's figures equal run trf B0 03's). Run trf 23 traced
 release 1.1's power, buffers and hold cells and has no row. Run bank 11
 is the partition with its SRAMs' clock gated, its chains reordered by
 leaf and the write request's new minimum, with the flow's final report
 and its recorded sign-off. Run trf 24 is A0's top on it, with the routed
-repair stage's extraction and its recorded sign-off, and run trf B0 04 is
-B0's ECO on run trf 24 and its recorded sign-off. Run trf 25 is release 1.2's
-run, which rebuilt every layout bit for bit from a clean checkout beside
-the locked limits (the row gives A0's top; B0's figures equal run trf B0
-04's). Run bank 12 is the partition with its spare
+repair stage's extraction and its recorded sign-off, and run trf B0 04
+is B0's ECO on run trf 24 and its recorded sign-off. Run trf 25 is
+release 1.2's run, which rebuilt every layout bit for bit from a clean
+checkout beside the locked limits (the row gives A0's top; B0's figures
+equal run trf B0 04's). Run bank 12 is the partition with its spare
 islands and the hold repair on its routed layout, with its recorded
 sign-off. Run trf 26 is A0's top with spare islands and revision ties,
-built five ways (a to e, see its record), each timed by sign-off; build a
-stood on an earlier partition and its sign-off was stopped after timing,
-as was build d's, and build e is the layout kept, with its recorded
-sign-off. Run trf B0 05 is B0's ECO on build e, with the ECO's own
-extraction, and run trf B1 01 is B1's metal-only ECO on it, with the
+built five ways (a to e, see its record), each timed by sign-off; build
+a stood on an earlier partition and its sign-off was stopped after
+timing, as was build d's, and build e is the layout kept, with its
+recorded sign-off. Run trf B0 05 is B0's ECO on build e, with the ECO's
+own extraction, and run trf B1 01 is B1's metal-only ECO on it, with the
 ECO's own extraction and B1's recorded sign-off. Run bank 13 is the
 partition with its far-reaching tree buffers sized up in the routed
 repair stage, signed off against run bank 12's record. Run trf 27 is
@@ -143,6 +151,12 @@ release 1.3's run, which built the partition, A0, B0 and B1 from a clean
 checkout beside the locked limits and recorded all four sign-offs; its
 trial 6 is a top with lattice reach islands, timed by sign-off's timing
 group alone. Run trf 28 is release 1.4's run, which built the partition
-(run bank 13's layout, bit for bit), A0 with the register block's change,
-B0 and B1 from a clean checkout beside the locked limits and recorded all
-four sign-offs.
+(run bank 13's layout, bit for bit), A0 with the register block's
+change, B0 and B1 from a clean checkout beside the locked limits and
+recorded all four sign-offs. Run trf 29 is A0's top with taps by channel
+on repeater chains and spare islands after the placement's repair, built
+five ways (a to d, see its record; a stopped at global route, b and b2
+at the flow's final report, c and d timed by sign-off's timing group
+alone), and release 1.5's run, which built the partition (run bank 13's
+layout, bit for bit), A0 as build d, B0 and B1 from a clean checkout
+beside the locked limits and recorded all four sign-offs.
