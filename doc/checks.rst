@@ -289,7 +289,7 @@ ends in ``cannot run``.
 -----------
 
 The check was run by ``make signoff`` from a clean checkout on the sign-off
-runs of A0's final layouts of both levels (run trf 28, release 1.4), and
+runs of A0's final layouts of both levels (run trf 29, release 1.5), and
 passes. The slack and the clock figures are given below.
 
 =========  ==========  =========  =============  ==============
@@ -297,27 +297,27 @@ Session    Setup (ps)  Hold (ps)  Port register  Partitions
                                   skew (ps)      against port
                                                  registers (ps)
 =========  ==========  =========  =============  ==============
-func/SS    +15.20      +13.72     26.4           -26.3 to -2.1
-func/FF    +189.47     +14.04     33.0           -7.6 to +4.4
-shift/SS   +4,980.15   +13.72     42.1           -19.0 to +5.2
-shift/FF   +6,498.69   +14.04     37.8           -6.6 to +5.5
+func/SS    +22.31      +16.63     33.6           -21.1 to -4.4
+func/FF    +191.39     +12.09     18.5           -7.2 to +3.4
+shift/SS   +5,657.81   +16.63     42.0           -11.5 to +5.2
+shift/FF   +6,802.09   +12.09     38.0           -4.9 to +5.7
 =========  ==========  =========  =============  ==============
 
 In the shift sessions ``scan_en`` reaches the scan enable of every
-register, so every one of the 41,401 ``clk`` registers counts as a port
+register, so every one of the 41,420 ``clk`` registers counts as a port
 register there. The paths from ``scan_en`` are given below. They end at
-42,855 pins, the scan enables of both levels' flops and the test enables
+42,876 pins, the scan enables of both levels' flops and the test enables
 of the clock gates.
 
 =========  ==========  ==========
 Session    Setup (ps)  Hold (ps)
 =========  ==========  ==========
-shift/SS   +4,980.15   +223.27
-shift/FF   +6,498.69   +111.60
+shift/SS   +5,657.81   +112.86
+shift/FF   +6,802.09   +48.14
 =========  ==========  ==========
 
 No endpoint fails in any session, and every net was annotated. Each
-session took 14 to 16 s with four threads. B0 and B1 are timed flat by
+session took 13 to 15 s with four threads. B0 and B1 are timed flat by
 ``make b0-flat-timing`` and ``make b1-flat-timing`` on their own sign-off
 runs (integration notes, section 12).
 
@@ -331,10 +331,10 @@ when the check ends in the expected verdict for the expected reason. A
 case ending in ``.sdc`` is read after the constraints, and one ending in
 ``.tcl`` is sourced before the parasitics are read. The verdicts in the
 table were seen with the partition timed alone for the first two and on
-the whole of A0 for the third. On the whole of A0 (release 1.4's
-layouts, with a sign-off timing run of each level as input) all three
-were refused again, the second with 16,429 of 228,998 drivers without
-parasitics.
+the whole of A0 for the third. On the whole of A0 (release 1.5's
+layouts, with the release run's sign-off of each level as input) all
+three were refused again, the second with 16,429 of 228,480 drivers
+without parasitics (run trf 29).
 
 ==================  ==========================  ==============================
 Case                Input                       Verdict
@@ -655,8 +655,7 @@ unparsed component, or a component count that differs from the
 COMPONENTS line.
 
 With a limit of 10 um the check failed on the partition of run bank 12
-(worst 30.2 um). On the layouts of release 1.3 it passes on the partition
-(worst 30.2 um) and on the top's three register groups (worst 4.9, 23.4
-and 18.8 um), and fails on the top as a whole: 561 of 81,515 cells, all
-repair and hold buffers in the channels and along the die's edges, lie
-more than 32 um from an island, up to 102.7 um (run trf 27).
+(worst 30.2 um). On the layouts of release 1.5 it passes on the partition
+(worst 30.2 um), on the top as a whole (80,914 cells, worst 31.1 um) and
+on the top's three register groups (worst 4.6, 22.4 and 17.5 um, run trf
+29).

@@ -689,36 +689,36 @@ fix and the test or run that is to cover it.
 
 The plan was changed for every finding before the layouts were built,
 and the covers run so far are given below. Figures come from release
-1.4's run (run trf 28), on the partition of run bank 13.
+1.5's run (run trf 29), on the partition of run bank 13.
 
 =====  ======================================================================
 Id     Answer and cover
 =====  ======================================================================
 S1     A0 was built again with islands and ties, and B0 made again on it;
        B0's ECO moved the loads of ID bits 0 and 1 by the tie pairs' names
-       and left every spare unused (run trf 28).
+       and left every spare unused (run trf 29).
 S2     The pitch is 30 um, from the derated reach table (worst case 96 ps
-       against the 120.6 ps room). B1's two spare gates lie 0.3 um from the
-       count flops and keep +187.6 and +258.6 ps of setup in the ECO's own
-       timing (run trf 28).
+       against the 120.6 ps room). B1's two spare gates stand in an island
+       4.6 um from the count flops and keep +123.1 and +201.8 ps of setup
+       in the ECO's own timing (run trf 29).
 S3     The plan names the paths that a grid spare cannot reach. The
        islands among the arbiter's, the register block's and the AXI4-Lite
-       slave's registers bound the worst distance there at 5.1, 24.0 and
-       9.5 um (``make spare-reach``, run trf 28).
+       slave's registers bound the worst distance there at 4.6, 22.4 and
+       17.5 um (``make spare-reach``, run trf 29).
 S4     ``make spare-reach`` measures the final layouts. The partition
-       passes (30.2 um). The top fails on 1,166 repair and hold buffers in
-       the channels and along the die's edges, up to 91.7 um away (run
-       trf 28), which ``signoff/pending`` lists.
+       passes (30.2 um), and the top passes (31.1 um), whose islands
+       follow the placement's repair (run trf 29).
 S5     B1's ECO compares every net's wires and stops on a changed clock
-       net. No clock net took new wires, and one neighbouring signal net
-       did. The changed layers are M1 to M5 and V1 to V4 (run trf 28); in B1's
-       first build, on an earlier layout, three neighbours moved and M5 and
-       V4 changed too (run trf B1 01).
+       net. No clock net and no neighbouring signal net took new wires.
+       The changed layers are M1 to M4 and V1 to V3 (run trf 29); in
+       release 1.4 one neighbour moved and M5 and V4 changed too (run trf
+       28), and in B1's first build, on an earlier layout, three
+       neighbours moved (run trf B1 01).
 S6     B1's ECO runs no fill, antenna or tie repair and stops on any
        changed cell. Sign-off's frozen check found B1's base layers,
        clock tree, ports, pins, pin order and outline unchanged against
-       B0, with no cell added, removed, resized or moved and 11 nets
-       rerouted (run trf 28).
+       B0, with no cell added, removed, resized or moved and 10 nets
+       rerouted (run trf 29).
 S7     The AXI4-Lite slave's two islands hold aclk flops. The plan says how
        a spare flop is taken into use.
 S8     The plan and the integration notes say what scan does not test.

@@ -38,10 +38,11 @@ synthesis                  RTL to gates at SS, three flavours, the
 2_3_floorplan_tapcell      rows cut round the partitions, taps
 2_4_floorplan_pdn          power grid, then the M7 reservation
 3_1 to 3_3                 global placement with the pins fixed,
-                           revision ties paired, spare islands, scan
-                           stitch by clock and location
+                           revision ties paired
 3_4_place_resized          repair of slew, capacitance and fanout, then
-                           setup repair on placement wires
+                           setup repair on placement wires; cells
+                           legalized, spare islands, scan stitch by
+                           clock and location, port drivers
 3_5_place_dp               legal placement
 4_1_cts                    clock trunk and taps, leaves, tap delays, SDC
                            read again against the tree, setup and hold
@@ -253,6 +254,8 @@ shift    10,000 ps    10,000 ps     free                 2,000 ps on every
 flow     1,000 ps     2,000 ps      free                 as func, but
                                                          580 ps on the
                                                          ``st_*`` outputs
+                                                         and 520 ps on
+                                                         ``st_ready``
 =======  ===========  ============  ===================  ===================
 
 The flow mode gives the store outputs 80 ps more outside the block than
@@ -265,8 +268,16 @@ less shared clock path counts to the pessimism credit: it read
 ``st_data[191]`` 67 ps below the top's own sign-off (run trf 26). The
 top's own reference also moves from build to build, and one build's
 routed repair stage found ``st_data[259]`` at -24.8 ps (run trf 27).
-With the tighter budget, sign-off's timing of the rebuilt top read
-+13.0 ps of setup at SS, on ``st_ready`` (run trf 27).
+
+``st_ready`` gets 20 ps more outside the block in the flow mode, for a
+like reason. It selects the hold of every store head register, and the
+head registers that stand in the west channels by the store data outputs
+take it across the channel to the spine and back. Sign-off's extraction
+reads those wires slower than the flow's: the routed repair stage read
+``st_ready`` to ``u_st_return.head_word[348]`` 10.3 ps above sign-off in
+run trf 28 and 16.3 ps above it in a build of run trf 29, where sign-off
+read -13.7 ps; with the tighter budget, the next build read +13.2 ps
+(run trf 29, builds c and d).
 
 ``aclk`` is ``clk`` divided by two outside the block, with rising edges
 aligned at the ports. It is a clock of its own on the ``aclk`` port, and
@@ -335,9 +346,10 @@ with the chains and the capture paths.
 ======
 
 ``DFFHQNx1`` to ``x3`` flops are swapped for ``SDFH`` flops of the same
-flavour after the floorplan, with SE on ``scan_en``. After global
-placement the flops are traced to their clock port through clock gates,
-buffers and inverters, and stitched by clock and place as given below.
+flavour after the floorplan, with SE on ``scan_en``. After the
+placement's repair the flops are traced to their clock port through clock
+gates, buffers and inverters, and stitched by clock and place as given
+below.
 
 =========  ======  =================================================
 Chains     Clock   Order
@@ -383,20 +395,25 @@ net.
 The floorplan stage sets the ID's 16 revision ties dont_touch before the
 tie repair (``flow/trf/floorplan_pre.tcl``), and after global placement
 the unloaded tie of each bit is put beside its loaded partner
-(``flow/trf/revision_ties.tcl``). Spare islands are then placed by the
-partition's script (``flow/spares.tcl``) on a 30 um grid, with islands for
-reach and two among the registers of each of ``u_control.u_arbiter``,
-``u_regs`` and ``u_axi``, whose spare flops are on ``aclk`` (design plan,
-section 9). The top takes its reach islands at the placed cells. Tried on
-a lattice of free places instead, they put 22 more islands in the side
-margins and channels where the port repeaters run, and sign-off read the
-st_ready inputs at -1.7 ps (run trf 26); with the store outputs' tighter
-flow budget (section 5.1) such a layout read +16.9 ps of setup in
-sign-off, but flat timing read +1.5 ps on ``tile_valid`` (run trf 27,
-trial 6), so the placed cells stay the places. The top holds 128 islands (72 on
-the grid, 50 for reach and 6 among registers), 2,688 cells with 128 spare
-flops, which are stitched into the chains with the rest, 126 on ``clk``
-and 2 on ``aclk``.
+(``flow/trf/revision_ties.tcl``). Spare islands follow the placement's
+repair (``flow/trf/place_repair.tcl``): the cells are legalized, and the
+partition's script (``flow/spares.tcl``) places islands on a 30 um grid,
+with islands for reach and two among the registers of each of
+``u_control.u_arbiter``, ``u_regs`` and ``u_axi``, whose spare flops are
+on ``aclk`` (design plan, section 9). The top takes its reach islands at
+the legalized cells, which by then include the buffers that the repair
+put on the port wires in the channels and side margins. Made after global
+placement, the islands left 1,013 of those buffers more than 32 um from a
+spare (run trf 28). Tried on a lattice of free places instead, they put
+22 more islands in the side margins and channels where the port repeaters
+run, and sign-off read the st_ready inputs at -1.7 ps (run trf 26); with
+the store outputs' tighter flow budget (section 5.1) such a layout read
++16.9 ps of setup in sign-off, but flat timing read +1.5 ps on
+``tile_valid`` (run trf 27, trial 6), so the islands stand at cells. The
+scan chains and the port drivers follow the islands. The top holds 144
+islands (72 on the grid, 66 for reach and 6 among registers), 3,024 cells
+with 144 spare flops, which are stitched into the chains with the rest,
+142 on ``clk`` and 2 on ``aclk``.
 
 Global placement is timing and routability driven at a target density of
 0.45. The cells fill about 15% of the 76,016 um2 left between the
@@ -448,13 +465,21 @@ partition taps      BUFx12f      3 um from each partition's clock pin, on
                                  the spine's edge, fed from its row node
 band taps           BUFx12f      one on the spine at each row for the
                                  spine's own registers and gates
-channel taps        BUFx12f      one at the centre of the registers in
-                                 each channel, fed from the centre by a
-                                 repeater run
-gate copies         ICGx4        each of the 22 clock gates copied beside
+channel chains      BUFx16f      one a channel (the core's south and north
+                                 edges counting as channels) on each
+                                 side, fed from the centre, along the
+                                 spine to the channel and then along it,
+                                 a repeater at most every 100 um
+channel taps        BUFx12f      one at the centre of the registers and
+                                 gates of each 40 um span of a channel,
+                                 the side margin's few joining the outer
+                                 span of the nearest channel, fed from
+                                 the chain's segment that passes it
+gate copies         ICGx4        each of the 23 clock gates copied beside
                                  every group of at most 12 of its
-                                 registers in a 20 um square (1,278
-                                 gates), so no gated branch runs a trunk
+                                 registers in a 20 um square (1,295
+                                 gates in run trf 29), so no gated
+                                 branch runs a trunk
 ``aclk`` tap        BUFx12f      at the centre of the ``aclk`` registers,
                                  fed from the south ``aclk`` pin by a
                                  repeater run
@@ -464,7 +489,7 @@ Trunk cells and nets are kept from the tree builder and the repairs. The
 tree builder gets the nets of the band, channel and ``aclk`` taps
 (``-clk_nets``), builds to 40 ps of slew and leaves the gate copies' own
 nets alone, since each drives at most 12 registers within 20 um. The
-picture shows the clock wires of the final layout of run trf 28, without
+picture shows the clock wires of the final layout of run trf 29, without
 the signal nets (``make trf-clock-picture``).
 
 .. image:: images/trf_clock.png
@@ -475,12 +500,18 @@ routed trunk of run trf 14, a BUFx16f driving 73 to 96 um of clock wire to
 the next one gave 29 to 52 ps at the next input, and the longest segment
 that legalization left (151 um) gave 73.2 ps, so slew grows by about
 0.5 ps a micron and reaches 85 ps near 170 um. Segments of 100 um or less
-keep the trunk near 50 ps, with room for a detour. In release 1.4 the
-last segment of the run to the channel tap at the east edge of band 2
-carries 130.0 um of routed wire, and sign-off's extraction put 101.0 ps
-at the next input, over the 85 ps of the project's check (run trf 28;
-111.7 um and 87.9 ps in run trf 27). The taps are BUFx12f,
-which drive a partition's clock pin 3 um away or the root of a leaf tree.
+keep the trunk near 50 ps, with room for a detour. Runs drawn straight
+from the centre to each channel tap crossed the partitions, legalization
+moved their repeaters into the channels, and the last segment of the run
+to the east edge of band 2 carried 130.0 um of routed wire, with 101.0 ps
+at the next input in sign-off's extraction (run trf 28). The chains follow
+the spine and the channels, where their repeaters stand on free rows, and
+no trunk or chain repeater of run trf 29 stands more than 100.4 um from
+its farthest load. The taps are BUFx12f, which drive a partition's clock
+pin 3 um away or the leaves of one spine band or of one 40 um span of one
+channel. Keyed by band alone, a tap served two channels 90 um apart, and
+a gate copy on its own net 62 um away read 133.0 ps (run trf 28); each
+channel tap's registers and gates of run trf 29 lie within 45.4 um of it.
 Leaves built to 50 ps reached 80 ps at the gate copies' clock pins once
 routed (run trf 12), and the tree builder's 40 ps keeps them under 75 ps
 (run trf 14).
@@ -576,7 +607,10 @@ on this extraction, and sign-off, whose extraction reads the long east
 trunk runs 15 to 20% slower than this stage's, put a result port
 register among them 55.7 ps after the port registers' mean, against the
 50 ps limit (run trf 27); with its delay cell taken out the tap lies
-1.8 ps before the target. Ahead of the repair the stage also moves any
+1.8 ps before the target. Delay cells stand beside their tap, whose
+input then takes the cell ahead, which stands there too, or the segment
+of the chain or the row node that passes nearby, so a
+removal leaves the tap's nets no longer. Ahead of the repair the stage also moves any
 port register whose clock arrival, midway between early and late as
 sign-off measures it, lies more than 20 ps after the port registers'
 mean at SS or at FF to the clone of its own clock gate that arrives
@@ -636,35 +670,36 @@ reserved track) and the layers rule on ``tests/cases/trf_wire_above_m7.def``
 
 The top was taken through every stage to a GDS with the partitions' own
 merged in, rebuilt from a clean checkout and signed off in full by
-``make signoff``, with every check of the project's own passing, as
-recorded in run trf 19. The figures of the final layout are given below.
-Sign-off's figures are its own extraction and timing, one corner a
+``make signoff``, with every check of the project's own passing, in
+release 1.5's run (run trf 29). The figures of its final layout are given
+below. Sign-off's figures are its own extraction and timing, one corner a
 session.
 
 =============================  ==========================================
 Figure                         Value
 =============================  ==========================================
-synthesized cells              41,827, of them 14,537 registers
-cells of the final layout      81,793 without taps and fill, of them
-                               4,511 hold buffers and 1,289 clock gates
-SLVT share                     3.6% of the top, 3.0% of all levels
-global route overflow          192 tracks, none left after detailed
+synthesized cells              42,913, of them 15,053 registers
+cells of the final layout      80,914 without taps, spares and fill, of
+                               them 1,872 hold buffers and 1,295 clock
+                               gates
+SLVT share                     3.4% of the top, 6.6% of all levels
+global route overflow          210 tracks, none left after detailed
                                routing
 routed layout                  no router violation after the repair stage
-setup WNS at SS                +16.4 ps (sign-off)
-hold WNS                       +13.5 ps at FF, +21.3 ps at TT, +33.6 ps
+setup WNS at SS                +13.2 ps (sign-off)
+hold WNS                       +12.1 ps at FF, +20.3 ps at TT, +25.3 ps
                                at SS (sign-off)
-clock slew, own check          74.5 ps at SS, 68.4 ps at TT, 66.2 ps at
+clock slew, own check          71.5 ps at SS, 62.8 ps at TT, 59.4 ps at
                                FF, against the SDC's 85 ps
-port register skew             28.0 ps from the mean (sign-off), against
+port register skew             25.8 ps from the mean (sign-off), against
                                50 ps
-mean clock latency             492.0 ps at SS (sign-off)
-flat timing of both levels     pass: partitions -15.8 to +0.7 ps from the
+mean clock latency             501.0 ps at SS (sign-off)
+flat timing of both levels     pass: partitions -21.1 to -4.4 ps from the
                                port registers at SS
 =============================  ==========================================
 
-The picture shows the cell density of the final layout of run trf 28
-(release 1.4).
+The picture shows the cell density of the final layout of run trf 29
+(release 1.5).
 
 .. image:: images/trf_final.png
    :width: 600

@@ -17,20 +17,22 @@ views described here. Its ports, registers and cycle behaviour are those
 of the interface definition, and its floorplan and clocking are those of
 the design plan.
 
-Revision A0 is the block of release 1.4 (commit b02869e), with the load
+Revision A0 is the block of release 1.5 (commit 5f6a820), with the load
 skid of three beats (design plan, section 7.1), each partition's three
 SRAMs clocked through a clock gate (section 7), spare islands and revision
 ties in the base layers (section 11), and the register block's order of
 clears and events of the interface definition, sections 4.8, 7.2 and 7.3.
-None of these changes a port. A0's final layout is that of run trf 28,
+None of these changes a port. A0's final layout is that of run trf 29,
 on the partition of run bank 13, and the partition, A0, B0 and B1 were
 each signed off in full in that run with their figures recorded
-(section 12). Revision B0 changes the bank arbitration for the store
+(section 12). Release 1.5 changes the top's layout alone: its clock taps
+and their feeds, its spare islands and the flow's budget for
+``st_ready``. Revision B0 changes the bank arbitration for the store
 stream (section 10), and B1 changes B0's threshold by metal alone
 (section 11.4). Neither changes anything that the core wires to.
 
-Release 1.3 (run trf 27, commit e1f4535) held the same revisions without
-the register block's change, and its figures are given beside the new
+Release 1.4 (run trf 28, commit b02869e) held the same revisions on
+the earlier layout of the top, and its figures are given beside the new
 ones where the core needs the comparison. Earlier releases are recorded
 in their runs.
 
@@ -44,21 +46,21 @@ The views of a revision are built by ``make handoff`` from its routed top
 into ``build/handoff/REVISION``. ``HANDOFF_REVISION`` names the revision
 (A0 by default) and ``HANDOFF_LAYOUT`` the folder of its routed top
 (``build/trf`` by default). A0's views were built with ``make handoff
-HANDOFF_REVISION=A0`` from the final layout of run trf 28. Their files and
+HANDOFF_REVISION=A0`` from the final layout of run trf 29. Their files and
 sizes, as listed in ``summary.txt``, are given below.
 
 ==================  ========  ==================================================
 File                Size      Content
 ==================  ========  ==================================================
-``trf.gds``         224.1 MB  layout with the partitions' own merged in, the
+``trf.gds``         217.9 MB  layout with the partitions' own merged in, the
                               SRAMs as empty stubs
 ``trf.lef``         477.0 kB  abstract: pins, supply wires, M1 to M6 blocked,
                               M7 blocked but for the reserved tracks
 ``trf.v``           10.1 MB   gate netlist, partitions as black boxes
 ``trf_bank.v``      1.8 MB    gate netlist of the signed-off partition
 ``trf_SS.lib``      6.0 MB    timing model at SS, and likewise at TT
-                              (6.0 MB) and FF (6.1 MB)
-``trf_SS.spef``     299.7 MB  extracted wires of the top, and likewise at TT
+                              (5.9 MB) and FF (6.0 MB)
+``trf_SS.spef``     290.4 MB  extracted wires of the top, and likewise at TT
                               and FF
 ``trf_func.sdc``    1.0 MB    constraints of the functional mode
 ``trf_shift.sdc``   1.0 MB    constraints of the scan shift mode, with
@@ -101,12 +103,12 @@ drivers, which the model would otherwise count into every arc, and time
 setup from ``scan_en`` and ``scan_in`` as well, which the flow mode leaves
 out. The model writer sets the derates aside, so the models' arcs carry
 no derate, and the core's own derates apply to them. Times are in ps
-and loads in fF. For A0 a corner's session took 37 s at SS, 35 s at TT
-and 37 s at FF (run trf 28).
+and loads in fF. For A0 a corner's session took 32 s at SS, 31 s at TT
+and 34 s at FF (run trf 29).
 
 One set of extraction rules serves every corner, so the three SPEF files
-of A0 agree but for 9 to 11 values, none of which differs by more than
-0.3%. The SDC of each mode is written from a session at SS with its
+of A0 agree but for 9 to 15 values, none of which differs by more than
+0.8% (run trf 29). The SDC of each mode is written from a session at SS with its
 extraction read, so that the port budgets name their reference register
 (section 4). The abstract, the netlist and the constraints are written
 from the same layout database as the models. Every model and the pin order
@@ -143,8 +145,9 @@ each half into two row nodes level with the rows of partitions, so that
 every row node lies the same wire and cells from the pin. Each row node
 drives a tap beside each of its two partitions' clock pins and the taps
 of the spine's own registers in that row. The registers in the channels
-between partitions have taps of their own, fed from the spine's centre by
-runs of repeaters. Every clock gate is copied beside each group of at
+between partitions and along the core's edges have a tap for each 40 um
+of a channel, fed by one chain of repeaters a channel, which runs from
+the spine's centre along the spine and then along the channel. Every clock gate is copied beside each group of at
 most 12 of its registers, so that no gated branch runs a trunk of its
 own.
 
@@ -161,19 +164,13 @@ each tap line its registers up with the mean arrival of the top's ``clk``
 registers, and the partitions' taps are lined up through the clock
 insertion of their views (top-level flow, section 8.1).
 
-In release 1.4 the project's clock slew check fails on the top: 133.0 ps
-at SS on the clock pin of ``u_res_port.u_bus_gate.u_icg_clone_61``, a
-result port gate clone 62 um from its tap ``clk_tap_band_2_east_0``,
-whose net carries 209.6 um of routed wire, and 101.0 ps on the input of
-``clk_trunk_east_2_3_run_3``, the last repeater of the run that feeds the
-channel tap at the die's east edge in band 2, over 130.0 um of routed
-wire, against the 85 ps limit, and the same on B0 and B1 (run trf 28).
-Release 1.3 read 87.9 ps on that trunk input (run trf 27). The check stops
-at its first failing corner, so the top's figures at TT and FF were not
-taken. Sign-off's own limit of 60 ps on register clock pins at TT holds
-(45.7 ps). In the partition the worst is 81.2 ps at SS, at the input of a
+The project's clock slew check reads 71.5 ps at SS, 62.8 ps at TT and
+59.4 ps at FF on the top, in both modes, at the input of a leaf buffer of
+the band 0 spine tap's tree, against the 85 ps limit, and the same on B0
+and B1 (run trf 29). Sign-off's own limit of 60 ps on register clock pins
+at TT holds (34.1 ps). In the partition the worst is 81.2 ps at SS, at the input of a
 leaf buffer of a gated branch, 72.7 ps at TT and 70.5 ps at FF (runs bank
-13 and trf 28). The partition's far-reaching tree buffers are sized up in
+13 and trf 29). The partition's far-reaching tree buffers are sized up in
 its routed repair stage (partition flow, section 6).
 
 3.3 Insertion
@@ -185,24 +182,25 @@ register clock pin, the partitions' internal insertion included. The mean
 arrival at the top's own registers is the arrival from which the port
 budgets count, and is taken with no driver on the clock port. The
 insertion at input slews of 0, 25 and 50 ps and the mean arrival in the A0
-views of release 1.4 (run trf 28's layout) are given below, in ps.
+views of release 1.5 (run trf 29's layout) are given below, in ps.
 
 ======  ======  ================  ================  ================  ============
 Corner  Clock   Insertion, 0 ps   Insertion, 25 ps  Insertion, 50 ps  Mean arrival
 ======  ======  ================  ================  ================  ============
-SS      clk     447.8 to 541.3    456.9 to 550.4    465.2 to 558.7    502.8
-SS      aclk    469.2 to 492.3    478.3 to 501.5    486.6 to 509.8    481.5
-TT      clk     323.2 to 401.4    331.6 to 409.8    338.1 to 416.3    361.2
-TT      aclk    337.4 to 353.6    345.8 to 362.0    352.4 to 368.5    346.2
-FF      clk     251.8 to 319.1    258.8 to 326.1    263.3 to 330.6    280.8
-FF      aclk    260.8 to 273.0    267.8 to 280.0    272.3 to 284.5    267.5
+SS      clk     434.5 to 522.2    443.7 to 531.4    451.9 to 539.6    482.8
+SS      aclk    463.9 to 486.2    473.1 to 495.4    481.4 to 503.6    475.5
+TT      clk     313.0 to 389.4    321.3 to 397.7    327.7 to 404.1    348.0
+TT      aclk    335.1 to 351.0    343.4 to 359.4    349.9 to 365.8    343.3
+FF      clk     243.7 to 311.8    250.5 to 318.6    255.0 to 323.0    271.3
+FF      aclk    260.6 to 272.8    267.5 to 279.7    272.1 to 284.2    266.9
 ======  ======  ================  ================  ================  ============
 
-The mean arrivals of ``aclk`` stand 21.3 ps before those of ``clk`` at
-SS, 15.0 ps at TT and 13.3 ps at FF, where release 1.3's stood up to
-9.5 ps after them. The mean arrival of ``clk`` is 0.9 ps earlier at SS,
-1.6 ps at TT and 1.6 ps at FF than in release 1.3's views (503.7, 362.8
-and 282.4 ps, run trf 27), and B0's and B1's views give the same figures.
+The mean arrivals of ``aclk`` stand 7.3 ps before those of ``clk`` at
+SS, 4.7 ps at TT and 4.4 ps at FF, where release 1.4's stood 21.3, 15.0
+and 13.3 ps before them. The mean arrival of ``clk`` is 20.0 ps earlier
+at SS, 13.2 ps at TT and 9.5 ps at FF than in release 1.4's views (502.8,
+361.2 and 280.8 ps, run trf 28), and B0's and B1's views give the same
+figures.
 
 3.4 Clock arrival in the core
 -----------------------------
@@ -213,7 +211,7 @@ tree must therefore reach the block's ``clk`` and ``aclk`` ports earlier
 than those registers by the block's insertion, at every corner, which a
 tree builder does when it balances the block's clock pins with the clock
 tree path arcs of the models. The mean arrival of ``clk`` falls from
-502.8 ps at SS to 280.8 ps at FF, so a balance made with fixed delay at
+482.8 ps at SS to 271.3 ps at FF, so a balance made with fixed delay at
 one corner leaves the difference as skew at the others. A core tree
 balanced on an earlier release's models must be balanced again on these.
 
@@ -224,8 +222,8 @@ Each budget is the time outside the block, counted from the clock arrival
 at a reference register of the block. The reference is the top's own
 register nearest the mean arrival of its clock (section 3.3), and the
 written constraints name it. In the A0 views it is
-``u_st_return.head_word[299]$_DFFE_PP_`` for ``clk`` and
-``u_axi.rdata_reg[29]$_SDFFE_PP0P_`` for ``aclk``, in both modes. For an input
+``u_ld_port.g_slot[1].beat[194]$_DFF_P_`` for ``clk`` and
+``u_axi.read_addr[2]$_DFFE_PP_`` for ``aclk``, in both modes. For an input
 the budget is the latest arrival at the port after that clock edge, and
 for an output the time that the core's path from the port to its register
 may take, its setup included. The minimum delay is 0 ps on every port. An
@@ -463,15 +461,15 @@ at most three cycles after its first request in B0, against one cycle in
 A0, and a store bank row at most five cycles after its first request.
 Rows still leave each stream in order.
 
-In release 1.4, B0 was made again by its ECO on A0's new top (run trf
-28): the loads of ID bits 0 and 1 moved to their other tie cells, the ECO
-added 27 patch cells, the repair after it 4 buffers, and 5 cells left
-without a load were removed. The repair resized 5 of A0's cells, moved
-none, and every spare was left unused. B0 keeps every port, pin, pin
+In release 1.5, B0 was made again by its ECO on A0's new top (run trf
+29): the loads of ID bits 0 and 1 moved to their other tie cells, the ECO
+added 25 patch cells, 3 of them flops, and removed 4 cells left without a
+load, and sign-off counts 28 cells added, 4 removed, 2 of A0's resized
+and none moved. Every spare was left unused. B0 keeps every port, pin, pin
 order and the outline of A0, which its sign-off holds as frozen against
 A0's final DEF, and the same constraints. Its three new flops sit on one
-clock leaf of the band 2 spine and in the top's scan chain 73; the
-longest chain holds 942 flops in B0 and B1. The chain count, scan ports
+clock leaf of the band 2 spine and in the top's scan chain 75; the
+longest chain holds 943 flops in B0 and B1. The chain count, scan ports
 and shift mode are A0's. ID reads 0x54524602 in B0. B1, made from B0 by
 metal alone, is described in section 11.4.
 
@@ -483,27 +481,26 @@ section 2.1, and each summary passed. Their figures are given below.
 =================================  ==================  ==================  ==================
 Figure                             A0                  B0                  B1
 =================================  ==================  ==================  ==================
-mean register arrival of clk in    502.8, 361.2,       502.8, 361.2,       502.8, 361.2,
-the views, SS, TT, FF              280.8 ps            280.8 ps            280.8 ps
-minimum period of clk, SS view     960.1 ps            960.1 ps            960.1 ps
-setup WNS, func, SS                +8.4 ps             +8.2 ps             +8.2 ps
-hold WNS, func, FF                 +14.3 ps            +14.3 ps            +14.3 ps
-port register skew, sign-off       33.2 ps             33.2 ps             33.2 ps
-flat timing, setup at SS, hold     +15.2 ps, +13.7 ps  +14.2 ps, +12.8 ps  +14.2 ps, +12.8 ps
-at SS and FF
-static drop, top share             0.68%               0.68%               0.68%
-power, workload at SS              186.1 mW            186.1 mW            186.1 mW
-placed cells of the top            84,474              84,500              84,500
-longest scan chain                 939                 942                 942
+mean register arrival of clk in    482.8, 348.0,       482.8, 348.0,       482.8, 348.0,
+the views, SS, TT, FF              271.3 ps            271.3 ps            271.3 ps
+minimum period of clk, SS view     983.9 ps            983.9 ps            983.9 ps
+setup WNS, func, SS                +13.2 ps            +13.2 ps            +13.2 ps
+hold WNS, func, FF                 +12.1 ps            +12.1 ps            +12.1 ps
+port register skew, sign-off       25.8 ps             25.8 ps             25.8 ps
+flat timing, setup at SS, hold     +22.31 ps,          +22.65 ps,          +22.65 ps,
+at SS and FF                       +12.09 ps           +12.09 ps           +12.09 ps
+static drop, top share             0.47%               0.47%               0.47%
+power, workload at SS              184.6 mW            184.6 mW            184.6 mW
+placed cells of the top            83,954              83,978              83,978
+longest scan chain                 940                 943                 943
 =================================  ==================  ==================  ==================
 
-The figures come from run trf 28, release 1.4's run, which also ran the
+The figures come from run trf 29, release 1.5's run, which also ran the
 project's own checks on each layout. Scan shift, four-state reset, flat
-timing, SLVT share, floorplan rules and pin order pass on all three; the
-clock slew check fails on all three (133.0 ps at SS against 85 ps,
-section 3.2). In release 1.3 A0 read +14.3 ps and B0 +12.4 ps of setup
-at SS, +13.9 and +13.2 ps of hold at FF, and a port register skew of
-33.0 ps (run trf 27).
+timing, clock slew (71.5 ps at SS on all three, section 3.2), SLVT share,
+floorplan rules and pin order pass on all three. In release 1.4 A0 read
++8.4 ps and B0 +8.2 ps of setup at SS, +14.3 ps of hold at FF and a
+port register skew of 33.2 ps (run trf 28).
 
 11 Spare cells and metal-only revisions
 =======================================
@@ -531,9 +528,9 @@ Level          Islands (grid, reach,    Cells  Spare flops  Area
                among registers)
 =============  =======================  =====  ===========  ========
 partition      17 (4, 13, 0)            357    17 on clk    34.5 um2
-top            125 (72, 47, 6)          2,625  123 on clk,  253.7 um2
+top            144 (72, 66, 6)          3,024  142 on clk,  292.3 um2
                                                2 on aclk
-all levels     261                      5,481  261          529.7 um2
+all levels     280                      5,880  280          568.3 um2
 =============  =======================  =====  ===========  ========
 
 Sign-off's power run on the workload at SS gives the spares 0.126 mW in
@@ -575,17 +572,17 @@ revision's final DEF. The partitions are unchanged.
 11.4 Revision B1
 ----------------
 
-B1 was made on B0's final top of release 1.4 (run trf 28). The ECO took
-``spare_i119_oai210`` (OAI21x1) and ``spare_i119_oa210`` (OA21x2) from
-island 119, one of the two among the arbiter's registers, 0.3 um from the
+B1 was made on B0's final top of release 1.5 (run trf 29). The ECO took
+``spare_i138_oai210`` (OAI21x1) and ``spare_i138_oa210`` (OA21x2) from
+island 138, one of the two among the arbiter's registers, 4.6 um from the
 store wait count's flops. Their inputs moved
 from the island's tie nets to the three count flops' QN nets, the OAI21
 drives the new priority net ``b1_store_priority`` and the OA21 its
 inverse, and one load of each moved from bit 2's nets to them. ID bit 0
 moved from its low tie to its high tie. The SAT solver proved the D
 functions of all 330 registers that read bit 2 equal to B1's synthesis.
-On the ECO's extraction the paths through the two spares keep +187.6 and
-+258.6 ps of setup at SS and +117.0 and +89.8 ps of hold at FF.
+On the ECO's extraction the paths through the two spares keep +123.1 and
++201.8 ps of setup at SS and +102.3 and +82.4 ps of hold at FF.
 
 The following table gives what changed in the layout, from the final DEFs
 of B0 and B1.
@@ -593,59 +590,57 @@ of B0 and B1.
 =================================  ==========================================
 Item                               B1 against B0
 =================================  ==========================================
-cells added, removed, moved or     none (369,115 components equal in name,
+cells added, removed, moved or     none (369,002 components equal in name,
 swapped                            master, place and orientation)
-spare cells used                   2, from island 119
-nets with new wiring               11 (the 8 nets whose pins changed, 2 new
-                                   nets and 1 neighbour, ``b0_019439_``,
-                                   that the router moved)
-metal layers with new shapes       M1, M2, M3, M4, M5
-via layers with new cuts           V1 (VIA12), V2 (VIA23), V3 (VIA34),
-                                   V4 (VIA45)
-unchanged layers                   every base layer, M6, M7, V5, V6 and the
-                                   supply grid
+spare cells used                   2, from island 138
+nets with new wiring               10 (the 8 nets whose pins changed and 2
+                                   new nets), no neighbour
+metal layers with new shapes       M1, M2, M3, M4
+via layers with new cuts           V1 (VIA12), V2 (VIA23), V3 (VIA34)
+unchanged layers                   every base layer, M5, M6, M7, V4, V5, V6
+                                   and the supply grid
 =================================  ==========================================
 
-A metal-only B1 therefore needs nine new masks, M1 to M5 and V1 to V4,
-from B0's set, with the same partitions. In release 1.3 the same change
-needed seven (M1 to M4 and V1 to V3, run trf 27), and in B1's first build
-the router also moved three neighbouring nets (run trf B1 01).
+A metal-only B1 therefore needs seven new masks, M1 to M4 and V1 to V3,
+from B0's set, with the same partitions. In release 1.4 the same change
+needed nine (M1 to M5 and V1 to V4, with one neighbouring net moved, run
+trf 28), and in B1's first build the router also moved three neighbouring
+nets (run trf B1 01).
 
 12 Sign-off
 ===========
 
-Release 1.4 holds A0 with the register block's order of clears and
-events, B0 made again on it, and B1 made from B0 by metal alone. Its
-release run (run trf 28) built every layout from a clean clone of commit
-b02869e beside the locked limits, with an empty ``build/``, and signed
-off each level with its figures recorded in ``runs/signoff.csv``: the
-partition (28 checks passed), A0's top (29), B0's top (30) and B1's top
-(30). The checks that did not apply were antenna, rebuilt and faults on
-every level, frozen on the partition and A0, levels on the partition, and
-record, whose figures ``--record`` writes instead of comparing. Lock
+Release 1.5 holds A0 with release 1.4's RTL on a new layout of the top,
+B0 made again on it, and B1 made from B0 by metal alone. Its release run
+(run trf 29) built every layout from a clean clone of commit 5f6a820
+beside the locked limits, with an empty ``build/``, and signed off each
+level with its figures recorded in ``runs/signoff.csv``: the partition
+(28 checks passed), A0's top (29), B0's top (30) and B1's top
+(30). The checks that did not apply were antenna, rebuilt and faults
+on every level, frozen on the partition and A0, levels on the partition,
+and record, whose figures ``--record`` writes instead of comparing. Lock
 compared the locked limits on every level. The shift mode of both levels
 leaves ``scan_en`` free, so its tree is timed at the shift period. The
-sign-off results are given below with release 1.3's.
+sign-off results are given below with release 1.4's.
 
 ===================  ======================  ======================  ======================
-Figure               A0 (release 1.3)        B0 (release 1.3)        B1
+Figure               A0 (release 1.4)        B0 (release 1.4)        B1 (release 1.4)
 ===================  ======================  ======================  ======================
-verdict              PASS, 29 checks (29)    PASS, 30 checks (30)    PASS, 30 checks
-setup WNS, func      +8.4 ps at SS (+14.3),  +8.2 ps at SS (+12.4)   +8.2 ps at SS
-                     +126.9 ps at TT,
-                     +191.4 ps at FF
-hold WNS, func       +20.6 ps at SS, +21.4   +20.4 ps at SS, +14.3   +20.4 ps at SS, +14.3 ps at FF
-                     ps at TT, +14.3 ps at   ps at FF (+13.2)
-                     FF (+13.9)
-setup WNS, shift     +4,972.0 ps at SS, on   +4,971.9 ps at SS       +4,971.9 ps at SS
-                     ``scan_en`` (+7,237.1,
-                     ``scan_en`` held)
-clock pin slew at    45.7 ps (42.4; limit    45.7 ps                 45.7 ps
+verdict              PASS, 29 checks (29)    PASS, 30 checks (30)    PASS, 30 checks (30)
+setup WNS, func      +13.2 ps at SS (+8.4),  +13.2 ps at SS (+8.2)   +13.2 ps at SS (+8.2)
+                     +132.1 ps at TT,
+                     +191.9 ps at FF
+hold WNS, func       +25.3 ps at SS, +20.3   +25.3 ps at SS, +12.1   +25.3 ps at SS, +12.1
+                     ps at TT, +12.1 ps at   ps at FF (+14.3)        ps at FF (+14.3)
+                     FF (+14.3)
+setup WNS, shift     +5,647.8 ps at SS, on   +5,647.1 ps at SS       +5,647.1 ps at SS
+                     ``scan_en`` (+4,972.0)  (+4,971.9)              (+4,971.9)
+clock pin slew at    34.1 ps (45.7; limit    34.1 ps (45.7)          34.1 ps (45.7)
 TT                   60 ps)
-power, workload, SS  186.1 mW (185.4)        186.1 mW (185.4)        186.1 mW
-routing              0 opens, 0 shorts, 0    as A0                   as A0, 11 nets rerouted
+power, workload, SS  184.6 mW (186.1)        184.6 mW (186.1)        184.6 mW (186.1)
+routing              0 opens, 0 shorts, 0    as A0                   as A0, 10 nets rerouted
                      router violations,
-                     2.36 m of wire on M2
+                     2.31 m of wire on M2
                      to M7
 DRC, LVS             pass, with the limits   pass                    pass
                      of section 13
@@ -659,33 +654,34 @@ setup and +24.9 ps of hold at SS and +7,745.7 ps and +18.8 ps at FF.
 The project's own checks on the same layouts are given below.
 
 ===================  ======================================================
-Check                Result in run trf 28
+Check                Result in run trf 29
 ===================  ======================================================
 scan shift           pass on the partition (8 chains, longest 412), A0 (81
-                     chains, 41,506 flops, longest 939), B0 and B1 (41,509
-                     flops, longest 942)
+                     chains, 41,525 flops, longest 940), B0 and B1 (41,528
+                     flops, longest 943)
 four-state reset     pass on the RTL and the synthesized netlist of each
                      level and revision
-flat timing          pass: A0 +15.2 ps at SS, +13.7 ps at SS and FF; B0
-                     +14.2 ps, +12.8 ps; B1 +14.2 ps, +12.8 ps; ``scan_en`` at
-                     +4,980.15 ps of setup and +111.60 ps of hold or more
+flat timing          pass: A0 +22.31 ps at SS, +12.09 ps at FF; B0
+                     +22.65 ps, +12.09 ps; B1 +22.65 ps, +12.09 ps; ``scan_en`` at
+                     +5,657.81 ps of setup and +48.14 ps of hold or more
                      on A0
-clock slew           partition pass (81.2 ps at SS); the tops of A0, B0 and
-                     B1 fail, 133.0 ps at SS on one gate clone's clock pin
-                     (section 3.2)
-SLVT share           4.1% of each top, 6.8% of all levels (limit 32%)
-spare reach          partition pass (30.2 um); top fails, 1,166 of 81,833
-                     cells beyond 32 um (design plan, section 9.2)
+clock slew           pass on the partition (81.2 ps at SS) and on the tops
+                     of A0, B0 and B1 (71.5 ps at SS, 62.8 ps at TT,
+                     59.4 ps at FF)
+SLVT share           3.4% of each top, 6.6% of all levels (limit 32%)
+spare reach          pass on the partition (30.2 um) and on the top
+                     (31.1 um, design plan, section 9.2)
 floorplan rules      pass on every final layout
 pin order            pass on every final layout
 workload over seeds  pass on A0, B0 and B1: means 3.439, 3.439 and 3.438 over seeds 1 to 30, lowest 3.381, 29 seeds of 30 at 3.4 or more on each
 ===================  ======================================================
 
-Release 1.3's run (run trf 27, commit e1f4535) built the same revisions
-without the register block's change and with ``scan_en`` held in the
-shift mode, and recorded all four sign-offs. Release 1.2 (run trf 25,
-commit 3a86b00), release 1.1 (run trf 22, commit 7d100d0) and release
-1.0 (run trf 20, commit b5845c3) are recorded in their runs.
+Release 1.4's run (run trf 28, commit b02869e) built the same revisions
+on the earlier layout of the top and recorded all four sign-offs. Release
+1.3
+(run trf 27, commit e1f4535), release 1.2 (run trf 25, commit 3a86b00),
+release 1.1 (run trf 22, commit 7d100d0) and release 1.0 (run trf 20,
+commit b5845c3) are recorded in their runs.
 
 13 Limits
 =========
@@ -700,11 +696,11 @@ cell delays, so glitch power is left out. The 4.6 mW that the SRAMs' clock
 gate saves in each partition rests on the clock-pin energy of the SRAMs'
 typical view (run bank 11).
 
-Sign-off of run trf 28 puts the mean arrival of the top's ``clk``
-registers at 516.1 ps at SS, 371.7 ps at TT and 289.7 ps at FF, 8.9 to
-13.3 ps later than the A0 views (section 3.3). In release 1.3 the
-difference was 8.6 to 12.5 ps (run trf 27), and in release 1.2 10.2 to
-14.4 ps (run trf 24). Sign-off drives the clock
+Sign-off of run trf 29 puts the mean arrival of the top's ``clk``
+registers at 501.0 ps at SS, 361.6 ps at TT and 282.4 ps at FF, 11.1 to
+18.2 ps later than the A0 views (section 3.3). In release 1.4 the
+difference was 8.9 to 13.3 ps (run trf 28), in release 1.3 8.6 to
+12.5 ps (run trf 27), and in release 1.2 10.2 to 14.4 ps (run trf 24). Sign-off drives the clock
 ports through the constraints' BUFx4 driver, which the views leave out so
 that the core's own driver is not counted twice, and the difference has
 not been broken down further. Any part of it that the driver does not
@@ -722,6 +718,6 @@ the scan path rests on the scan shift check. The kit has no LVS deck and
 no antenna rules, so LVS traced the GDS's metal and vias to the cells'
 pins without extracting devices, not inside the partitions, and no
 antenna check was run. The DRC deck ran on 353 of the die's 1,764 windows,
-and 213,297 markers in 12 rules that stock blocks also break were not
-judged (run trf 28). The same holds for B0 and B1, whose sign-offs ran
-the same checks with the same notes (run trf 28).
+and 200,000 markers in 12 rules that stock blocks also break were not
+judged (run trf 29). The same holds for B0 and B1, whose sign-offs ran
+the same checks with the same notes (run trf 29).

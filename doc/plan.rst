@@ -544,20 +544,20 @@ the top's scan chain 74, which then holds 934 flops, under the limit of
 -----------
 
 ==============================  ======================  ======================  ======================
-Item                            Budget                  B0, release 1.4         B0, release 1.3
+Item                            Budget                  B0, release 1.5         B0, release 1.4
 ==============================  ======================  ======================  ======================
-logic change                    under 150 gates         arbiter alone 188 to    as release 1.4
+logic change                    under 150 gates         arbiter alone 188 to    as release 1.5
                                                         204 cells (+13 gates,
                                                         +3 flops), synthesis
-cells added by the ECO          150 at most             31 by sign-off's        27 (run trf 27)
-                                                        count, 27 of them the
-                                                        patch (run trf 28)
-cells moved or resized          3% of A0's top (2,815)  0 moved, 5 resized      0 moved, 0 resized
-                                                        (run trf 28)
+cells added by the ECO          150 at most             28 by sign-off's        31 by sign-off's
+                                                        count, 25 of them the   count (run trf 28)
+                                                        patch (run trf 29)
+cells moved or resized          3% of A0's top (2,815)  0 moved, 2 resized      0 moved, 5 resized
+                                                        (run trf 29)
 arbiter loop slack at SS        room report on A0       room report not run;    room report not run
                                                         B1's spare paths keep
-                                                        +187.6 ps (run trf 28)
-partitions                      unchanged               A0's GDS, LEF and       as release 1.4
+                                                        +123.1 ps (run trf 29)
+partitions                      unchanged               A0's GDS, LEF and       as release 1.5
                                                         timing views
 ==============================  ======================  ======================  ======================
 
@@ -658,22 +658,23 @@ the core at 30 um. A grid point inside a macro is dropped, and a free
 place of a row that lies further than 30 um from every island gets an
 island of its own, so that channels and corners keep the same reach. The
 places are tried on a 2 um lattice in the partition, since repair later
-puts buffers where global placement left none. The top tries them at the
-placed cells, because lattice islands in its side margins and channels
-displaced the port repeaters (run trf 26), and cost flat timing its
-margin on ``tile_valid`` in a later build (run trf 27, trial 6). The reach
-on the final layouts is measured by ``make spare-reach``, since repair and
-legalization move cells after the islands are placed: every placed cell
-of the partition lies within 30.2 um of an island, and in the top 98.6%
-within 32 um, the rest being repair and hold buffers that repair put in
-the channels and along the die's edges, up to 91.7 um away (run trf
-28). Each partition holds at least four islands.
+puts buffers where global placement left none. The top tries them at its
+cells once the placement's repair has put its buffers on the port wires
+and the cells are legalized, because lattice islands in its side margins
+and channels displaced the port repeaters (run trf 26), and cost flat
+timing its margin on ``tile_valid`` in a later build (run trf 27, trial
+6). The reach on the final layouts is measured by ``make spare-reach``, since
+repair and legalization move cells after the islands are placed: every
+placed cell of the partition lies within 30.2 um of an island, and of the
+top within 31.1 um (run trf 29). Each partition holds at least four
+islands.
 
 9.3 Placement, repair and fill
 ------------------------------
 
-Islands are created in the placement stage, after global placement and
-before the scan chains are stitched. Each island is one run of cells
+Islands are created in the placement stage, after global placement in
+the partition and after the placement's repair in the top, and before the
+scan chains are stitched. Each island is one run of cells
 along the row at its place and is legalized by the detailed placer with
 the rest. Gates and tie cells are dont_touch, so repair neither sizes,
 buffers nor removes them, and the flow's removal of cells without a load
@@ -790,10 +791,10 @@ need a nearer island or new base cells.
 ------------
 
 ==============================  ======================  ======================
-Item                            Budget                  B1, release 1.4
+Item                            Budget                  B1, release 1.5
 ==============================  ======================  ======================
-cells added, removed, moved     none                    none (run trf 28)
-spare cells used                2, from one island      2, from island 119
-setup at SS, hold at FF         +5 ps, +10 ps           +8.2 ps, +14.3 ps
+cells added, removed, moved     none                    none (run trf 29)
+spare cells used                2, from one island      2, from island 138
+setup at SS, hold at FF         +5 ps, +10 ps           +13.2 ps, +12.1 ps
 workload, seeds 1 to 30         3.4 rows a cycle        3.438
 ==============================  ======================  ======================
